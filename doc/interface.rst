@@ -1,0 +1,478 @@
+Rockwood-XC interface
+=====================
+
+This manual gives what is seen at the ports and registers of ``rockwood``
+and of its hardened partition ``port_slice``. It is complete enough to
+verify the block from. The data path and the calendar rules behind it are
+in the specification (section references below are to that document).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.171875 GHz (853.333 ps); 100 MHz in scan shift
+   * - ``reg_clk``
+     - in
+     - 1
+     - Register clock, 250 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous assertion
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - Register-domain reset, active low, asynchronous assertion
+
+Each reset must be held low for at least 128 ns, which is 32 ``reg_clk``
+cycles and 150 ``clk`` cycles. Both clocks must run during a reset. The
+length covers the two synchronizers of each reset (one in its own domain
+and one in the other), the register stage that carries the core reset to
+the slices, and the request and acknowledge toggles of the register
+crossing, which are cleared only once both domains see the reset.
+
+The first cycle after a reset ends is the first rising edge of the
+domain's clock at which its synchronized reset is low. Logic is cleared
+by synchronous resets, so a transfer offered while its logic is in reset
+is ignored.
+
+What a reset does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Core domain and slices
+     - Register domain and crossing
+   * - ``rst_n`` alone
+     - Every slice register, table, counter, queue and calendar counter
+       is cleared. Transmit buses show ``txP_valid`` low. Receive buses
+       are ignored.
+     - The crossing is held in reset. ``reg_ack`` stays low and
+       ``reg_req`` is ignored until ``rst_n`` has ended and ``reg_req``
+       has been seen low.
+   * - ``reg_rst_n`` alone
+     - Traffic, tables and counters are kept. An access already passed
+       to the core completes there, but its acknowledge is lost.
+     - The crossing and the holding registers are cleared. ``reg_ack``
+       stays low and ``reg_req`` is ignored until ``reg_rst_n`` has
+       ended and ``reg_req`` has been seen low.
+
+A host that sees a reset of either domain during an access must withdraw
+``reg_req`` and issue the access again. An access that a reset
+interrupted may or may not have taken effect in the core; a switch
+request is therefore checked through ``CAL_STATUS`` before it is issued
+again.
+
+Receive bus (port p = 0 to 5)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``rx<p>_data``
+     - in
+     - 264
+     - Four 66-bit blocks; lane l is bits 66l+65 to 66l
+   * - ``rx<p>_tag``
+     - in
+     - 12
+     - Client tag of lane l in bits 3l+2 to 3l (client port)
+   * - ``rx<p>_valid``
+     - in
+     - 4
+     - Bit l is high when lane l carries a block
+   * - ``rx<p>_boundary``
+     - in
+     - 1
+     - Receive calendar boundary (line port)
+
+All receive and transmit signals are sampled or launched on the rising
+edge of ``clk``. The budgets are in the specification's section on
+clocking.
+
+Block format
+~~~~~~~~~~~~
+
+Bits 1:0 of a block are the sync header, bit 0 being the first bit on the
+line. Bits 65:2 are the 64-bit payload, bit 2 first. A data block has sync
+header ``2'b10`` and a control block ``2'b01``; the other two values are
+invalid. The block type of a control block is bits 9:2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Definition
+   * - idle
+     - control, type ``8'h1E``, bits 65:10 all zero
+   * - start
+     - control, type ``8'h78``
+   * - terminate
+     - control, type ``8'h87``, ``8'h99``, ``8'hAA``, ``8'hB4``,
+       ``8'hCC``, ``8'hD2``, ``8'hE1`` or ``8'hFF``
+   * - data
+     - data sync header
+   * - other
+     - any other control block (ordered sets, error blocks)
+   * - invalid
+     - sync header ``2'b00`` or ``2'b11``
+
+The error block that the slice sends is control, type ``8'h1E``, with
+bits 65:10 holding eight 7-bit error characters ``7'h1E``, that is
+``{8{7'h1E}, 8'h1E, 2'b01}``. The idle block is ``{56'h0, 8'h1E, 2'b01}``.
+
+A client's packet opens with a start block and closes with a terminate
+block. Blocks of one cycle are ordered lane 0 first.
+
+Client port
+~~~~~~~~~~~
+
+Each valid lane carries one block of the client named by its tag. Tags
+of ``CLIENTS`` or higher are dropped and counted in ``RX_BAD_TAG``. A
+client's rate is its slot count times 5.15625 Gb/s of 66-bit blocks, that
+is its slot count in blocks per calendar round of 15 cycles. Over any
+window, a client may deliver at most 16 blocks more than its rate. Each
+client's store holds up to three rounds of its positions ahead of the
+reader, and each bank's write queue holds 16 blocks; the burst above keeps
+both within bounds when marks follow the specification's rules.
+
+Line port
+~~~~~~~~~
+
+The receive calendar has 60 slots. Slot s travels on lane s mod 4 in
+calendar cycle s div 4. ``rx<p>_boundary`` is high in the cycle that
+carries slots 0 to 3. A cycle with all four valid bits low is a gap: it
+does not advance the slot count, and a boundary marker in it is ignored.
+A cycle with some valid bits low advances the count; its low lanes are
+empty slots. In the boundary cycle, ``rx<p>_tag`` bit 0 gives the far
+end's calendar copy (0 for A, 1 for B) for the receive round that starts
+there, and selects the receive owner map copy for that round. Other tag
+bits are ignored on a line port.
+
+The slice counts receive cycles from the marker. A marker at any other
+count is counted in ``RX_MISPLACED``. The slice takes a new marker phase
+after it has seen the marker at that phase in three consecutive rounds;
+the same rule takes the first phase after reset or enable, and until then
+line receive data is ignored.
+
+Transmit bus (port p = 0 to 5)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``tx<p>_data``
+     - out
+     - 264
+     - Four 66-bit blocks, lane l in bits 66l+65 to 66l
+   * - ``tx<p>_tag``
+     - out
+     - 12
+     - Owner client of lane l's slot (client port), else 0
+   * - ``tx<p>_valid``
+     - out
+     - 4
+     - Lane l carries a block
+   * - ``tx<p>_boundary``
+     - out
+     - 1
+     - High in the transmit cycle that carries slots 0 to 3
+
+The transmit calendar has 60 slots, slot d on lane d mod 4 in transmit
+cycle d div 4. Every cycle presents four slots. On a line port all four
+lanes are valid; a slot with nothing written carries idle. On a client
+port a lane is valid when the transmit owner map gives its slot an owner,
+whose number is the tag; an owned slot with nothing written carries idle.
+A disabled slice holds every valid bit low. The boundary is driven in both
+modes.
+
+A block that enters at switch position s in switch round r leaves in
+transmit round r + 3 in the slot that the destination's schedule gives
+for s.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``reg_req``
+     - in
+     - 1
+     - Access request, held until ``reg_ack``
+   * - ``reg_we``
+     - in
+     - 1
+     - Write when high
+   * - ``reg_addr``
+     - in
+     - 16
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - Access done; ``reg_rdata`` valid while high
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data
+
+The port runs a four-phase handshake on ``reg_clk``. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds all four until ``reg_ack`` rises. It then lowers ``reg_req``, and
+``reg_ack`` falls after it. A new access may start once ``reg_ack`` is
+low. Every address is acknowledged; an unmapped one reads 0 and ignores
+writes. Only one access is in flight, so two accesses never meet in the
+register hub. An access takes about 8 ``reg_clk`` cycles.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode; held low in functional operation
+   * - ``scan_in``
+     - in
+     - 26
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 26
+     - Chain outputs
+
+Chains 4p to 4p+3 are the four chains of slice p. Chain 24 holds the top's
+core flops and chain 25 its register-domain flops.
+
+Register map
+------------
+
+Address bits 15:12 select slice 0 to 5, or the top with 8. Bits 11:0 are
+the address inside it. Reset values are 0 unless given.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x8000``
+     - ``ID``
+     - RO
+     - ``0x5257_4331``
+   * - ``0x8001``
+     - ``CAL_SWITCH``
+     - WO
+     - Writing bit 0 as 1 requests a calendar switch; reads 0
+   * - ``0x8002``
+     - ``CAL_STATUS``
+     - RO, W1C
+     - [0] busy, [1] copy in force (0 A, 1 B), [12:8] switch round R,
+       [16] refused (sticky, cleared by writing 1)
+   * - ``0x8003``
+     - ``CAL_COUNT``
+     - RO
+     - [4:0] global round, [11:8] global phase
+
+A switch request while busy is refused and sets ``refused``. A request is
+accepted otherwise: R becomes the current round plus 6 (mod 32) and busy
+is set. Busy clears, and the copy in force changes, at the start of round
+R + 5. The stages use the new copy for every position whose switch round
+is R or later.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+Offsets inside a slice's 4 KB space:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - ``0x000``
+     - ``CONTROL``
+     - RW
+     - [0] enable, [1] line mode (0 client port, 1 line port)
+   * - ``0x001``
+     - ``STATUS``
+     - RO, W1C
+     - [0] receive marker locked, [1] copy in force, [8] refused table
+       write (sticky, cleared by writing 1)
+   * - ``0x010``
+     - ``RX_MISPLACED``
+     - counter
+     - misplaced receive markers
+   * - ``0x011``
+     - ``RX_BAD_SYNC``
+     - counter
+     - received blocks with an invalid sync header
+   * - ``0x012``
+     - ``RX_BAD_TAG``
+     - counter
+     - received blocks with a tag of ``CLIENTS`` or higher
+   * - ``0x013``
+     - ``MAP_UNDERRUN``
+     - counter
+     - empty switch positions inside a packet
+   * - ``0x014``
+     - ``MAP_LATE``
+     - counter
+     - mapper write-queue entries lost to a full queue or a passed read
+       cycle
+   * - ``0x015``
+     - ``RT_LATE``
+     - counter
+     - re-timer write-queue entries lost to a full queue
+   * - ``0x016``
+     - ``TX_BAD_SYNC``
+     - counter
+     - transmitted blocks with an invalid sync header
+   * - ``0x100 + 16c + k``
+     - per client c
+     - counter
+     - k = 0 ``RX_BLOCKS``, 1 ``DELETED``, 2 ``INSERTED``, 3
+       ``DROPPED``, 4 ``TX_BLOCKS``, 5 ``TX_ERRORS``
+
+Counters are 16 bits and stop at ``0xFFFF``. Writing any value clears a
+counter; events in the cycle of that write are not counted. ``RX_BLOCKS``
+counts valid blocks taken for the client, ``DELETED`` idle blocks deleted,
+``INSERTED`` positions left unwritten to insert an idle, ``DROPPED``
+blocks dropped by the adapter, ``TX_BLOCKS`` transmitted blocks other than
+idle in the client's slots, and ``TX_ERRORS`` error blocks and invalid
+sync headers among them.
+
+Tables
+~~~~~~
+
+Each table has copies A and B. Offset bit 11 is 1 for a table, bit 10
+selects the copy (0 A, 1 B), bits 9:7 the table and bits 4:0 the word.
+Entries are packed into words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Bits 9:7
+     - Words
+     - Entry
+     - Packing
+   * - ``RXMAP``, receive owner map (line port)
+     - 0
+     - 8
+     - [3] valid, [2:0] client
+     - entry 8w+j in bits 4j+3:4j
+   * - ``SWMAP``, switch owner map
+     - 1
+     - 8
+     - [3] valid, [2:0] client
+     - entry 8w+j in bits 4j+3:4j
+   * - ``POSLIST``, position list
+     - 2
+     - 15
+     - [5:0] switch position
+     - entry 4w+j in bits 8j+5:8j
+   * - ``CTX``, client context
+     - 3
+     - ``CLIENTS``
+     - [5:0] list base, [13:8] slot count, [23:16] low mark, [31:24]
+       high mark
+     - word c is client c
+   * - ``SCHED``, schedule (this slice as destination)
+     - 4
+     - 30
+     - [9] valid, [8:6] source port, [5:0] destination slot
+     - entry 2w+j in bits 16j+9:16j
+   * - ``TXMAP``, transmit owner map (client port)
+     - 5
+     - 8
+     - [3] valid, [2:0] client
+     - entry 8w+j in bits 4j+3:4j
+
+Entries 60 to 63 of a packed table do not exist and read 0. The entries of
+client c in ``POSLIST`` are ``base`` to ``base + count - 1`` and list
+exactly the positions that ``SWMAP`` gives to c, in increasing order. A
+client with a count of 0 is not provisioned. Its marks obey ``low < high
+<= 3 * count``. ``SCHED`` entry s gives, for switch position s arriving at
+this slice, the source port whose block is taken and the transmit slot it
+goes to. No two valid entries may name the same destination slot, and the
+positions of one source client must go to increasing destination slots,
+because the slots of a round are sent in slot order.
+
+Table writes are refused while ``CAL_STATUS.busy`` is set; a refused write
+is acknowledged, has no effect and sets ``STATUS.refused``. Software
+writes the copy that is not in force and then requests a switch. Before
+the first switch, copy A is in force, and it may be written directly while
+the slice is disabled. Writing the copy in force while traffic runs takes
+effect word by word and is not hitless.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A counter increments in the cycle of a write to it
+     - The write wins; that cycle's events are lost.
+   * - Two or more events of one counter in one cycle
+     - All are counted (up to 4 a cycle).
+   * - A table write while busy
+     - Refused, as above.
+   * - A switch request while busy
+     - Refused, ``CAL_STATUS.refused`` set, R unchanged.
+   * - A switch request in the cycle that busy clears
+     - Refused; busy is seen as set in that cycle.
+   * - ``W1C`` write and a new refusal in one cycle
+     - The flag stays set.
+   * - A register access and a reset of either domain
+     - See "Clocks and resets".
+   * - Two blocks of one client in one cycle
+     - Taken in lane order.
+   * - Two blocks for one re-timer or mapper bank in one cycle
+     - Queued in lane order; the mapper writes its queue in order of read
+       cycle, the re-timer in arrival order.

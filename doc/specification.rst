@@ -1,0 +1,318 @@
+Rockwood-XC specification
+=========================
+
+Rockwood-XC is the client adaptation and slot cross-connect of a six-port,
+1.8 Tb/s metro transport edge chip. Six copies of one port slice each serve
+a 300G port, provisioned either as a client port, which carries up to
+``CLIENTS`` channelized Ethernet clients already 64b/66b encoded, or as an
+MTN line port, which carries a three-PHY group with a calendar of 60 slots
+of 5G. A slot switch between the two rows of slices connects the ports slot
+by slot, and a calendar controller changes calendars and schedules on every
+slice at one calendar boundary, so that a resize is hitless. The block is
+built in ASAP7 with a core clock of 1.171875 GHz. The ports and registers
+are given in the interface manual.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``rockwood``
+   * - Hardened partition, one master placed six times
+     - ``port_slice``, instances ``u_slice_0`` to ``u_slice_5``
+   * - Modes
+     - ``func`` and ``shift``
+   * - Core clock
+     - ``clk``, 853.333 ps in ``func``, 10 ns in ``shift``
+   * - Register clock
+     - ``reg_clk``, 4 ns in ``func``, 10 ns in ``shift``
+   * - Resets
+     - ``rst_n`` and ``reg_rst_n``, active low, asynchronous at the top
+   * - Sizing parameter
+     - ``CLIENTS`` in ``rockwood_pkg``
+
+Data flow
+---------
+
+Every cycle each slice takes four 66-bit blocks from its receive bus,
+presents four to the switch, takes four from the switch and sends four on
+its transmit bus. At 1.171875 GHz this is 300 Gb/s of 64-bit payload per
+port in each direction, three 100GBASE-R block rates over four lanes.
+
+In a slice, the client adapter finds each block's client, adapts the
+client's rate to its provisioned slot count by deleting or inserting idle
+blocks between packets, and assigns each kept block the client's next
+switch position. The calendar mapper holds the blocks in four lane-banked
+stores until their position comes up and presents them to the switch. The
+slot switch takes, for each destination and lane, the block of the source
+that the destination's schedule names. The slot re-timer steers each
+arriving block to the store of its destination slot's lane and reads it
+three rounds later in that slot. The client rebuilder tags and counts the
+transmitted blocks.
+
+Calendars
+---------
+
+A calendar round is 15 cycles (12.8 ns). Slot s (0 to 59) travels on lane
+s mod 4 in cycle s div 4 of the round, so each lane carries 15 slots. One
+slot carries one 66-bit block a round, 5.15625 Gb/s of blocks or 5 Gb/s of
+payload.
+
+Three calendars meet in a slice:
+
+- The receive calendar of a line port, set by its far end and found from
+  the receive boundary marker.
+- The switch calendar, which is global. Its positions are the slots of the
+  switch, and every slice presents switch position s in global cycle
+  s div 4.
+- The transmit calendar, whose boundary the slice drives.
+
+Global counters
+~~~~~~~~~~~~~~~
+
+The calendar controller owns the global phase (0 to 14) and a 5-bit round
+counter, and sends both to every slice with equal pipeline delay, together
+with the switch round R, the pending flag and the copy in force. The
+values at the slice's ``cal_`` pins in cycle t are the global phase φ(t)
+and round ρ(t). The slice's switch output presents, in cycle t, the
+positions of switch cycle φ(t) of switch round ρ(t). Each unit works on
+these values delayed or advanced by its own fixed offset (see "Unit
+offsets"), and every table lookup for a position uses that position's
+switch round, never the cycle in which a block happens to arrive.
+
+A/B copies and the switch round
+-------------------------------
+
+Each slice holds two copies, A and B, of every table that a resize
+changes: the receive owner map, the switch owner map, the position list,
+the client contexts, the schedule and the transmit owner map. Software
+writes the copy that is not in force and then requests a switch.
+
+The controller accepts a request when it is not busy. It then sets R to
+the current round plus 6 (mod 32) and sets pending (busy). A stage that
+handles a position of switch round r selects the copy
+
+- not in force, when pending is set and (r − R) mod 32 is below 16;
+- in force, otherwise.
+
+At the start of global round R + 5 the controller clears pending and
+changes the copy in force, in one cycle. Every stage receives the round,
+R, pending and the copy in force delayed together, so it sees the change
+at its own offset, when every position that it handles is of round R or
+later.
+
+The 5-bit rounds cover every stage while pending is set. At the request
+the latest stage, the rebuilder, handles rounds down to about R − 10, and
+before pending clears the earliest, the adapter, handles rounds up to
+about R + 9. These 20 values fit in the 32 of the comparison; 4-bit rounds
+would alias (the plan's first form failed at a source round of R − 9).
+
+While pending is set, a new request and table writes are refused. The
+receive owner map is the one exception to the rule above: its copy is
+chosen once per receive round by the far end's calendar copy, which a line
+port receives with its boundary marker (interface manual, line port).
+A block's position is known only after that map has named its client, so
+R cannot choose this copy.
+
+Client adapter
+--------------
+
+Receive registers and client lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive lanes are registered at the pins. On a client port a block's
+client is its tag. On a line port it is the receive owner map entry of
+its receive slot; a block in an unowned slot is ignored. A line port
+therefore carries at most ``CLIENTS`` clients, and its clients are rate
+adapted like those of a client port, because stripped overhead and the
+far end's clock leave gaps in the receive calendar.
+
+The receive slot count advances on every cycle in which any valid bit is
+high, and holds on a gap (all four low). Marker lock follows the
+interface manual.
+
+Classification and packet state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each block is classified as idle, start, terminate, data, other or
+invalid (interface manual, block format). An invalid block is counted in
+``RX_BAD_SYNC`` and replaced by the error block, taken as data. Each client
+has a packet flag, set by a start block and cleared by a terminate block,
+whether or not the block is kept.
+
+Fill level and decisions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each client has a fill level f: the switch positions assigned to it that
+the mapper has not yet read. Positions are assigned in calendar order.
+Every cycle, for each client, the blocks of that client in lane order are
+decided one after another in the same cycle, against the fill level
+updated by the earlier ones, and the mapper's reads of that cycle are
+subtracted:
+
+1. A block of a client with a slot count of 0 in the copy for its next
+   position is dropped.
+2. An idle block outside a packet is deleted when f is above the high
+   mark.
+3. Any other block takes the client's next position, and f increases by
+   one. If that position would be four or more rounds ahead of the round
+   that the mapper reads, the block is dropped instead, and f does not
+   change.
+4. An idle block outside a packet that is kept while f is below the low
+   mark also leaves the following position unwritten, and f increases by
+   one more. The mapper sends idle there.
+
+A drop of any block while the client's packet flag is set, or of a start
+block, puts the client into error mode. In error mode every kept data or
+terminate block is replaced by the error block, and the mode ends after a
+terminate block or at any block that is not data. Insertion and deletion
+therefore happen only between packets.
+
+When the mapper reads a position of a client whose f is 0, the position
+was never assigned: it is empty, and the client's next position moves on
+past it. The mapper sends idle there, or the error block inside a packet
+(``MAP_UNDERRUN``).
+
+A client's next position is an index into its entries of the position
+list. Its switch round selects the copy, and the index wraps to 0, moving
+to the next round, at the slot count of the copy for that round.
+
+The adapter keeps each assignment at least the write latency ahead of the
+read. The horizon constant and the decision pipeline are in "Unit
+offsets".
+
+Write staging
+~~~~~~~~~~~~~
+
+Each kept block is steered to the bank of its position's lane through a
+write staging queue of 16 entries in flops for that bank, because the 1R1W
+banks take one write a cycle while up to four blocks a cycle can target
+one bank. A queue writes its entries in order of their read cycle, not of
+arrival, so that a burst of one client cannot make another's write late.
+An entry whose read cycle arrives while it is still queued, or that finds
+its queue full, is lost and counted in ``MAP_LATE``.
+
+Calendar mapper
+---------------
+
+Bank l holds, for each of its 15 switch positions, the payloads of four
+rounds, at word ``{round[1:0], cycle[3:0]}``. The sync header and a
+written flag of each word stay in flops beside the bank. In each cycle the
+mapper reads, in every bank, the word of the position that comes up, and
+clears its written flag. A written word is sent as it is. An empty word is
+sent as idle, or as the error block when its owner's send-side packet flag
+is set (``MAP_UNDERRUN``); positions with no owner send idle. Per-client
+order holds by construction, since positions are assigned in calendar
+order.
+
+Slot switch
+-----------
+
+For each destination slice and lane, the switch selects among the six
+sources' blocks on the same lane, by the destination's ``sw_out_sel``
+(three bits a lane; values 6 and 7 give all zeros). The destination drives
+the selects in the same cycle as the sources drive the positions that
+they select. The pipeline has three stages: the spine input register
+(data and select together), the select into the spine output register, and
+the destination slice's input register. The switch is built as four lane
+groups side by side at the middle of the spine.
+
+Slot re-timer
+-------------
+
+The re-timer takes the schedule entry for each arriving position from the
+phase and round delayed by exactly the switch latency. A block on lane l
+at switch position s goes to the bank of its destination slot's lane
+(slot mod 4), at word ``{r[1:0], slot div 4}`` where r is its switch round,
+through a write staging queue for each bank, in arrival order. Slot d is
+read in transmit cycle d div 4 of transmit round r + 3.
+
+A bank takes at most 15 writes a round and up to four in a cycle. With one
+schedule a queue holds at most 11 entries. Across a switch of schedules
+the bound is 22: when positions 45 to 59 feed one lane's slots under one
+copy and positions 0 to 14 under the next, the 11 entries left from the
+last round of the old copy meet 15 arrivals of the first round of the new
+one. On a fully used lane that backlog persists, since 15 writes a round
+only keep pace. Each queue therefore holds 22 entries. An entry that finds
+its queue full is lost and counted in ``RT_LATE``.
+
+Client rebuilder
+----------------
+
+On a client port each transmit slot takes the tag of its owner in the
+transmit owner map, whose copy follows the block's switch round; an
+unowned slot has its valid bit low. Sync headers are checked and blocks
+and errors counted per client. On a line port the calendar passes through,
+every lane valid, and the boundary marker is driven. The last transmit
+register is at the pins.
+
+Slice registers
+---------------
+
+Mode, enable, the A/B tables, the counters and the alarms sit on the
+``cfg_`` bus (interface manual, register map). Every table word is a group
+of flops behind its own clock gate, enabled by a write to that word.
+
+Register hub and calendar controller
+------------------------------------
+
+The register hub runs the host port on ``reg_clk``. A request is carried
+to ``clk`` as a toggle through ``sync_cell``; address, write flag and data
+are held stable in ``reg_clk`` registers and qualified by it. The core
+side decodes address bits 15:12, runs the access on the pipelined ``cfg_``
+bus of the slice or on the top's own registers, and returns read data and
+an acknowledge toggle through ``sync_cell``. The read data is held stable
+in ``clk`` registers until the acknowledge has crossed.
+
+Each reset is synchronized in its own domain and in the other, and the
+whole crossing (both toggles, both edge detectors and the holding
+registers) is held in reset while either reset is asserted. After a reset
+of either domain the hub accepts a request only once ``reg_req`` has been
+sampled low, so that a request held through a reset is never taken as a
+new one.
+
+Resets and their lengths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum reset length of 128 ns (interface manual) covers, in
+``reg_clk`` cycles: two for the reset synchronizer of the other domain,
+two for the toggles of the crossing to settle and one more for the
+edge detectors, with a margin of four times that for the top's reset
+register stage and slice pipelines at ``clk``.
+
+Clock gating and scan
+---------------------
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind ``clock_gate``) gate the table
+words, the counters and idle pipeline stages. Their test enable is
+``scan_en``. Every flop is a scan flop, except the first stages of the
+synchronizers, on which no chain ends. Chains stay within one clock
+domain: four a slice, stitched by location after the first global
+placement, and the top's core and register chains.
+
+Wrappers
+--------
+
+``regfile_64x64`` wraps ``fakeregfile_64x64`` (1R1W, 64 words of 64 bits,
+read data registered in the macro, write mask tied high). A read and a
+write of one word in one cycle read the old data. ``clock_gate`` wraps the
+integrated clock gate and ``sync_cell`` a two-flop synchronizer. Nothing
+else instantiates a kit cell or macro.
+
+Unit offsets
+------------
+
+The offsets below are in cycles from the slice's ``cal_`` pins; a
+positive offset is later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and stage
+     - Offset
+   * - to be filled from the RTL
+     -
