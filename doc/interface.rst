@@ -143,12 +143,16 @@ Client port
 
 Each valid lane carries one block of the client named by its tag. Tags
 of ``CLIENTS`` or higher are dropped and counted in ``RX_BAD_TAG``. A
-client's rate is its slot count times 5.15625 Gb/s of 66-bit blocks, that
-is its slot count in blocks per calendar round of 15 cycles. Over any
-window, a client may deliver at most 16 blocks more than its rate. Each
-client's store holds up to three rounds of its positions ahead of the
-reader, and each bank's write queue holds 16 blocks; the burst above keeps
-both within bounds when marks follow the specification's rules.
+client's rate is its slot count in blocks per calendar round of 15 cycles
+(5.15625 Gb/s of 66-bit blocks per slot).
+
+A client's store reaches three rounds ahead of the round being read, so
+a client with slot count n and high mark h absorbs a burst of 3n - h
+blocks above its rate in any window. A client of one slot therefore
+cannot burst. The blocks for one bank (the clients' positions on one lane)
+may exceed one a cycle by at most 16 in any window, which the bank's write
+queue holds. Blocks beyond either bound are dropped and counted, and the
+packet ends in error blocks.
 
 Line port
 ~~~~~~~~~
@@ -157,17 +161,20 @@ The receive calendar has 60 slots. Slot s travels on lane s mod 4 in
 calendar cycle s div 4. ``rx<p>_boundary`` is high in the cycle that
 carries slots 0 to 3. A cycle with all four valid bits low is a gap: it
 does not advance the slot count, and a boundary marker in it is ignored.
-A cycle with some valid bits low advances the count; its low lanes are
-empty slots. In the boundary cycle, ``rx<p>_tag`` bit 0 gives the far
+A cycle with some valid bits low advances the count, and its low lanes are
+empty slots. A counted cycle must therefore carry at least one valid lane,
+so the neighbor sends idle blocks in a cycle whose four slots are all
+empty. In the boundary cycle, ``rx<p>_tag`` bit 0 gives the far
 end's calendar copy (0 for A, 1 for B) for the receive round that starts
 there, and selects the receive owner map copy for that round. Other tag
 bits are ignored on a line port.
 
 The slice counts receive cycles from the marker. A marker at any other
-count is counted in ``RX_MISPLACED``. The slice takes a new marker phase
-after it has seen the marker at that phase in three consecutive rounds;
-the same rule takes the first phase after reset or enable, and until then
-line receive data is ignored.
+count is counted in ``RX_MISPLACED`` and suspends line receive (blocks are
+ignored and ``STATUS`` bit 0 is low) until a marker returns at count 0.
+The slice takes a new marker phase after it has seen the marker at that
+phase in three consecutive rounds. The same rule takes the first phase
+after reset or enable, and until then line receive data is ignored.
 
 Transmit bus (port p = 0 to 5)
 ------------------------------
@@ -186,7 +193,8 @@ Transmit bus (port p = 0 to 5)
    * - ``tx<p>_tag``
      - out
      - 12
-     - Owner client of lane l's slot (client port), else 0
+     - Owner client of lane l's slot (client port); on a line port bit 0
+       carries the calendar copy in the boundary cycle, and the rest is 0
    * - ``tx<p>_valid``
      - out
      - 4
@@ -202,7 +210,9 @@ lanes are valid; a slot with nothing written carries idle. On a client
 port a lane is valid when the transmit owner map gives its slot an owner,
 whose number is the tag; an owned slot with nothing written carries idle.
 A disabled slice holds every valid bit low. The boundary is driven in both
-modes.
+modes. On a line port ``tx<p>_tag`` bit 0 in the boundary cycle gives the
+copy (0 A, 1 B) under which the round's slots were scheduled, so that the
+far end can choose its receive owner map copy by it.
 
 A block that enters at switch position s in switch round r leaves in
 transmit round r + 3 in the slot that the destination's schedule gives
@@ -340,8 +350,9 @@ Offsets inside a slice's 4 KB space:
    * - ``0x001``
      - ``STATUS``
      - RO, W1C
-     - [0] receive marker locked, [1] copy in force, [8] refused table
-       write (sticky, cleared by writing 1)
+     - [0] receive marker locked, [1] copy in force, [2] receive copy in
+       use (line port), [8] refused table write (sticky, cleared by writing
+       1)
    * - ``0x010``
      - ``RX_MISPLACED``
      - counter
@@ -377,7 +388,7 @@ Offsets inside a slice's 4 KB space:
      - k = 0 ``RX_BLOCKS``, 1 ``DELETED``, 2 ``INSERTED``, 3
        ``DROPPED``, 4 ``TX_BLOCKS``, 5 ``TX_ERRORS``
 
-Counters are 16 bits and stop at ``0xFFFF``. Writing any value clears a
+Counters are 32 bits and stop at ``0xFFFF_FFFF``. Writing any value clears a
 counter; events in the cycle of that write are not counted. ``RX_BLOCKS``
 counts valid blocks taken for the client, ``DELETED`` idle blocks deleted,
 ``INSERTED`` positions left unwritten to insert an idle, ``DROPPED``
@@ -443,11 +454,20 @@ positions of one source client must go to increasing destination slots,
 because the slots of a round are sent in slot order.
 
 Table writes are refused while ``CAL_STATUS.busy`` is set; a refused write
-is acknowledged, has no effect and sets ``STATUS.refused``. Software
+is acknowledged, has no effect and sets ``STATUS.refused``. The slice judges
+busy as it sees it, two ``clk`` cycles after the controller. Every
+register access takes longer than that, so a write issued after
+``CAL_STATUS.busy`` has been read as 0 is never refused. Software
 writes the copy that is not in force and then requests a switch. Before
 the first switch, copy A is in force, and it may be written directly while
 the slice is disabled. Writing the copy in force while traffic runs takes
-effect word by word and is not hitless.
+effect word by word and is not hitless. The receive owner map copy in use
+follows the far end (``STATUS`` bit 2), and writes to that copy are
+refused like writes while busy.
+
+Clearing ``CONTROL.enable`` holds the slice's data path in reset: fill
+levels, position pointers, write queues, written flags and the marker lock
+are cleared, and tables and counters are kept.
 
 Where requests meet
 -------------------

@@ -105,6 +105,13 @@ R, pending and the copy in force delayed together, so it sees the change
 at its own offset, when every position that it handles is of round R or
 later.
 
+No stage can have used the old copy for a position of round R before it
+sees pending. A request accepted in round R - 6 reaches the slices at the
+latest in the first cycles of round R - 5, when the adapter, which leads
+the mapper's read by at most three rounds and its own read-ahead of a few
+cycles, has assigned positions of round R - 2 at most. That leaves about
+two rounds of margin, which the unit offsets below must keep.
+
 The 5-bit rounds cover every stage while pending is set. At the request
 the latest stage, the rebuilder, handles rounds down to about R − 10, and
 before pending clears the earliest, the adapter, handles rounds up to
@@ -133,7 +140,13 @@ far end's clock leave gaps in the receive calendar.
 
 The receive slot count advances on every cycle in which any valid bit is
 high, and holds on a gap (all four low). Marker lock follows the
-interface manual.
+interface manual. A marker at any count other than 0 suspends line
+receive: blocks are ignored until the next marker, which either returns
+at count 0 (receive resumes) or repeats the new phase. After the new
+phase has been seen in three consecutive rounds it is taken and receive
+resumes. A moved marker therefore costs up to three rounds of blocks,
+which the clients' packets show as error blocks, but never sends a block
+to the wrong client.
 
 Classification and packet state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +260,8 @@ On a client port each transmit slot takes the tag of its owner in the
 transmit owner map, whose copy follows the block's switch round; an
 unowned slot has its valid bit low. Sync headers are checked and blocks
 and errors counted per client. On a line port the calendar passes through,
-every lane valid, and the boundary marker is driven. The last transmit
+every lane valid, and the boundary marker is driven with the round's copy
+on tag bit 0. The last transmit
 register is at the pins.
 
 Slice registers
@@ -278,11 +292,16 @@ new one.
 Resets and their lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The minimum reset length of 128 ns (interface manual) covers, in
-``reg_clk`` cycles: two for the reset synchronizer of the other domain,
-two for the toggles of the crossing to settle and one more for the
-edge detectors, with a margin of four times that for the top's reset
-register stage and slice pipelines at ``clk``.
+A reset of one domain reaches the other through a two-flop synchronizer,
+and the crossing's toggles and edge detectors need one more cycle each to
+clear and settle, so that a reset seen for 5 ``reg_clk`` cycles (20 ns)
+clears the crossing. The core reset then passes one top register stage to
+the slices, and every slice pipeline clears in one cycle of synchronous
+reset. The minimum length of 128 ns (32 ``reg_clk`` cycles, 150 ``clk``
+cycles) is this 20 ns with a margin of more than six times, chosen so that
+a reset driven from a slow system controller is never too short. The
+length applies in functional mode; in test mode the reset pins reach the
+flops directly.
 
 Clock gating and scan
 ---------------------

@@ -1,0 +1,296 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below
+was shown with a failing case. The specification carries the fix, and the
+last column names the bench run, model case or layout run that covers it.
+Bench runs are named by their ``+test=`` argument; model cases are the
+functions of the model's own test script.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A line client in receive slot 5 (lane 1) is wanted by the far end of
+       another line port in slot 6 (lane 2). The lane-aligned switch
+       delivers it on lane 1, it is written to re-timer bank 1, slot 6 is
+       read from bank 2, and the client is lost every round.
+     - The re-timer steers each block to the bank of its destination
+       slot's lane through a write staging queue per bank.
+     - ``test=cross``, model ``line_to_line_other_lanes``
+   * - R2
+     - serious
+     - Position 50 leaves in cycle 12 of round r and arrives in cycle 0 of
+       round r + 1. Taken by arrival, it uses the wrong schedule entry and
+       store word, which reorders a client and mixes copies at a switch.
+     - Every unit takes phase, round and copy from the global counters at
+       its stated offset; the re-timer at exactly the switch latency. The
+       select travels with its data.
+     - ``test=lastcycle``, model ``last_cycle_switchover``
+   * - R3
+     - serious
+     - With 2-bit rounds a switch round four ahead equals the current round
+       mod 4, so later stages switch at once.
+     - Wider rounds, R six rounds ahead, lookahead at most three rounds,
+       busy until the last stage has passed R, refusals while busy. The
+       width was raised again to 5 bits by R15.
+     - ``test=resize``, model ``round_alias``
+   * - R4
+     - serious
+     - Bank 0 carries client X (10 slots) and Y (5). X bursts 16 blocks in
+       four cycles, 12 queue ahead of Y's, and Y's word is empty when read.
+     - Staging queues release in order of read cycle; a block whose read
+       cycle has passed is dropped and counted.
+     - ``test=burst``, model ``shared_bank_burst``
+   * - R5
+     - serious
+     - Two line ports carry a client each in slots 0 to 3 and a client port
+       wants both. With a fixed offset both arrive at positions 0 to 3 in
+       the same cycle and one is lost.
+     - Superseded by R6: line clients are rate adapted and take free
+       switch positions.
+     - ``test=cross``, model ``two_line_clients_same_slots``
+   * - R6
+     - serious
+     - A line group running 110 ppm below the calendar falls a round
+       behind every 128 us, and a fixed offset then reads unwritten words.
+     - Line receive goes through the adapter's fill loop by a receive
+       owner map; marker lock after three repeats; misplaced markers
+       counted.
+     - ``test=ppm``, model ``line_gaps_110ppm``
+   * - R7
+     - serious
+     - After a write both toggles are 1. A register-domain reset alone
+       clears one side, the core sees an edge and repeats the write, and
+       the host's first access is acknowledged before it has run.
+     - Each reset is synchronized into both domains, the crossing is held
+       in reset while either is asserted, and ``reg_ack`` and ``reg_req``
+       are held off until both are out.
+     - ``test=resets``
+   * - R8
+     - serious
+     - A client shrinks from 20 slots to 2. With one copy of its marks,
+       early 2-slot marks starve the last A rounds, and late 20-slot marks
+       overrun its store.
+     - Client contexts are in the A/B copy, selected by round.
+     - ``test=resize``, model ``resize_shrink_grow``
+   * - R9
+     - serious
+     - With four client contexts a tag of 5 reads an unknown context in RTL
+       and aliases in the netlist. A 2-slot client at fill 6 takes four
+       blocks in one cycle and overwrites unread words.
+     - The adapter drops and counts such blocks and sends error blocks
+       until the packet ends; the interface manual states the burst each
+       store absorbs.
+     - ``test=errors`` on RTL and netlists, model ``error_cases``
+   * - R10
+     - serious
+     - The spine was sized from the column boundary (about 1,060 wires),
+       but its busiest cut lies inside the lane groups (about 1,800).
+     - Spine of about 100 um, slice and die resized to keep 1.6:1.
+     - Top placement and global route, congestion map in the run records
+   * - R11
+     - serious
+     - In the ECO revision port 5's transmit path gains about 210 um of top
+       route and two buffers, but the whole 50% budget was given to the
+       slice.
+     - Budgets count from the mean clock arrival; the slice constrains its
+       PHY pins at 72% input and 70% output delay.
+     - Slice sign-off with those budgets, ECO sign-off, flat timing of port
+       5
+   * - R12
+     - minor
+     - The 700 ps logic budget assumed SLVT flops; RVT scan flops at SS
+       leave about 630 ps.
+     - Budget 630 ps; SLVT only for the fill loop and the few paths that
+       need it.
+     - Placed timing at SS, SLVT share in the target check
+   * - R13
+     - minor
+     - The macro's 50 ps hold on every input exceeds a flop's
+       clock-to-output at FF, and no estimate counted the hold buffers.
+     - Write mask tied high in the wrapper; about 650 hold cells a slice
+       counted.
+     - Hold at FF in the slice sign-off, cell count after repair
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14
+     - serious
+     - A line port locked to its marker sees one cycle with all four valid
+       bits low. Counting every cycle takes slot s for slot s + 4 until the
+       marker has repeated three times, so two rounds go to the wrong
+       owners, at every gap.
+     - A cycle with all valid bits low holds the receive slot count and a
+       marker in it is ignored. A single low valid is an empty slot that
+       still counts.
+     - ``test=ppm``, model ``gap_holds_count``
+   * - R15
+     - serious
+     - A switch is requested in round 0, so R = 6. The rebuilder handles
+       source round 13 (that is, -3), (13 - 6) mod 16 = 7, and it picks the
+       new transmit map nine rounds early. While pending, source round
+       minus R spans about 20 values, which 16 cannot hold.
+     - Rounds, ``cal_round`` and ``cal_switch_round`` are 5 bits, and the
+       new copy is taken when (r - R) mod 32 is below 16. A copy-in-force
+       bit lets repeated switches alternate A and B.
+     - ``test=resize``, model ``round_alias``
+   * - R16
+     - serious
+     - Schedule A sends positions 45 to 59 to the 15 slots of one transmit
+       lane and B sends positions 0 to 14 there. At the switch 11 entries
+       of the last A round meet 15 arrivals of the first B round, 22 in
+       all, and on a fully used lane the backlog persists.
+     - Each re-timer staging queue holds 22 entries.
+     - ``test=resize``, model ``retimer_queue_bound``
+   * - R17
+     - serious
+     - Receive slot 5 belongs to X in copy A and to Y in B. The copy is to
+       be chosen by the switch round of the block's position, but the
+       position is known only once the map has named the client, and
+       either reading confirms itself.
+     - The receive owner map copy is chosen once per receive round by the
+       far end's calendar copy, received on ``rx_tag`` bit 0 in the
+       boundary cycle. R applies from position assignment on.
+     - ``test=ppm``, model ``far_end_copy``
+   * - R18
+     - serious
+     - The host holds ``reg_req`` for a calendar switch. A register-domain
+       reset alone clears the crossing after the core has accepted it. When
+       the reset ends ``reg_req`` is still high and is taken as a new
+       access, which switches back.
+     - After either reset a request is accepted only once ``reg_req`` has
+       been seen low. The host must withdraw and reissue an access that a
+       reset interrupted.
+     - ``test=resets``
+
+Review of the specification
+---------------------------
+
+The specification that carries the fixes above was reviewed again in the
+same way. The serious findings changed the design as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R19
+     - serious
+     - A client of 5 slots with a high mark of 10 sits at fill 10 and sends
+       16 blocks in four cycles. Only about 11 positions are free within
+       three rounds, so 5 blocks are dropped although the burst was within
+       the stated allowance of 16.
+     - The allowance is stated per client as 3n - h blocks above its rate.
+     - ``test=errors`` (over-burst), model ``error_cases``
+   * - R20
+     - serious
+     - Two clients of 7 slots each on lane 0 burst together at two blocks a
+       cycle each. Bank 0 takes four writes a cycle and drains one, so its
+       16-entry queue overflows in the sixth cycle.
+     - The interface manual bounds the blocks for one bank to 16 above one
+       a cycle in any window, a provisioning and traffic rule.
+     - ``test=burst``
+   * - R21
+     - serious
+     - Chip X's line port switches its calendar, but it sends the transmit
+       tag as 0, so the far end keeps reading its receive owner map A and
+       never uses B.
+     - A line port sends its transmit calendar copy on ``tx_tag`` bit 0 in
+       the boundary cycle.
+     - ``test=ppm`` (loop of a line port into a line port)
+   * - R22
+     - serious
+     - The far end uses receive copy A while the local copy in force is B.
+       Software writes copy A of every table for the next change, and so
+       rewrites the receive owner map in use word by word.
+     - ``STATUS`` shows the receive copy in use, and writes to that copy of
+       the receive owner map are refused.
+     - ``test=registers``
+   * - R23
+     - serious
+     - The neighbor realigns so that the marker arrives at count 5. Until
+       the new phase has repeated three times, slot s is read as slot
+       s + 20, and client 0's blocks enter client 1's stream.
+     - A misplaced marker suspends line receive until the marker returns to
+       its phase or the new phase has repeated three times.
+     - ``test=ppm``
+   * - R24
+     - serious
+     - A far end that leaves slots 0 to 3 unused sends every boundary cycle
+       with all valid bits low, which reads as a gap, so the port never
+       locks.
+     - A counted cycle carries at least one valid lane; the neighbor sends
+       idle blocks when all four slots of a cycle are empty.
+     - ``test=ppm``
+   * - R25
+     - serious
+     - The host holds ``reg_req`` low during a reset and raises it in the
+       first cycle after. The hub has not seen it low since the reset, so
+       it ignores the request for ever.
+     - A low sample of ``reg_req`` at any time since the reset began arms
+       the hub, so an early request is delayed, not lost.
+     - ``test=resets``
+   * - R26
+     - serious
+     - The per-slice cell and flop counts follow mostly from the queues and
+       tables, not from the client contexts, so the 4-to-8 client range
+       cannot bring the slice to the estimate.
+     - Counted at the first synthesis and recorded; the outline follows the
+       counted cells at 56% utilization.
+     - Synthesis record in the run records
+   * - R27
+     - minor
+     - A disabled slice that keeps its written flags sends a block four
+       rounds old into a position that a later configuration gives another
+       client.
+     - Disabling a slice clears its data path state (fill levels,
+       pointers, queues, written flags and marker lock), keeping tables and
+       counters.
+     - ``test=registers``
+   * - R28
+     - minor
+     - At four events a cycle a 16-bit counter stops after 14 us, less
+       than one read sweep of all counters.
+     - Counters are 32 bits.
+     - ``test=registers``
+   * - R29
+     - minor
+     - The reset-length derivation did not add up, and the length in test
+       mode was not stated.
+     - The derivation is written out, and the length applies in functional
+       mode only.
+     - ``test=resets``
+   * - R30
+     - minor
+     - A table write that reaches the slice in the two cycles after busy
+       has cleared at the controller is still refused, though
+       ``CAL_STATUS.busy`` reads 0.
+     - The slice's view decides; every access takes longer than the two
+       cycles, so a write issued after busy reads 0 is never refused.
+     - ``test=resize``
