@@ -147,9 +147,9 @@ client's rate is its slot count in blocks per calendar round of 15 cycles
 (5.15625 Gb/s of 66-bit blocks per slot).
 
 A client's store reaches three rounds ahead of the round being read, so
-a client with slot count n and high mark h absorbs a burst of 3n - h
-blocks above its rate in any window. A client of one slot therefore
-cannot burst. The blocks for one bank (the clients' positions on one lane)
+a client with slot count n and high mark h absorbs a burst of 3n - h - 2
+blocks above its rate in any window; the two are the positions inside
+the adapter's horizon. A client of one slot therefore cannot burst. The blocks for one bank (the clients' positions on one lane)
 may exceed one a cycle by at most 16 in any window, which the bank's write
 queue holds. Blocks beyond either bound are dropped and counted, and the
 packet ends in error blocks.

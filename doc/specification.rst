@@ -190,6 +190,18 @@ was never assigned: it is empty, and the client's next position moves on
 past it. The mapper sends idle there, or the error block inside a packet
 (``MAP_UNDERRUN``).
 
+The marks are compared with the fill counted in positions of the copy of
+the client's next position. While a client's next position is already in
+round R or later but positions of earlier rounds are still unread, those
+older positions are left out of the comparison. Without this, a client
+that shrinks deletes idles against its new, small high mark while its old
+positions drain, reaches a fill of 0 just as it enters its new positions,
+and underruns inside the next packet.
+
+A client with a slot count of 0 in the copy of its next position keeps its
+next position just after the read point, so that a client that grows from
+0 slots starts in round R.
+
 A client's next position is an index into its entries of the position
 list. Its switch round selects the copy, and the index wraps to 0, moving
 to the next round, at the slot count of the copy for that round.
@@ -208,6 +220,23 @@ one bank. A queue writes its entries in order of their read cycle, not of
 arrival, so that a burst of one client cannot make another's write late.
 An entry whose read cycle arrives while it is still queued, or that finds
 its queue full, is lost and counted in ``MAP_LATE``.
+
+Resize
+~~~~~~
+
+A resize is hitless for the blocks that the adapter accepts: every block
+travels under the copy of its position's switch round, so none is lost,
+repeated or reordered by the switch of tables. The client's source must
+follow its new rate in time. A growing client's positions of round R and
+later are assigned while the older, slower fill is still being read, so
+its source must reach the new rate by the time its next position enters
+round R, which is about f/n rounds before R; a source that changes only at
+R leaves a few positions of round R empty, and inside a packet these are
+sent as error blocks. A shrinking client's source may slow down at R.
+
+A dropped terminate block ends the client's packet state without an error
+block in its place; the downstream receiver then sees the packet cut off
+by the next start or idle.
 
 Calendar mapper
 ---------------
@@ -302,6 +331,76 @@ cycles) is this 20 ns with a margin of more than six times, chosen so that
 a reset driven from a slow system controller is never too short. The
 length applies in functional mode; in test mode the reset pins reach the
 flops directly.
+
+Clocking and budgets
+--------------------
+
+``clk`` enters on the west edge. A top clock tree drives the six slice
+clock pins and the top's registers, and is balanced against the slices'
+own insertion delay taken from their timing views, so that slice and top
+registers see the same mean arrival. Inside a slice the macros' clock pins
+hang on the register tree, not on a separate macro tree, so that their
+arrival stays with the flops that drive and capture them. ``reg_clk``
+drives only the register hub's register-domain flops.
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold,
+with 5% derates early and late on cells and nets, 10% on the macro, whose
+only view is typical, 25 ps of setup uncertainty and 8 ps of hold
+uncertainty. A register-to-register path between RVT scan flops (125 ps
+clock-to-output, 33 ps setup) has about 630 ps of logic and wire.
+
+Port budgets count from the mean clock arrival at the registers, as the
+sign-off does. Pin to first register includes setup, and last register
+to pin includes clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Delay outside
+     - Left for the design
+   * - Receive pin to register, base (42%)
+     - 358.4 ps
+     - 469.9 ps
+   * - Receive pin to register, ECO (52%)
+     - 443.7 ps
+     - 384.6 ps
+   * - Register to transmit pin, base (42%)
+     - 358.4 ps
+     - 469.9 ps
+   * - Register to transmit pin, ECO (50%)
+     - 426.7 ps
+     - 401.7 ps
+   * - Slice receive pin to register (72%)
+     - 614.4 ps
+     - 213.9 ps
+   * - Slice register to transmit pin (70%)
+     - 597.3 ps
+     - 231.0 ps
+   * - Register port, each way (45% of 4 ns)
+     - 1800 ps
+     - 2175 ps
+
+One slice master serves both revisions, so the slice is built for the ECO
+figures from the start. The top's share in the ECO revision is 384.6 -
+213.9 = 170.7 ps on receive and 401.7 - 231.0 = 170.7 ps on transmit,
+which covers the ECO route of port 5 (about 210 um with two buffers, about
+170 ps). The slice's other ports (switch, ``cal_`` and ``cfg_``) are held
+at 70%, which leaves each spine stage the period less 231 ps at each end.
+Drivers and loads at the ports are taken from the neighbors: a
+``BUFx4_ASAP7_75t_R`` drives each input and each output sees 5 fF.
+
+Power
+-----
+
+The core supply is 0.7 V. Static IR drop is held within 2% per rail (14
+mV), shared as 0.5% (3.5 mV) inside the slice, measured from its M6 supply
+pins, and 1.5% (10.5 mV) from the top's supply sources to the slice pins,
+because the two drops add. Each macro is counted at 1.5 mW. The slice
+grid runs M1 and M2 rails under the rows and straps on M5 and M6, with
+supply pins on M6. The top grid adds straps on M7, M8 and M9, joined to the
+slices' M6 pins by M7, and is fed at bump positions on M9 given in the
+integration notes.
 
 Clock gating and scan
 ---------------------
