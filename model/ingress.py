@@ -1,0 +1,299 @@
+from blocks import DATA, ERROR_BLOCK, IDLE, IDLE_BLOCK, INVALID, START, TERMINATE, classify
+from controller import CYCLES
+
+
+class ModelError(Exception):
+    pass
+
+
+class StagingQueue:
+    def __init__(self, depth, order, same_cycle_write, on_full=None, on_late=None):
+        self.depth = depth
+        self.by_read_cycle = order == "read"
+        self.same_cycle_write = same_cycle_write
+        self.on_full = on_full
+        self.on_late = on_late
+        self.entries = []
+        self.sequence = 0
+        self.peak = 0
+        self.lost_full = 0
+        self.lost_late = 0
+
+    def push(self, cycle, read_cycle, item):
+        # the entry written this cycle frees its place at the same edge
+        leaving = self.same_cycle_write or any(entry[2] < cycle for entry in self.entries)
+        room = self.depth + 1 if leaving else self.depth
+        if len(self.entries) >= room:
+            self.lost_full += 1
+            if self.on_full:
+                self.on_full()
+            return False
+        self.entries.append((read_cycle, self.sequence, cycle, item))
+        self.sequence += 1
+        return True
+
+    def pop(self, cycle):
+        # an entry is late once its word has been read
+        if self.entries and min(entry[0] for entry in self.entries) <= cycle:
+            kept = [entry for entry in self.entries if entry[0] > cycle]
+            for _ in range(len(self.entries) - len(kept)):
+                self.lost_late += 1
+                if self.on_late:
+                    self.on_late()
+            self.entries = kept
+
+        ready = self.entries
+        if not self.same_cycle_write:
+            ready = [entry for entry in self.entries if entry[2] < cycle]
+        chosen = None
+        if ready:
+            chosen = min(ready) if self.by_read_cycle else ready[0]
+            self.entries.remove(chosen)
+        self.peak = max(self.peak, len(self.entries))
+        return None if chosen is None else chosen[3]
+
+
+class ReceiveCalendar:
+    def __init__(self, hold_on_gap=True, repeats=3):
+        self.hold_on_gap = hold_on_gap
+        self.repeats = repeats
+        self.locked = False
+        self.count = 0
+        self.copy = 0
+        self.candidate = None
+        self.seen = 0
+        self.misplaced = 0
+
+    def step(self, valid, boundary, copy_bit):
+        gap = not any(valid)
+        if gap and self.hold_on_gap:
+            return None
+
+        count = self.count
+        if boundary and not gap:
+            if self.locked and count == 0:
+                self.copy = copy_bit
+                self.candidate = None
+            else:
+                if self.locked:
+                    self.misplaced += 1
+                if self.candidate == count:
+                    self.seen += 1
+                else:
+                    self.candidate = count
+                    self.seen = 1
+                if self.seen == self.repeats:
+                    self.locked = True
+                    self.copy = copy_bit
+                    self.candidate = None
+                    count = 0
+        elif count == self.candidate:
+            self.candidate = None
+
+        self.count = (count + 1) % CYCLES
+        return count if self.locked else None
+
+
+class ClientState:
+    __slots__ = ("fill", "packet", "error", "next_round", "next_index", "read_round", "read_index")
+
+    def __init__(self):
+        self.fill = 0
+        self.packet = False
+        self.error = False
+        self.next_round = 0
+        self.next_index = 0
+        self.read_round = 0
+        self.read_index = 0
+
+
+class ClientAdapter:
+    def __init__(self, tables, controller, options, counters, queues):
+        self.tables = tables
+        self.controller = controller
+        self.options = options
+        self.counters = counters
+        self.queues = queues
+        self.states = [ClientState() for _ in range(options.clients)]
+        self.skipped = [0] * options.clients
+        self.cycle = 0
+
+    def context(self, state, client, round_absolute):
+        copy = self.controller.select_copy(state, round_absolute)
+        return copy, self.tables.ctx[copy][client]
+
+    def position(self, state, client, round_absolute, index):
+        copy, ctx = self.context(state, client, round_absolute)
+        if index >= ctx.count:
+            return None
+        return self.tables.poslist[copy][ctx.base + index]
+
+    def advance(self, state, client, round_absolute, index):
+        _, ctx = self.context(state, client, round_absolute)
+        if index + 1 < ctx.count:
+            return round_absolute, index + 1
+        return round_absolute + 1, 0
+
+    def run(self, cycle, state, blocks):
+        self.cycle = cycle
+        virtual = state.round * CYCLES + state.phase + self.options.horizon
+        self.read_ahead(state, virtual)
+        for owner, block in blocks:
+            self.decide(state, virtual, owner, block)
+
+    def read_ahead(self, state, virtual):
+        virtual_round, virtual_phase = divmod(virtual, CYCLES)
+        copy = self.controller.select_copy(state, virtual_round)
+        owners = self.tables.swmap[copy]
+        for lane in range(4):
+            position = 4 * virtual_phase + lane
+            owner = owners[position]
+            if owner is None:
+                continue
+            client = self.states[owner]
+            if client.fill == 0:
+                self.skipped[owner] += 1
+                continue
+            expected = self.position(state, owner, client.read_round, client.read_index)
+            if (client.read_round, expected) != (virtual_round, position):
+                raise ModelError(f"client {owner} reads position {position} of round {virtual_round}, "
+                                 f"expected {expected} of round {client.read_round}")
+            client.read_round, client.read_index = self.advance(state, owner, client.read_round, client.read_index)
+            client.fill -= 1
+
+    def catch_up(self, state, owner, client, virtual):
+        # an empty client never points at a position that has been read
+        position = self.position(state, owner, client.next_round, client.next_index)
+        key = client.next_round * CYCLES + (position // 4 if position is not None else 0)
+        if key > virtual:
+            return
+        virtual_round, virtual_phase = divmod(virtual, CYCLES)
+        copy, ctx = self.context(state, owner, virtual_round)
+        target = (virtual_round + 1, 0)
+        for index in range(ctx.count):
+            if self.tables.poslist[copy][ctx.base + index] // 4 > virtual_phase:
+                target = (virtual_round, index)
+                break
+        client.next_round, client.next_index = target
+        client.read_round, client.read_index = target
+
+    def marked_fill(self, state, owner, client, copy):
+        if self.options.marks_fill == "all" or client.fill == 0:
+            return client.fill
+        first = client.next_round
+        while first > client.read_round and self.controller.select_copy(state, first - 1) == copy:
+            first -= 1
+        if first == client.read_round:
+            return client.fill
+        fill = client.next_index
+        for round_absolute in range(first, client.next_round):
+            fill += self.context(state, owner, round_absolute)[1].count
+        return fill
+
+    def decide(self, state, virtual, owner, block):
+        count = self.counters.count
+        count("RX_BLOCKS", owner)
+        kind = classify(block)
+        if kind == INVALID:
+            count("RX_BAD_SYNC")
+            block = ERROR_BLOCK
+            kind = DATA
+
+        client = self.states[owner]
+        inside = client.packet
+        if client.fill == 0:
+            self.catch_up(state, owner, client, virtual)
+        copy, ctx = self.context(state, owner, client.next_round)
+        fill_before = self.marked_fill(state, owner, client, copy)
+        limit = self.options.read_ahead_limit
+
+        kept = dropped = False
+        if client.next_index >= ctx.count:
+            dropped = True
+        elif kind == IDLE and not inside and fill_before > ctx.high:
+            count("DELETED", owner)
+        elif client.next_round - state.round >= limit:
+            dropped = True
+        else:
+            kept = True
+
+        # error mode
+        if client.error and kind != DATA:
+            if kept and kind == TERMINATE:
+                block = ERROR_BLOCK
+            client.error = False
+        elif client.error and kept:
+            block = ERROR_BLOCK
+        if dropped:
+            count("DROPPED", owner)
+            if inside or kind == START:
+                client.error = True
+        if kind == START:
+            client.packet = True
+        elif kind == TERMINATE:
+            client.packet = False
+
+        if not kept:
+            return
+        position = self.tables.poslist[copy][ctx.base + client.next_index]
+        self.stage(client.next_round, position, block, owner)
+        client.next_round, client.next_index = self.advance(state, owner, client.next_round, client.next_index)
+        client.fill += 1
+
+        # insertion leaves the following position unwritten
+        if kind == IDLE and not inside and fill_before < ctx.low:
+            following = self.position(state, owner, client.next_round, client.next_index)
+            if following is not None and client.next_round - state.round < limit:
+                client.next_round, client.next_index = self.advance(state, owner, client.next_round, client.next_index)
+                client.fill += 1
+                count("INSERTED", owner)
+
+    def stage(self, round_absolute, position, block, owner):
+        read_cycle = round_absolute * CYCLES + position // 4
+        item = (round_absolute, position, block, owner)
+        self.queues[position % 4].push(self.cycle, read_cycle, item)
+
+
+class CalendarMapper:
+    def __init__(self, tables, controller, counters, clients):
+        self.tables = tables
+        self.controller = controller
+        self.counters = counters
+        self.banks = [{} for _ in range(4)]
+        self.send_packet = [False] * clients
+        self.overwrites = 0
+        self.aliases = 0
+
+    def write(self, lane, item):
+        round_absolute, position = item[0], item[1]
+        word = (round_absolute % 4, position // 4)
+        if word in self.banks[lane]:
+            self.overwrites += 1
+        self.banks[lane][word] = item
+
+    def read(self, state):
+        round_absolute = state.round
+        copy = self.controller.select_copy(state, round_absolute)
+        owners = self.tables.swmap[copy]
+        blocks = []
+        for lane in range(4):
+            position = 4 * state.phase + lane
+            owner = owners[position]
+            item = self.banks[lane].pop((round_absolute % 4, state.phase), None)
+            if item is not None:
+                if item[0] != round_absolute:
+                    self.aliases += 1
+                block = item[2]
+            elif owner is not None and self.send_packet[owner]:
+                self.counters.count("MAP_UNDERRUN")
+                block = ERROR_BLOCK
+            else:
+                block = IDLE_BLOCK
+            if owner is not None:
+                kind = classify(block)
+                if kind == START:
+                    self.send_packet[owner] = True
+                elif kind == TERMINATE:
+                    self.send_packet[owner] = False
+            blocks.append(block)
+        return blocks

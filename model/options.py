@@ -1,0 +1,52 @@
+from dataclasses import dataclass
+
+SLICE_COUNTERS = ("RX_MISPLACED", "RX_BAD_SYNC", "RX_BAD_TAG", "MAP_UNDERRUN", "MAP_LATE", "RT_LATE", "TX_BAD_SYNC")
+CLIENT_COUNTERS = ("RX_BLOCKS", "DELETED", "INSERTED", "DROPPED", "TX_BLOCKS", "TX_ERRORS")
+COUNTER_LIMIT = 0xFFFF
+
+
+@dataclass
+class Options:
+    clients: int = 8
+    round_bits: int = 5
+
+    # cycles by which the adapter decides ahead of the mapper read
+    horizon: int = 2
+    switch_latency: int = 3
+    # transmit calendar behind the global one, in cycles
+    transmit_offset: int = 3
+    # a position this many rounds ahead of the mapper read is dropped
+    read_ahead_limit: int = 4
+
+    map_queue_depth: int = 16
+    map_queue_order: str = "read"
+    retimer_queue_depth: int = 22
+    # a queue may write an entry in the cycle it arrives
+    same_cycle_write: bool = True
+
+    # "all" compares every assigned position with the marks, "copy" only those of the next position's copy
+    marks_fill: str = "all"
+
+    retimer_steering: bool = True
+    retimer_lookup_delay: int = None
+    hold_on_gap: bool = True
+    marker_repeats: int = 3
+    far_end_copy: bool = True
+
+    def lookup_delay(self):
+        if self.retimer_lookup_delay is None:
+            return self.switch_latency
+        return self.retimer_lookup_delay
+
+
+class Counters:
+    def __init__(self, clients):
+        self.slice = dict.fromkeys(SLICE_COUNTERS, 0)
+        self.client = [dict.fromkeys(CLIENT_COUNTERS, 0) for _ in range(clients)]
+
+    def count(self, name, client=None, amount=1):
+        table = self.slice if client is None else self.client[client]
+        table[name] = min(COUNTER_LIMIT, table[name] + amount)
+
+    def total(self, name):
+        return sum(table[name] for table in self.client)

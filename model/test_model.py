@@ -1,0 +1,732 @@
+import os
+import sys
+import time
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from blocks import ERROR_BLOCK, TERMINATE, classify, data_block
+from controller import CYCLES, CalendarController
+from options import Options
+from rockwood import Rockwood
+from traffic import ClientPortSource, ClientStream, LineFarEnd, Sink
+
+
+def simulate(rockwood, until, sources=None, sinks=None, events=None, every=None):
+    sources = sources or {}
+    sinks = sinks or {}
+    events = events or {}
+    while rockwood.cycle < until:
+        cycle = rockwood.cycle
+        if cycle in events:
+            events[cycle]()
+        if every:
+            every()
+        rx = {port: source.cycle(cycle) for port, source in sources.items()}
+        tx = rockwood.step(rx)
+        for port, sink in sinks.items():
+            sink.take(tx[port], rockwood.transmit_round(cycle))
+
+
+def quiet(*stream_sets):
+    def action():
+        for streams in stream_sets:
+            for stream in streams.values():
+                stream.quiet = True
+    return action
+
+
+def mismatches(streams, sink, keys=None):
+    keys = keys or {client: client for client in streams}
+    found = {}
+    for client, key in keys.items():
+        sent = streams[client].sent
+        got = sink.flows.get(key, [])
+        if got != sent:
+            found[client] = (len(sent), len(got))
+    return found
+
+
+def model_faults(rockwood):
+    found = {}
+    for piece in rockwood.slices:
+        if piece.enabled:
+            for name, value in piece.model_faults().items():
+                if value:
+                    found[f"slice {piece.port} {name}"] = value
+    return found
+
+
+def losses(rockwood):
+    found = {}
+    for piece in rockwood.slices:
+        if not piece.enabled:
+            continue
+        for name in ("MAP_LATE", "RT_LATE", "MAP_UNDERRUN"):
+            if piece.counters.slice[name]:
+                found[f"slice {piece.port} {name}"] = piece.counters.slice[name]
+        if piece.counters.total("DROPPED"):
+            found[f"slice {piece.port} DROPPED"] = piece.counters.total("DROPPED")
+    return found
+
+
+def assert_clean(rockwood, streams, sink, keys=None):
+    assert not model_faults(rockwood), model_faults(rockwood)
+    assert not losses(rockwood), losses(rockwood)
+    assert not mismatches(streams, sink, keys), mismatches(streams, sink, keys)
+
+
+def route(tables, copy, routes, owners=None):
+    tables.schedule(copy, routes)
+    if owners is not None:
+        tables.map_slots("txmap", copy, owners)
+
+
+# steering to the destination slot's lane
+
+def run_steering(options, empty_valid=True):
+    rockwood = Rockwood(options)
+    source = rockwood.configure(1, line_mode=True)
+    destination = rockwood.configure(4, line_mode=True)
+    receive = {5: 0, 8: 1, 9: 1, 10: 1, 11: 1}
+    source.map_slots("rxmap", 0, receive)
+    source.provision(0, {0: [5], 1: [8, 9, 10, 11]}, {0: (1, 3), 1: (2, 8)})
+    route(destination, 0, {5: (1, 6), 8: (1, 12), 9: (1, 16), 10: (1, 20), 11: (1, 24)})
+
+    streams = {0: ClientStream(10, 1, 150, (3, 6), 250), 1: ClientStream(11, 2, 40, start=250)}
+    far_end = LineFarEnd({0: receive}, streams, start=120, empty_valid=empty_valid)
+    sink = Sink({6: 0, 12: 1, 16: 1, 20: 1, 24: 1})
+    simulate(rockwood, 3000, {1: far_end}, {4: sink}, {2600: quiet(streams)})
+    return rockwood, streams, sink
+
+
+def test_steering():
+    rockwood, streams, sink = run_steering(Options())
+    assert_clean(rockwood, streams, sink)
+    assert len(streams[0].sent) > 20 and len(streams[1].sent) > 80
+    assert rockwood.slices[4].retimer.queues[0].peak == 3
+
+    rockwood, streams, sink = run_steering(Options(retimer_steering=False))
+    broken = mismatches(streams, sink)
+    assert broken
+
+    rockwood, streams, sink = run_steering(Options(), empty_valid=False)
+    assert not rockwood.slices[1].receive.locked
+    return (f"slot 5 to slot 6 and slots 8-11 to lane 0: {len(streams[0].sent)} and {len(streams[1].sent)} "
+            f"blocks whole, bank 0 peak 3; arrival-lane banks: {broken} (sent, received); with empty slots "
+            f"sent valid low, the boundary cycle (slots 0-3 unused) is a gap and the port never locks")
+
+
+# positions 48 to 59 across a switchover
+
+def run_last_cycle(options):
+    rockwood = Rockwood(options)
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+    positions = {0: list(range(48, 60)), 1: list(range(0, 12))}
+    for copy in (0, 1):
+        source.provision(copy, positions, {0: (4, 16), 1: (4, 16)})
+    late_slots = (0, 36)
+    for copy in (0, 1):
+        routes = {48 + k: (0, late_slots[copy] + k) for k in range(12)}
+        routes.update({k: (0, 20 + k) for k in range(12)})
+        owners = {late_slots[copy] + k: 0 for k in range(12)}
+        owners.update({20 + k: 1 for k in range(12)})
+        route(destination, copy, routes, owners)
+
+    streams = {0: ClientStream(20, 3, 20), 1: ClientStream(21, 4, 20)}
+    source_port = ClientPortSource(streams, {0: 12, 1: 12})
+    sink = Sink()
+    events = {900: rockwood.request_switch, 2600: quiet(streams)}
+    simulate(rockwood, 3000, {0: source_port}, {3: sink}, events)
+    return rockwood, streams, sink
+
+
+def test_last_cycle_positions():
+    rockwood, streams, sink = run_last_cycle(Options())
+    assert rockwood.controller.accepted
+    assert_clean(rockwood, streams, sink)
+
+    rockwood, streams, sink = run_last_cycle(Options(retimer_lookup_delay=0))
+    broken = mismatches(streams, sink)
+    assert broken or model_faults(rockwood)
+    return (f"{len(streams[0].sent)} blocks on 48-59 and {len(streams[1].sent)} on 0-11 whole across the switch; "
+            f"indexed by arrival: {broken}, {model_faults(rockwood)}")
+
+
+# round numbers and the copy rule
+
+def rule_failures(round_bits, switch_round=40):
+    controller = CalendarController(round_bits)
+    state = controller.current._replace(switch_round=switch_round % controller.modulus, pending=True)
+    failures = []
+    for distance in range(-10, 10):
+        new = controller.select_copy(state, switch_round + distance) != state.copy
+        if new != (distance >= 0):
+            failures.append(distance)
+    return failures
+
+
+def stage_windows(round_bits):
+    options = Options(round_bits=round_bits)
+    offsets = {"adapter": 0, "mapper": 0, "switch": 0, "re-timer": options.lookup_delay(),
+               "rebuilder": options.transmit_offset}
+    windows = {
+        "adapter": lambda view: range(view.round, view.round + options.read_ahead_limit),
+        "mapper": lambda view: [view.round],
+        "switch": lambda view: [view.round],
+        "re-timer": lambda view: [view.round],
+        "rebuilder": lambda view: [view.round - 3],
+    }
+    wrong = set()
+    extent = [0, 0]
+    for request_round in (40, 57, 61):
+        for phase in range(CYCLES):
+            controller = CalendarController(round_bits)
+            while controller.cycle < request_round * CYCLES + phase:
+                controller.advance()
+            old = controller.current.copy
+            assert controller.request()
+            switch_round = request_round + controller.lead
+            end = CYCLES * (switch_round + controller.settle) + max(offsets.values()) + CYCLES
+            while controller.cycle < end:
+                controller.advance()
+            for cycle in range(request_round * CYCLES, end):
+                for stage, offset in offsets.items():
+                    view = controller.view(cycle - offset)
+                    for round_absolute in windows[stage](view):
+                        new = controller.select_copy(view, round_absolute) != old
+                        if new != (round_absolute >= switch_round):
+                            wrong.add((stage, round_absolute - switch_round))
+                        if view.pending:
+                            extent[0] = min(extent[0], round_absolute - switch_round)
+                            extent[1] = max(extent[1], round_absolute - switch_round)
+    return sorted(wrong), extent
+
+
+def run_relabel(round_bits):
+    rockwood = Rockwood(Options(round_bits=round_bits))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+    positions = {0: list(range(10))}
+    for copy in (0, 1):
+        source.provision(copy, positions, {0: (3, 10)})
+        route(destination, copy, {p: (0, p) for p in range(10)}, {p: (0, 5)[copy] for p in range(10)})
+    streams = {0: ClientStream(30, 5, 12)}
+    sink = Sink()
+    simulate(rockwood, 1500, {0: ClientPortSource(streams, {0: 10})}, {3: sink}, {600: rockwood.request_switch})
+    switch_round = rockwood.controller.accepted[0][1]
+    wrong = sorted({round_absolute - 3 - switch_round for round_absolute, tag, _ in sink.tagged
+                    if tag != (0 if round_absolute - 3 < switch_round else 5)})
+    return wrong
+
+
+def test_round_aliasing():
+    assert rule_failures(5) == []
+    assert rule_failures(4) == [-10, -9, 8, 9]
+
+    wrong, extent = stage_windows(5)
+    assert wrong == [] and -10 <= extent[0] and extent[1] <= 9
+    wrong_four, extent_four = stage_windows(4)
+    assert ("rebuilder", -9) in wrong_four
+
+    assert run_relabel(5) == []
+    relabel_four = run_relabel(4)
+    assert relabel_four == [-9]
+    return (f"stages handle R{extent[0]:+d} to R{extent[1]:+d} while pending; 5-bit rule right for R-10..R+9; "
+            f"4-bit rule wrong at {rule_failures(4)}, in the model at {wrong_four}; "
+            f"transmit tags wrong at source round R{relabel_four[0]:+d} with 4 bits")
+
+
+# a burst into a shared bank
+
+def run_shared_bank(order, extra, depth=16):
+    rockwood = Rockwood(Options(map_queue_order=order, map_queue_depth=depth))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+    positions = {0: list(range(0, 40, 4)), 1: list(range(40, 60, 4)), 2: [1, 2, 3, 5, 6, 7]}
+    source.provision(0, positions, {0: (3, 8), 1: (1, 3), 2: (2, 8)})
+    every = [p for owned in positions.values() for p in owned]
+    route(destination, 0, {p: (0, p) for p in every}, {p: c for c, owned in positions.items() for p in owned})
+
+    streams = {0: ClientStream(40, 6, 25), 1: ClientStream(41, 7, 40, (3, 6)), 2: ClientStream(42, 8, 25)}
+    source_port = ClientPortSource(streams, {0: 10, 1: 5, 2: 6})
+    sink = Sink()
+    events = {cycle: (lambda: source_port.burst(0, extra)) for cycle in (600, 1201, 1802, 2403)}
+    events[3200] = quiet(streams)
+    simulate(rockwood, 3600, {0: source_port}, {3: sink}, events)
+    return rockwood, streams, sink
+
+
+def test_shared_bank_burst():
+    rockwood, streams, sink = run_shared_bank("read", 12)
+    assert_clean(rockwood, streams, sink)
+    peak = rockwood.slices[0].map_queues[0].peak
+
+    rockwood, streams, sink = run_shared_bank("arrival", 12)
+    late = rockwood.slices[0].counters.slice["MAP_LATE"]
+    assert 1 in mismatches(streams, sink) and late
+
+    rockwood, streams, sink = run_shared_bank("read", 16)
+    full = rockwood.slices[0].map_queues[0].lost_full
+    assert full and 1 in mismatches(streams, sink)
+    rockwood, streams, sink = run_shared_bank("read", 16, depth=19)
+    assert_clean(rockwood, streams, sink)
+    return (f"10-slot client 12 blocks above rate (16 in about four cycles) on full bank 0, four times: "
+            f"5-slot neighbour whole, "
+            f"queue peak {peak}; arrival order: MAP_LATE {late}, neighbour broken; 16 above rate: {full} "
+            f"entries lost to the full 16-entry queue, neighbour broken, 19 entries hold it")
+
+
+# two line clients on the same receive slots
+
+def run_same_receive_slots(pass_through):
+    rockwood = Rockwood()
+    far_ends, all_streams = {}, {}
+    for port in (0, 1):
+        tables = rockwood.configure(port, line_mode=True)
+        tables.map_slots("rxmap", 0, {0: 0, 1: 0, 2: 0, 3: 0})
+        positions = [0, 1, 2, 3] if pass_through or port == 0 else [4, 5, 6, 7]
+        tables.provision(0, {0: positions}, {0: (2, 8)})
+        streams = {0: ClientStream(50 + port, 10 + port, 40, start=250)}
+        far_ends[port] = LineFarEnd({0: {0: 0, 1: 0, 2: 0, 3: 0}}, streams, start=120)
+        all_streams[port] = streams
+    destination = rockwood.configure(2)
+    routes = {k: (0, k) for k in range(4)}
+    if not pass_through:
+        routes.update({4 + k: (1, 4 + k) for k in range(4)})
+    route(destination, 0, routes, {slot: slot // 4 for slot in range(8)})
+
+    sink = Sink()
+    simulate(rockwood, 2500, far_ends, {2: sink}, {2200: quiet(*all_streams.values())})
+    return rockwood, all_streams, sink
+
+
+def test_same_receive_slots():
+    rockwood, streams, sink = run_same_receive_slots(False)
+    for port in (0, 1):
+        assert_clean(rockwood, streams[port], sink, {0: port})
+    sent = [len(streams[port][0].sent) for port in (0, 1)]
+
+    rockwood, streams, sink = run_same_receive_slots(True)
+    assert mismatches(streams[1], sink, {0: 1})
+    return f"both clients on receive slots 0-3 whole at destination ({sent} blocks); pass-through loses port 1's"
+
+
+# line port with gaps at +110 ppm and a misplaced marker
+
+def test_line_gaps_ppm():
+    rockwood = Rockwood()
+    source = rockwood.configure(0, line_mode=True)
+    destination = rockwood.configure(3)
+    receive = {slot: 0 if slot < 40 else 1 for slot in range(60)}
+    source.map_slots("rxmap", 0, receive)
+    source.provision(0, {0: list(range(40)), 1: list(range(40, 60))}, {0: (12, 100), 1: (6, 50)})
+    route(destination, 0, {p: (0, p) for p in range(60)}, receive)
+
+    streams = {0: ClientStream(60, 12, 12, start=250), 1: ClientStream(61, 13, 20, start=250)}
+    far_end = LineFarEnd({0: receive}, streams, gap_ppm=110, start=120)
+    far_end.misplace_at.add(20_007)
+    sink = Sink()
+    warm = 2000
+    inserted_at_warm = {}
+    piece = rockwood.slices[0]
+
+    skipped_at_warm = []
+
+    def mark():
+        inserted_at_warm.update({c: piece.counters.client[c]["INSERTED"] for c in (0, 1)})
+        skipped_at_warm.extend(piece.adapter.skipped)
+
+    length = 64_000
+    simulate(rockwood, length, {0: far_end}, {3: sink}, {warm: mark, length - 300: quiet(streams)})
+    assert_clean(rockwood, streams, sink)
+    assert piece.receive.locked and piece.counters.slice["RX_MISPLACED"] == 1
+    assert piece.adapter.skipped == skipped_at_warm
+    gaps = far_end.gaps
+    extra = {c: piece.counters.client[c]["INSERTED"] - inserted_at_warm[c] for c in (0, 1)}
+    deleted = {c: piece.counters.client[c]["DELETED"] for c in (0, 1)}
+    for client, count in ((0, 40), (1, 20)):
+        expected = gaps * count / CYCLES
+        assert abs(extra[client] - deleted[client] - expected) <= count, (extra, deleted, expected)
+        assert extra[client] > 0
+    return (f"{gaps} gaps in {length} cycles, insertions after warm-up {extra} against a deficit of "
+            f"{gaps * 40 / CYCLES:.1f} and {gaps * 20 / CYCLES:.1f} blocks (the fill swings by up to the slot count "
+            f"within a round), deletions {deleted}, no empty position or loss, one misplaced marker counted")
+
+
+# re-timer queue across a schedule switch
+
+def run_retimer_queue(depth, same_cycle_write=True):
+    rockwood = Rockwood(Options(retimer_queue_depth=depth, same_cycle_write=same_cycle_write))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3, line_mode=True)
+    slots = list(range(0, 60, 4))
+    for copy, first in ((0, 45), (1, 0)):
+        source.provision(copy, {0: list(range(first, first + 15))}, {0: (5, 20)})
+        route(destination, copy, {first + k: (0, slots[k]) for k in range(15)})
+    streams = {0: ClientStream(70, 14, 10)}
+    sink = Sink({slot: 0 for slot in slots})
+    simulate(rockwood, 900, {0: ClientPortSource(streams, {0: 15})}, {3: sink})
+    before = rockwood.slices[3].retimer.queues[0].peak
+    simulate(rockwood, 2100, {0: ClientPortSource(streams, {0: 15})}, {3: sink},
+             {900: rockwood.request_switch, 1800: quiet(streams)})
+    return rockwood, streams, sink, before
+
+
+def test_retimer_queue():
+    rockwood, streams, sink, before = run_retimer_queue(22)
+    after = rockwood.slices[3].retimer.queues[0].peak
+    assert_clean(rockwood, streams, sink)
+    assert before == 11 and after == 22
+
+    rockwood, streams, sink, _ = run_retimer_queue(11)
+    short = rockwood.slices[3].counters.slice["RT_LATE"]
+    assert short and mismatches(streams, sink)
+
+    rockwood, streams, sink, _ = run_retimer_queue(22, same_cycle_write=False)
+    registered = rockwood.slices[3].counters.slice["RT_LATE"]
+    assert registered
+    rockwood, streams, sink, _ = run_retimer_queue(23, same_cycle_write=False)
+    assert_clean(rockwood, streams, sink)
+    return (f"peak {before} with one schedule, {after} after 45-59 then 0-14 on lane 0, no loss; "
+            f"11 entries: RT_LATE {short}; 22 entries written only from earlier cycles: RT_LATE {registered}, "
+            f"23 needed")
+
+
+# re-timer read offset
+
+def run_transmit_offset(offset):
+    rockwood = Rockwood(Options(transmit_offset=offset))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3, line_mode=True)
+    source.provision(0, {0: [0]}, {0: (1, 3)})
+    route(destination, 0, {0: (0, 59)})
+    streams = {0: ClientStream(130, 31, 200, (3, 5))}
+    sink = Sink({59: 0})
+    simulate(rockwood, 1500, {0: ClientPortSource(streams, {0: 1})}, {3: sink}, {1200: quiet(streams)})
+    return rockwood, streams, sink
+
+
+def test_transmit_offset():
+    latency = Options().switch_latency
+    for offset in range(0, latency + 2):
+        assert_clean(*run_transmit_offset(offset))
+    rockwood, _, _ = run_transmit_offset(latency + 2)
+    faults = model_faults(rockwood)
+    assert faults
+    return (f"position 0 to slot 59: whole with the transmit calendar 0 to {latency + 1} cycles behind, "
+            f"{latency + 2} cycles behind reads the next use of the word: {faults}")
+
+
+# gap cycles hold the receive slot count
+
+def run_gaps(hold_on_gap):
+    rockwood = Rockwood(Options(hold_on_gap=hold_on_gap))
+    source = rockwood.configure(0, line_mode=True)
+    destination = rockwood.configure(3)
+    receive = {slot: (slot // 4) % 2 for slot in range(60)}
+    source.map_slots("rxmap", 0, receive)
+    owned = {c: [s for s in range(60) if receive[s] == c] for c in (0, 1)}
+    source.provision(0, owned, {0: (8, 32), 1: (8, 28)})
+    route(destination, 0, {p: (0, p) for p in range(60)}, receive)
+    streams = {0: ClientStream(80, 15, 10, start=250), 1: ClientStream(81, 16, 10, start=250)}
+    far_end = LineFarEnd({0: receive}, streams, gap_every=7, start=120)
+    sink = Sink()
+    simulate(rockwood, 3000, {0: far_end}, {3: sink}, {2600: quiet(streams)})
+    return rockwood, streams, sink, far_end
+
+
+def test_gap_holds_count():
+    rockwood, streams, sink, far_end = run_gaps(True)
+    assert_clean(rockwood, streams, sink)
+    rockwood, streams, sink, _ = run_gaps(False)
+    assert mismatches(streams, sink)
+    return (f"one gap in 7 cycles ({far_end.gaps} gaps): both clients whole; counting gaps: "
+            f"{mismatches(streams, sink)}")
+
+
+# receive owner map copy from the far end
+
+def run_far_end_copy(far_end_copy):
+    rockwood = Rockwood(Options(far_end_copy=far_end_copy))
+    source = rockwood.configure(0, line_mode=True)
+    destination = rockwood.configure(3)
+    calendars = {0: {s: 0 if s < 30 else 1 for s in range(60)}, 1: {s: 1 if s < 30 else 0 for s in range(60)}}
+    for copy in (0, 1):
+        source.map_slots("rxmap", copy, calendars[copy])
+        source.provision(copy, {0: list(range(30)), 1: list(range(30, 60))}, {0: (8, 40), 1: (8, 40)})
+        route(destination, copy, {p: (0, p) for p in range(60)}, {s: s // 30 for s in range(60)})
+    streams = {0: ClientStream(90, 17, 10, start=250), 1: ClientStream(91, 18, 10, start=250)}
+    far_end = LineFarEnd(calendars, streams, start=120)
+    far_end.copy_from_round = {40: 1}
+    sink = Sink()
+    simulate(rockwood, 2700, {0: far_end}, {3: sink}, {660: rockwood.request_switch, 2400: quiet(streams)})
+    return rockwood, streams, sink
+
+
+def test_far_end_copy():
+    rockwood, streams, sink = run_far_end_copy(True)
+    assert_clean(rockwood, streams, sink)
+    assert rockwood.slices[0].receive.copy == 1
+    rockwood, streams, sink = run_far_end_copy(False)
+    assert mismatches(streams, sink)
+    return (f"far end swaps its clients at its round 40, the switch takes effect at round 50: both whole; "
+            f"copy by switch copy: {mismatches(streams, sink)}")
+
+
+# resize that shrinks and grows clients carrying packets
+
+def run_resize(follow_next_position, options=None):
+    rockwood = Rockwood(options)
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+    before = {0: list(range(0, 20)), 1: list(range(20, 24)), 2: list(range(30, 40))}
+    after = {0: [0, 1], 1: list(range(2, 18)), 2: list(range(30, 40))}
+    source.provision(0, before, {0: (16, 30), 1: (4, 10), 2: (9, 20)})
+    route(destination, 0, {p: (0, p) for owned in before.values() for p in owned},
+          {p: c for c, owned in before.items() for p in owned})
+    moved = {0: 40, 1: 41}
+    slot_after = {p: moved.get(p, p - 2 if p < 18 else p) for owned in after.values() for p in owned}
+    owners_after = {slot_after[p]: c for c, owned in after.items() for p in owned}
+
+    streams = {0: ClientStream(100, 19, 45, (3, 4)), 1: ClientStream(101, 20, 40), 2: ClientStream(102, 21, 20)}
+    source_port = ClientPortSource(streams, {0: 20, 1: 4, 2: 10})
+    sink = Sink()
+    simulate(rockwood, 600, {0: source_port}, {3: sink})
+
+    source.provision(1, after, {0: (2, 5), 1: (12, 30), 2: (9, 20)})
+    route(destination, 1, {p: (0, slot) for p, slot in slot_after.items()}, owners_after)
+    assert not source.problems(0) and not source.problems(1)
+    assert not destination.problems(0) and not destination.problems(1)
+    assert rockwood.request_switch()
+    switch_round = rockwood.controller.accepted[0][1]
+    refusals = []
+
+    def second_request():
+        refusals.append(not rockwood.request_switch())
+        refusals.append(not rockwood.write_table(0, "txmap", 1, 0, 0))
+
+    def upstream_rates():
+        controller, adapter = rockwood.controller, rockwood.slices[0].adapter
+        for client in (0, 1):
+            copy = controller.select_copy(controller.current, adapter.states[client].next_round)
+            source_port.rates[client] = source.ctx[copy][client].count
+
+    events = {700: second_request, 2600: quiet(streams)}
+    if follow_next_position:
+        every = upstream_rates
+    else:
+        every = None
+        events[CYCLES * switch_round] = lambda: source_port.rates.update({0: 2, 1: 16})
+    simulate(rockwood, 3000, {0: source_port}, {3: sink}, events, every)
+    assert refusals == [True, True]
+    assert rockwood.controller.refused and rockwood.slices[0].refused
+    assert rockwood.controller.current.copy == 1 and not rockwood.controller.busy()
+    return rockwood, streams, sink, switch_round
+
+
+def test_resize():
+    rockwood, streams, sink, switch_round = run_resize(True)
+    assert not model_faults(rockwood)
+    for client, stream in streams.items():
+        assert [block for block in sink.flows[client] if block != ERROR_BLOCK] == stream.sent
+    underrun = rockwood.slices[0].counters.slice["MAP_UNDERRUN"]
+    assert losses(rockwood) == {"slice 0 MAP_UNDERRUN": underrun} and underrun > 0
+    sent = {c: len(streams[c].sent) for c in streams}
+
+    rockwood, streams, sink, _ = run_resize(True, Options(marks_fill="copy"))
+    assert_clean(rockwood, streams, sink)
+    counters = rockwood.slices[0].counters.client
+    changes = {c: (counters[c]["DELETED"], counters[c]["INSERTED"]) for c in streams}
+
+    rockwood, streams, sink, _ = run_resize(False)
+    at_switch = losses(rockwood)
+    assert at_switch
+    return (f"client 0 from 20 to 2 slots, client 1 from 4 to 16 at round {switch_round}, upstream rate by the copy "
+            f"of the next position: every block once and in order {sent}, but {underrun} error block inside a "
+            f"client 0 packet (MAP_UNDERRUN) with marks against the whole fill, none with marks against the fill "
+            f"of the next position's copy, (deleted, inserted) {changes}; second request and table write refused; "
+            f"upstream rate changed at round R instead: {at_switch}")
+
+
+# error cases
+
+def packets(blocks):
+    found, current = [], []
+    for block in blocks:
+        current.append(block)
+        if classify(block) == TERMINATE:
+            found.append(current)
+            current = []
+    return found
+
+
+def damaged_packets(sent, received):
+    # a damaged packet is a kept prefix followed by error blocks to its end
+    intact = 0
+    damaged = []
+    position = 0
+    for packet in packets(sent):
+        if received[position:position + len(packet)] == packet:
+            intact += 1
+            position += len(packet)
+            continue
+        start = position
+        members = set(packet)
+        while position < len(received) and received[position] in members:
+            position += 1
+        kept = received[start:position]
+        errors = 0
+        while position < len(received) and received[position] == ERROR_BLOCK:
+            position += 1
+            errors += 1
+        assert kept == packet[:len(kept)], "kept blocks of a damaged packet are not its prefix"
+        if position < len(received) and received[position] in members:
+            raise AssertionError("a damaged packet continues after its error blocks")
+        damaged.append((len(kept), errors))
+    assert position == len(received), "blocks received beyond the packets sent"
+    return intact, damaged
+
+
+def test_errors():
+    rockwood = Rockwood(Options(clients=4))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+    positions = {0: list(range(10)), 1: list(range(20, 30)), 3: list(range(40, 44))}
+    source.provision(0, positions, {0: (3, 9), 1: (3, 9), 3: (2, 6)})
+    route(destination, 0, {p: (0, p) for owned in positions.values() for p in owned},
+          {p: c for c, owned in positions.items() for p in owned})
+
+    streams = {c: ClientStream(110 + c, 22 + c, 20) for c in range(4)}
+    source_port = ClientPortSource(streams, {0: 10, 1: 10, 2: 4, 3: 4})
+    sink = Sink()
+    corrupt = {}
+
+    def foreign_tags():
+        for tag in (4, 5, 7):
+            source_port.foreign.append((tag, data_block(tag)))
+
+    def bad_sync():
+        stream = streams[1]
+        stream.open_packet(6)
+        stream.packet[2] = stream.packet[2] & ~0b11
+        corrupt["block"] = stream.packet[2]
+
+    events = {500: foreign_tags, 700: lambda: source_port.burst(0, 60, 70), 1100: bad_sync, 2600: quiet(streams)}
+    simulate(rockwood, 3000, {0: source_port}, {3: sink}, events)
+    piece = rockwood.slices[0]
+    counters = piece.counters
+    assert counters.slice["RX_BAD_TAG"] == 3
+    assert counters.client[2]["DROPPED"] == counters.client[2]["RX_BLOCKS"] > 0 and 2 not in sink.flows
+    assert counters.client[0]["DROPPED"] > 0 and counters.client[1]["DROPPED"] == 0
+
+    intact, damaged = damaged_packets(streams[0].sent, sink.flows[0])
+    assert intact > 10 and damaged[0][0] > 1 and damaged[0][1] > 0
+    assert all(kept == errors == 0 for kept, errors in damaged[1:])
+    assert counters.slice["RX_BAD_SYNC"] == 1
+    expected = [ERROR_BLOCK if block == corrupt["block"] else block for block in streams[1].sent]
+    assert sink.flows[1] == expected
+    assert sink.flows[3] == streams[3].sent
+    assert not model_faults(rockwood)
+    assert not counters.slice["MAP_LATE"] and not counters.slice["MAP_UNDERRUN"]
+    transmitted = rockwood.slices[3].counters.client
+    for client in (0, 1, 3):
+        assert transmitted[client]["TX_BLOCKS"] == len(sink.flows[client])
+        assert transmitted[client]["TX_ERRORS"] == sink.flows[client].count(ERROR_BLOCK)
+    return (f"tags 4, 5, 7 with CLIENTS 4: RX_BAD_TAG 3; unprovisioned client 2: {counters.client[2]['DROPPED']} "
+            f"dropped, none sent; 60-block over-burst: {counters.client[0]['DROPPED']} dropped, the packet keeps "
+            f"{damaged[0][0]} blocks and ends in {damaged[0][1]} error blocks, {len(damaged) - 1} following packet "
+            f"lost whole, {intact} others whole; bad sync header sent as an error block in place")
+
+
+# calendar switch control
+
+def test_switch_control():
+    rockwood = Rockwood()
+    controller = rockwood.controller
+    simulate(rockwood, 29 * CYCLES + 7)
+    assert controller.request()
+    simulate(rockwood, rockwood.cycle + 1)
+    assert controller.current.pending and controller.current.switch_round == 3
+    assert not rockwood.request_switch() and controller.refused
+    assert not rockwood.write_table(2, "ctx", 0, 0, None) and rockwood.slices[2].refused
+
+    clear = CYCLES * (29 + 6 + 5)
+    simulate(rockwood, clear - 1)
+    assert controller.current.pending and controller.current.copy == 0
+    assert not rockwood.request_switch()
+    simulate(rockwood, clear)
+    assert not controller.current.pending and controller.current.copy == 1
+    assert controller.current.round % 32 == 8
+    assert rockwood.request_switch()
+    return "request at round 29 gives R = 3, copy changes as round 8 (R + 5) starts, refusals up to its last cycle"
+
+
+# bursts that the store of a small client can take
+
+def drops_after_burst(count, burst, phase):
+    rockwood = Rockwood()
+    source = rockwood.configure(0)
+    source.provision(0, {0: [4 * k for k in range(count)]}, {0: (1, 2)})
+    streams = {0: ClientStream(120, 30, 10_000)}
+    source_port = ClientPortSource(streams, {0: count})
+    simulate(rockwood, 420, {0: source_port}, events={300 + phase: lambda: source_port.burst(0, burst)})
+    return rockwood.slices[0].counters.client[0]["DROPPED"]
+
+
+def largest_burst(count):
+    low, high = -1, 16
+    while low < high:
+        middle = (low + high + 1) // 2
+        if any(drops_after_burst(count, middle, phase) for phase in range(0, CYCLES, 2)):
+            high = middle - 1
+        else:
+            low = middle
+    return low
+
+
+def test_small_client_burst():
+    found = {count: largest_burst(count) for count in range(1, 9)}
+    assert found[2] < 16
+    return f"largest burst above rate without a drop by slot count, marks 1 and 2: {found}"
+
+
+CASES = [
+    ("steering to other lanes", test_steering),
+    ("positions 48 to 59 across a switch", test_last_cycle_positions),
+    ("5-bit rounds and the copy rule", test_round_aliasing),
+    ("burst into a shared bank", test_shared_bank_burst),
+    ("two line clients on the same receive slots", test_same_receive_slots),
+    ("line port at +110 ppm with a misplaced marker", test_line_gaps_ppm),
+    ("re-timer queue of 22", test_retimer_queue),
+    ("re-timer read offset", test_transmit_offset),
+    ("gap cycles hold the receive slot count", test_gap_holds_count),
+    ("receive owner map copy from the far end", test_far_end_copy),
+    ("resize with packets", test_resize),
+    ("bad tag, unprovisioned client, over-burst", test_errors),
+    ("switch control and refusals", test_switch_control),
+    ("burst bound of small clients", test_small_client_burst),
+]
+
+
+def main():
+    selected = sys.argv[1:]
+    failed = 0
+    begin = time.time()
+    for name, case in CASES:
+        if selected and not any(word in case.__name__ for word in selected):
+            continue
+        start = time.time()
+        try:
+            result = case()
+            print(f"pass  {name} ({time.time() - start:.1f} s): {result}")
+        except Exception as error:
+            failed += 1
+            print(f"FAIL  {name} ({time.time() - start:.1f} s): {type(error).__name__} {error}")
+    print(f"{failed} failed, {time.time() - begin:.1f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
