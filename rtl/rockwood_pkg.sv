@@ -58,7 +58,7 @@ package rockwood_pkg;
                                        input logic copy_in_force);
     logic [4:0] distance;
     distance = round - switch_round;
-    select_copy = (pending && !distance[4]) ? !copy_in_force : copy_in_force;
+    select_copy = (pending && distance < 5'd16) ? !copy_in_force : copy_in_force;
   endfunction
 
 endpackage
