@@ -38,50 +38,70 @@ module slice_registers (
   import rockwood_pkg::*;
 
   localparam int COUNTERS = 7 + 6 * CLIENTS;
+  localparam int LOW_W = 9;
+  localparam int HIGH_W = 32 - LOW_W;
 
-  logic                      request_q;
-  logic                      write_q;
-  logic [11:0]               address_q;
-  logic [31:0]               write_data_q;
-  logic [31:0]               write_data_late_q;
+  logic                            request_q;
+  logic                            write_q;
+  logic [11:0]                     address_q;
+  logic [31:0]                     write_data_q;
+  logic [31:0]                     write_data_late_q;
 
-  logic                      table_space;
-  logic                      table_copy;
-  logic [2:0]                table_index;
-  logic [4:0]                word;
-  logic                      table_mapped;
-  logic                      map_in_use;
-  logic                      table_locked;
-  logic                      refuse;
+  logic                            table_space;
+  logic                            table_copy;
+  logic [2:0]                      table_index;
+  logic [4:0]                      word;
+  logic                            table_mapped;
+  logic                            map_in_use;
+  logic                            table_locked;
+  logic                            refuse;
 
-  logic                      reply_q;
-  logic                      access_write_q;
-  logic                      table_write_q;
-  logic                      refuse_q;
-  logic [29:0]               word_select_q;
-  logic [1:0][5:0]           table_select_q;
-  logic [CLIENTS:0]          counter_group_q;
-  logic [6:0]                counter_kind_q;
-  logic                      control_select_q;
-  logic                      status_select_q;
+  logic                            reply_q;
+  logic                            access_write_q;
+  logic                            table_write_q;
+  logic                            refuse_q;
+  logic [29:0]                     word_select_q;
+  logic [1:0][5:0]                 table_select_q;
+  logic                            control_select_q;
+  logic                            status_select_q;
 
-  logic                      enable_q;
-  logic                      line_mode_q;
-  logic                      refused_q;
-  logic [31:0]               table_data;
+  logic                            enable_q;
+  logic                            line_mode_q;
+  logic                            refused_q;
+  logic [31:0]                     table_data;
 
-  logic [COUNTERS-1:0][2:0]  events;
-  logic [COUNTERS-1:0]       counter_select;
-  logic [COUNTERS-1:0][31:0] counter;
+  logic [COUNTERS-1:0][2:0]        events;
+  logic                            visiting;
+  logic [CLIENTS:0]                visit_group_q;
+  logic [6:0]                      visit_kind_q;
+  logic [CLIENTS:0]                visit_group_next;
+  logic [6:0]                      visit_kind_next;
+  logic [CLIENTS:0]                access_group;
+  logic [6:0]                      access_kind;
+  logic [CLIENTS:0]                select_group_q;
+  logic [6:0]                      select_kind_q;
+  logic [COUNTERS-1:0]             counter_select;
+  logic [COUNTERS-1:0][LOW_W-1:0]  counter_low;
+  logic [COUNTERS-1:0][HIGH_W-1:0] counter_high;
+  logic [COUNTERS-1:0]             counter_pending;
+  logic [COUNTERS-1:0]             counter_full;
+  logic [LOW_W-1:0]                selected_low;
+  logic [HIGH_W-1:0]               selected_high;
+  logic                            selected_pending;
+  logic                            selected_full;
+  logic [HIGH_W-1:0]               high_increment;
+  logic                            high_all_ones;
+  logic [HIGH_W-1:0]               high_data;
+  logic [31:0]                     counter_read;
 
-  logic [1:0][7:0][31:0]     rxmap_words;
-  logic [1:0][7:0][31:0]     swmap_words;
-  logic [1:0][7:0][31:0]     txmap_words;
-  logic [1:0][14:0][31:0]    poslist_words;
-  logic [1:0][29:0][31:0]    sched_words;
-  logic [31:0]               read_value;
-  logic                      ack_q;
-  logic [31:0]               read_data_q;
+  logic [1:0][7:0][31:0]           rxmap_words;
+  logic [1:0][7:0][31:0]           swmap_words;
+  logic [1:0][7:0][31:0]           txmap_words;
+  logic [1:0][14:0][31:0]          poslist_words;
+  logic [1:0][29:0][31:0]          sched_words;
+  logic [31:0]                     read_value;
+  logic                            ack_q;
+  logic [31:0]                     read_data_q;
 
   // access register at the pins
   always_ff @(posedge clk) begin
@@ -117,7 +137,7 @@ module slice_registers (
     endcase
   end
 
-  // the receive owner map copy that the far end has chosen is as locked as a pending switch
+  // on a line port the receive map copy in use by the far end takes no writes
   assign map_in_use = line_mode_q && table_index == 3'd0 && table_copy == rx_copy;
   assign table_locked = cal_switch_pending_q || map_in_use;
   assign refuse = request_q && write_q && table_space && table_mapped && table_locked;
@@ -145,13 +165,6 @@ module slice_registers (
       for (int index = 0; index < 6; index++) begin
         table_select_q[copy][index] <= table_space && table_copy == 1'(copy) && table_index == 3'(index);
       end
-    end
-    counter_group_q[0] <= address_q[11:4] == 8'h01;
-    for (int client = 0; client < CLIENTS; client++) begin
-      counter_group_q[client + 1] <= address_q[11:8] == 4'h1 && address_q[7:4] == 4'(client);
-    end
-    for (int kind = 0; kind < 7; kind++) begin
-      counter_kind_q[kind] <= address_q[3:0] == 4'(kind);
     end
     control_select_q <= address_q == 12'h000;
     status_select_q <= address_q == 12'h001;
@@ -277,47 +290,126 @@ module slice_registers (
     assign events[12 + 6 * client] = ev_tx_errors[client];
   end
 
-  // the low three bits take the events, and at most one carry a cycle goes on to the high bits
+  // Each counter adds its events into nine low bits and keeps their carry pending. A shared adder
+  // moves the pending carry of one counter a cycle into its high bits, visiting the counters in turn,
+  // and waits in register reply cycles. A turn is 63 visits and at most one cycle in three is a reply,
+  // so every counter is visited within 95 cycles, before 4 events a cycle carry out again (128 cycles).
+  if (7 * (CLIENTS + 1) * 3 / 2 >= (1 << LOW_W) / 4) begin : g_visit_check
+    $error("counters are visited too seldom for their low bits");
+  end
+
+  assign visiting = !(rst || reply_q);
+
+  always_comb begin
+    visit_kind_next = visit_kind_q;
+    visit_group_next = visit_group_q;
+    if (visiting) begin
+      visit_kind_next = {visit_kind_q[5:0], visit_kind_q[6]};
+      if (visit_kind_q[6]) begin
+        visit_group_next = {visit_group_q[CLIENTS-1:0], visit_group_q[CLIENTS]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      visit_group_q <= (CLIENTS+1)'(1);
+      visit_kind_q <= 7'd1;
+    end else begin
+      visit_group_q <= visit_group_next;
+      visit_kind_q <= visit_kind_next;
+    end
+  end
+
+  // counter selects for the next cycle, the access in a reply cycle and the visit otherwise
+  always_comb begin
+    access_group[0] = address_q[11:4] == 8'h01;
+    for (int client = 0; client < CLIENTS; client++) begin
+      access_group[client + 1] = address_q[11:8] == 4'h1 && address_q[7:4] == 4'(client);
+    end
+    for (int kind = 0; kind < 7; kind++) begin
+      access_kind[kind] = address_q[3:0] == 4'(kind);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_group_q <= request_q ? access_group : visit_group_next;
+    select_kind_q <= request_q ? access_kind : visit_kind_next;
+  end
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     localparam int GROUP = (index < 7) ? 0 : 1 + (index - 7) / 6;
     localparam int KIND = (index < 7) ? index : (index - 7) % 6;
-    logic        clear;
-    logic [3:0]  low_sum;
-    logic        high_full;
-    logic        saturate;
-    logic [2:0]  low_next;
-    logic [28:0] high_next;
+    logic           clear;
+    logic           visit;
+    logic [LOW_W:0] low_sum;
+    logic           pending_q;
+    logic           full_q;
 
-    assign counter_select[index] = counter_group_q[GROUP] && counter_kind_q[KIND];
+    assign counter_select[index] = select_group_q[GROUP] && select_kind_q[KIND];
+    assign visit = visiting && counter_select[index];
 
     // a write clears the counter and drops the events of its cycle
     assign clear = rst || (access_write_q && counter_select[index]);
-    assign low_sum = {1'b0, counter[index][2:0]} + {1'b0, events[index]};
-    assign high_full = &counter[index][31:3];
-    assign saturate = low_sum[3] && high_full;
-    assign low_next = clear ? 3'd0 : (saturate ? 3'd7 : low_sum[2:0]);
-    assign high_next = clear ? 29'd0 : counter[index][31:3] + 29'd1;
+    assign low_sum = {1'b0, counter_low[index]} + (LOW_W+1)'(events[index]);
 
     slice_registers_word #(
-      .WIDTH(3)
+      .WIDTH(LOW_W)
     ) u_low (
       .clk(clk),
       .scan_en(scan_en),
       .load(clear || events[index] != 3'd0),
-      .data(low_next),
-      .q(counter[index][2:0])
+      .data(clear ? LOW_W'(0) : low_sum[LOW_W-1:0]),
+      .q(counter_low[index])
     );
 
     slice_registers_word #(
-      .WIDTH(29)
+      .WIDTH(HIGH_W)
     ) u_high (
       .clk(clk),
       .scan_en(scan_en),
-      .load(clear || (low_sum[3] && !high_full)),
-      .data(high_next),
-      .q(counter[index][31:3])
+      .load(clear || (visit && pending_q)),
+      .data(high_data),
+      .q(counter_high[index])
     );
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        pending_q <= 1'b0;
+        full_q <= 1'b0;
+      end else begin
+        pending_q <= low_sum[LOW_W] || (pending_q && !visit);
+        full_q <= full_q || (visit && pending_q && high_all_ones);
+      end
+    end
+
+    assign counter_pending[index] = pending_q;
+    assign counter_full[index] = full_q;
   end
+
+  // the selected counter, for a visit or for a register access
+  always_comb begin
+    selected_low = '0;
+    selected_high = '0;
+    selected_pending = 1'b0;
+    selected_full = 1'b0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      selected_low = selected_low | (counter_low[index] & {LOW_W{counter_select[index]}});
+      selected_high = selected_high | (counter_high[index] & {HIGH_W{counter_select[index]}});
+      selected_pending = selected_pending | (counter_pending[index] && counter_select[index]);
+      selected_full = selected_full | (counter_full[index] && counter_select[index]);
+    end
+  end
+
+  assign high_increment = selected_high + HIGH_W'(1);
+  assign high_all_ones = &selected_high;
+
+  // clears load zero, in reset and in reply cycles, when no visit is made
+  assign high_data = visiting ? (high_increment | {HIGH_W{high_all_ones}}) : HIGH_W'(0);
+
+  // a read adds the carry that still waits for its visit
+  assign counter_read = (selected_full || (selected_pending && high_all_ones)) ? 32'hFFFF_FFFF
+                      : {selected_pending ? high_increment : selected_high, selected_low};
 
   // read words as packed in the register map
   for (genvar copy = 0; copy < 2; copy++) begin : g_words
@@ -355,10 +447,8 @@ module slice_registers (
         read_value = read_value | (sched_words[copy][index] & {32{table_select_q[copy][4] && word_select_q[index]}});
       end
     end
-    for (int index = 0; index < COUNTERS; index++) begin
-      read_value = read_value | (counter[index] & {32{counter_select[index]}});
-    end
     read_value = read_value
+               | counter_read
                | ({30'd0, line_mode_q, enable_q} & {32{control_select_q}})
                | ({23'd0, refused_q, 5'd0, rx_copy, cal_copy_q, rx_locked} & {32{status_select_q}});
   end

@@ -53,6 +53,7 @@ module slot_retimer (
   logic [3:0]            cycle_delay_q;
   logic                  copy_delay_q;
 
+  logic                  clear;
   logic [3:0][3:0]       bank_lost;
   logic [3:0]            lane_lost;
   logic [2:0]            late_count;
@@ -114,9 +115,12 @@ module slot_retimer (
 
   assign sw_out_sel = select_q;
 
+  // a disabled slice holds its data path in reset, so that no old block is sent after it is enabled again
+  assign clear = rst || !ctl_enable;
+
   // entries follow the switch pipeline
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       valid_delay_q <= '0;
     end else begin
       valid_delay_q <= valid_q;
@@ -184,7 +188,7 @@ module slot_retimer (
       .BANK(bank)
     ) u_bank (
       .clk(clk),
-      .rst(rst),
+      .clear(clear),
       .scan_en(scan_en),
       .entry_valid(valid_delay_q),
       .entry_bank(delay_bank),
@@ -210,7 +214,7 @@ module slot_retimer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       late_q <= 3'd0;
     end else begin
       late_q <= late_count;

@@ -2,7 +2,7 @@ module slot_retimer_bank #(
   parameter int BANK = 0
 ) (
   input  logic             clk,
-  input  logic             rst,
+  input  logic             clear,
   input  logic             scan_en,
   input  logic [3:0]       entry_valid,
   input  logic [3:0][1:0]  entry_bank,
@@ -116,7 +116,7 @@ module slot_retimer_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       hit_q <= '0;
       hits_at_least_q <= '0;
     end else begin
@@ -177,7 +177,7 @@ module slot_retimer_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       tail_q <= PLACES'(1);
       tail_column_q <= 4'd1;
       occupancy_q <= 5'd0;
@@ -254,21 +254,22 @@ module slot_retimer_bank #(
   assign head_entry = bypass_q ? arriving_entry : stored_entry;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       head_q <= PLACES'(1);
       head_column_q <= 4'd1;
       write_enable_q <= 1'b0;
+      write_round_select_q <= '0;
     end else begin
       head_q <= rotate(head_q, {2'd0, pop_q});
       head_column_q <= rotate_column(head_column_q, {1'b0, pop_q});
       write_enable_q <= pop_q;
+      for (int round = 0; round < 4; round++) begin
+        write_round_select_q[round] <= pop_q && head_entry[71:70] == 2'(round);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int round = 0; round < 4; round++) begin
-      write_round_select_q[round] <= pop_q && head_entry[71:70] == 2'(round);
-    end
     for (int cycle = 0; cycle < 15; cycle++) begin
       write_cycle_select_q[cycle] <= head_entry[69:66] == 4'(cycle);
     end
@@ -279,7 +280,7 @@ module slot_retimer_bank #(
 
   // written flags and sync headers beside the bank
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       written_q <= '0;
     end else begin
       for (int round = 0; round < 4; round++) begin
@@ -327,7 +328,7 @@ module slot_retimer_bank #(
 
   // read pipeline, macro data registered before use
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       read_written_q <= 1'b0;
       read_written_late_q <= 1'b0;
     end else begin
