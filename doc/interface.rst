@@ -151,7 +151,11 @@ a client with slot count n and high mark h absorbs a burst of 3n - h - 2
 blocks above its rate in any window; the two are the positions inside
 the adapter's horizon. A client of one slot therefore cannot burst. The blocks for one bank (the clients' positions on one lane)
 may exceed one a cycle by at most 16 in any window, which the bank's write
-queue holds. Blocks beyond either bound are dropped and counted, and the
+queue holds. On a lane whose 15 positions are all owned the bank can never
+write ahead of its reads, so a client's fill above the level it reached
+while positions went empty stays in the queue. The marks must therefore
+keep the sum of (h - l) times the client's share of its positions on that
+lane within 16 over the lane's clients. Blocks beyond either bound are dropped and counted, and the
 packet ends in error blocks.
 
 Line port
