@@ -1,0 +1,92 @@
+{
+  "top": "rockwood",
+  "files": [
+    "rtl/rockwood_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/regfile_64x64.sv",
+    "rtl/client_adapter_fill.sv",
+    "rtl/client_adapter_queue.sv",
+    "rtl/client_adapter.sv",
+    "rtl/calendar_mapper.sv",
+    "rtl/slot_retimer_bank.sv",
+    "rtl/slot_retimer.sv",
+    "rtl/client_rebuilder.sv",
+    "rtl/slice_registers_word.sv",
+    "rtl/slice_registers.sv",
+    "rtl/port_slice.sv",
+    "rtl/slot_switch_lane.sv",
+    "rtl/slot_switch.sv",
+    "rtl/calendar_controller.sv",
+    "rtl/register_hub.sv",
+    "rtl/rockwood.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.853333,
+      "target_ns": 0.853333
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rockwood_tb",
+    "files": [
+      "tb/rockwood_tb_pkg.sv",
+      "tb/rockwood_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=cross",
+      "+test=lastcycle",
+      "+test=resize",
+      "+test=burst",
+      "+test=ppm",
+      "+test=errors",
+      "+test=resets",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "macros": [
+    "fakeregfile_64x64",
+    "port_slice"
+  ],
+  "flow": {
+    "config": "flow/rockwood.mk",
+    "sdc": [
+      "constraints/rockwood_func.sdc"
+    ]
+  },
+  "inc": [],
+  "spec": "doc/specification.rst",
+  "model": "model/rockwood.py",
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

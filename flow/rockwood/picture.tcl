@@ -1,0 +1,14 @@
+source flow/rockwood/views.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs [list $slice_views/port_slice.lef]] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells, slices and pins, without the supply mesh that would hide them
+save_image -resolution 0.25 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Misc/Scale bar} true} \
+  $::env(PICTURE_OUT)
