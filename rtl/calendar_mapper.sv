@@ -84,9 +84,9 @@ module calendar_mapper
     end
   end
 
-  // a write wins over the read that clears the same word
+  // a write wins over the read that clears the same word, and a disabled slice clears every flag
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !ctl_enable) begin
       written <= '0;
     end else begin
       written <= hit_write | (written & ~{4{hit_read}});

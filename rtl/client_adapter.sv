@@ -23,6 +23,7 @@ module client_adapter
   output logic [3:0][5:0]               map_write_address,
   output logic [3:0][65:0]              map_write_block,
   output logic                          rx_locked,
+  output logic                          receive_copy,
   output logic [2:0]                    ev_rx_misplaced,
   output logic [2:0]                    ev_rx_bad_sync,
   output logic [2:0]                    ev_rx_bad_tag,
@@ -54,11 +55,25 @@ module client_adapter
     rx_boundary_q <= rx_boundary;
   end
 
+  // data path clear, held one cycle past enable so that the fill flags settle at an empty level
+  logic enable_q;
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= ctl_enable;
+    end
+  end
+
+  assign clear = rst || !ctl_enable || !enable_q;
+
   // line port marker lock
   logic       line_active;
-  logic       locked;
+  logic       held;
+  logic       suspended;
   logic [3:0] receive_count;
-  logic       receive_copy;
   logic       candidate_valid;
   logic [3:0] candidate_count;
   logic [1:0] candidate_seen;
@@ -68,6 +83,8 @@ module client_adapter
   logic       at_candidate;
   logic       adopt;
   logic       misplaced;
+  logic       receiving;
+  logic       suspend_next;
   logic [3:0] slot_cycle;
   logic       slot_copy;
 
@@ -75,24 +92,31 @@ module client_adapter
     line_active = ctl_enable && ctl_line_mode;
     busy_cycle = |rx_valid_q;
     marker = rx_boundary_q && busy_cycle;
-    at_phase = locked && (receive_count == 4'd0);
+    at_phase = held && (receive_count == 4'd0);
     at_candidate = candidate_valid && (candidate_count == 4'd0);
     adopt = marker && !at_phase && at_candidate && (candidate_seen == 2'd2);
-    misplaced = marker && locked && !at_phase;
+    misplaced = marker && held && !at_phase;
+    suspend_next = marker ? misplaced && !adopt : suspended;
+    receiving = adopt || (held && (marker ? at_phase : !suspended));
     slot_cycle = adopt ? 4'd0 : receive_count;
-    slot_copy = ((marker && at_phase) || adopt) ? rx_tag_q[0] : receive_copy;
+    slot_copy = (marker && (at_phase || adopt)) ? rx_tag_q[0] : receive_copy;
   end
 
+  // a misplaced marker suspends receive until a marker at the held phase or an adopted new phase
   always_ff @(posedge clk) begin
     if (rst || !line_active) begin
-      locked <= 1'b0;
+      held <= 1'b0;
+      suspended <= 1'b0;
+      rx_locked <= 1'b0;
       receive_count <= 4'd0;
       receive_copy <= 1'b0;
       candidate_valid <= 1'b0;
       candidate_count <= 4'd0;
       candidate_seen <= 2'd0;
     end else if (busy_cycle) begin
-      locked <= locked || adopt;
+      held <= held || adopt;
+      suspended <= suspend_next;
+      rx_locked <= (held || adopt) && !suspend_next;
       receive_count <= adopt ? 4'd1 : next_cycle(receive_count);
       receive_copy <= slot_copy;
       if (marker && !at_phase && !at_candidate) begin
@@ -111,8 +135,6 @@ module client_adapter
     end
   end
 
-  assign rx_locked = locked;
-
   // client lookup and block class
   logic [3:0][3:0] owner;
   logic [3:0]      taken;
@@ -129,7 +151,7 @@ module client_adapter
       end
       if (ctl_line_mode) begin
         client[l] = owner[l][2:0];
-        taken[l] = line_active && (locked || adopt) && rx_valid_q[l] && owner[l][3] && (32'(owner[l][2:0]) < CLIENTS);
+        taken[l] = line_active && receiving && rx_valid_q[l] && owner[l][3] && (32'(owner[l][2:0]) < CLIENTS);
         bad_tag[l] = 1'b0;
       end else begin
         client[l] = rx_tag_q[3 * l +: 3];
@@ -210,7 +232,7 @@ module client_adapter
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !ctl_enable) begin
+    if (clear) begin
       packet <= '0;
     end else begin
       packet <= packet_next;
@@ -239,7 +261,7 @@ module client_adapter
   logic [3:0][64:0]        decide_block;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       decide_owned <= '0;
     end else begin
       decide_owned <= owned;
@@ -314,6 +336,39 @@ module client_adapter
   logic [CLIENTS-1:0][7:0] fourth_2;
   logic [CLIENTS-1:0]      next_empty_2;
 
+  // Rounds before the switch round are counted apart when the window holds both copies, so that
+  // the marks of the new copy see only the new positions.
+  logic                    split_2;
+  logic [CLIENTS-1:0][7:0] older_2;
+  logic [CLIENTS-1:0][8:0] delete_base_2;
+  logic [CLIENTS-1:0][8:0] insert_base_2;
+
+  always_ff @(posedge clk) begin
+    logic split;
+    logic [2:0] older_rounds;
+    split = horizon_copy_3[3] != horizon_copy_3[0];
+    older_rounds[0] = split && (horizon_copy_3[1] != horizon_copy_3[0]);
+    older_rounds[1] = split && (horizon_copy_3[1] == horizon_copy_3[0]) && (horizon_copy_3[2] != horizon_copy_3[0]);
+    older_rounds[2] = split && (horizon_copy_3[2] == horizon_copy_3[0]);
+    split_2 <= split;
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic [7:0] older;
+      older = 8'd0;
+      if (older_rounds[0]) begin
+        older = 8'(count_3[c][0]);
+      end
+      if (older_rounds[1]) begin
+        older = 8'(count_3[c][0]) + 8'(count_3[c][1]);
+      end
+      if (older_rounds[2]) begin
+        older = 8'(count_3[c][0]) + 8'(count_3[c][1]) + 8'(count_3[c][2]);
+      end
+      older_2[c] <= older;
+      delete_base_2[c] <= 9'(older) + 9'(ctx[horizon_copy_3[3]][c][31:24]) + 9'd1;
+      insert_base_2[c] <= 9'(older) + 9'(ctx[horizon_copy_3[3]][c][23:16]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     horizon_phase_2 <= horizon_phase_3;
     horizon_round_2 <= horizon_round_3;
@@ -354,6 +409,9 @@ module client_adapter
   logic [CLIENTS-1:0][8:0] far_mark_1;
   logic [CLIENTS-1:0][8:0] delete_mark_1;
   logic [CLIENTS-1:0][8:0] insert_mark_1;
+  logic [CLIENTS-1:0][8:0] older_mark_1;
+  logic [CLIENTS-1:0][8:0] delete_new_mark_1;
+  logic [CLIENTS-1:0][8:0] insert_new_mark_1;
 
   always_ff @(posedge clk) begin
     horizon_round_1 <= horizon_round_2;
@@ -373,6 +431,9 @@ module client_adapter
       far_mark_1[c] <= 9'(fourth_2[c] - 8'(rank)) + 9'(reads_1[c]);
       delete_mark_1[c] <= 9'(ctx[horizon_copy_2[0]][c][31:24]) + 9'd1 + 9'(reads_1[c]);
       insert_mark_1[c] <= 9'(ctx[horizon_copy_2[0]][c][23:16]) + 9'(reads_1[c]);
+      older_mark_1[c] <= (split_2 ? 9'(older_2[c] - 8'(rank)) : 9'd0) + 9'(reads_1[c]);
+      delete_new_mark_1[c] <= delete_base_2[c] - (split_2 ? 9'(rank) : 9'd0) + 9'(reads_1[c]);
+      insert_new_mark_1[c] <= insert_base_2[c] - (split_2 ? 9'(rank) : 9'd0) + 9'(reads_1[c]);
     end
   end
 
@@ -413,7 +474,7 @@ module client_adapter
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
     client_adapter_fill u_fill (
       .clk(clk),
-      .rst(rst),
+      .rst(clear),
       .present(decide_owned[c]),
       .idle_outside(decide_idle[c]),
       .reads(reads_0[c]),
@@ -421,6 +482,9 @@ module client_adapter
       .far_mark(far_mark_1[c]),
       .delete_mark(delete_mark_1[c]),
       .insert_mark(insert_mark_1[c]),
+      .older_mark(older_mark_1[c]),
+      .delete_new_mark(delete_new_mark_1[c]),
+      .insert_new_mark(insert_new_mark_1[c]),
       .fill(fill[c]),
       .kept(fill_kept[c]),
       .inserted(fill_inserted[c]),
@@ -457,7 +521,7 @@ module client_adapter
       left_2 = 8'd0;
       list_offset = '0;
       for (int c = 0; c < CLIENTS; c++) begin
-        if (decide_owned[c][k]) begin
+        if (decide_client[k] == 3'(c)) begin
           kept[k] = fill_kept[c][k];
           inserted[k] = fill_inserted[c][k];
           deleted[k] = fill_deleted[c][k];
@@ -497,7 +561,7 @@ module client_adapter
   logic [3:0][64:0]     place_block;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       place_kept <= 4'd0;
       place_inserted <= 4'd0;
       place_deleted <= 4'd0;
@@ -552,7 +616,7 @@ module client_adapter
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !ctl_enable) begin
+    if (clear) begin
       error_mode <= '0;
     end else begin
       error_mode <= error_next;
@@ -580,7 +644,7 @@ module client_adapter
   logic [3:0][64:0] list_block;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       list_valid <= 4'd0;
     end else begin
       list_valid <= place_kept;
@@ -612,31 +676,34 @@ module client_adapter
     end
   end
 
-  // switch position, bank and word
-  logic [3:0]       stage_valid;
-  logic [3:0][1:0]  stage_bank;
+  // switch position, and the requests to each bank
+  logic [3:0][5:0]  list_position;
+  logic [3:0][3:0]  stage_request;
   logic [3:0][6:0]  stage_key;
   logic [3:0][64:0] stage_block;
 
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      list_position[k] = 6'd0;
+      for (int e = 0; e < 60; e++) begin
+        if (list_index[k] == 6'(e)) begin
+          list_position[k] = poslist[list_copy[k]][e];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 4'd0;
-    end else begin
-      stage_valid <= list_valid;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        stage_request[b][k] <= !clear && list_valid[k] && (list_position[k][1:0] == 2'(b));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic [5:0] position;
-      position = 6'd0;
-      for (int e = 0; e < 60; e++) begin
-        if (list_index[k] == 6'(e)) begin
-          position = poslist[list_copy[k]][e];
-        end
-      end
-      stage_bank[k] <= position[1:0];
-      stage_key[k] <= {list_round[k], position[5:2]};
+      stage_key[k] <= {list_round[k], list_position[k][5:2]};
     end
     stage_block <= list_block;
   end
@@ -646,32 +713,25 @@ module client_adapter
   logic [3:0][64:0] bank_block;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [3:0] request;
-    logic [5:0] next_read_word;
+    logic [5:0] later_read_word;
 
-    // word that the mapper reads in the next cycle, one copy for each queue
+    // word that the mapper reads in two cycles, one copy for each queue
     always_ff @(posedge clk) begin
-      if (cal_phase_q >= 4'd9) begin
-        next_read_word <= {cal_round_q[1:0] + 2'd1, cal_phase_q - 4'd9};
+      if (cal_phase_q >= 4'd8) begin
+        later_read_word <= {cal_round_q[1:0] + 2'd1, cal_phase_q - 4'd8};
       end else begin
-        next_read_word <= {cal_round_q[1:0], cal_phase_q + 4'd6};
-      end
-    end
-
-    always_comb begin
-      for (int k = 0; k < 4; k++) begin
-        request[k] = stage_valid[k] && (stage_bank[k] == 2'(b));
+        later_read_word <= {cal_round_q[1:0], cal_phase_q + 4'd7};
       end
     end
 
     client_adapter_queue u_queue (
       .clk(clk),
-      .rst(rst),
+      .rst(clear),
       .scan_en(scan_en),
-      .request(request),
+      .request(stage_request[b]),
       .request_key(stage_key),
       .request_block(stage_block),
-      .read_word(next_read_word),
+      .later_word(later_read_word),
       .write_enable(map_write_enable[b]),
       .write_address(map_write_address[b]),
       .write_block(bank_block[b]),

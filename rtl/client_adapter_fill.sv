@@ -8,6 +8,9 @@ module client_adapter_fill (
   input  logic [8:0]      far_mark,
   input  logic [8:0]      delete_mark,
   input  logic [8:0]      insert_mark,
+  input  logic [8:0]      older_mark,
+  input  logic [8:0]      delete_new_mark,
+  input  logic [8:0]      insert_new_mark,
   output logic [7:0]      fill,
   output logic [3:0]      kept,
   output logic [3:0]      inserted,
@@ -98,6 +101,11 @@ module client_adapter_fill (
     end
   endfunction
 
+  // Marks by copy. Once fill + m reaches the older positions, the new copy's marks apply, raised
+  // by those positions.
+  logic [15:0]     older_reach;
+  logic [7:0]      older_zero;
+
   // every outcome b of the final offset
   logic [15:0]     far_reach;
   logic [15:0]     above_reach;
@@ -114,14 +122,18 @@ module client_adapter_fill (
 
   always_comb begin
     far_reach = reach(fill, far_mark);
-    above_reach = reach(fill, delete_mark);
-    below_reach = ~reach(fill, insert_mark);
+    older_reach = reach(fill, older_mark);
+    above_reach = reach(fill, delete_new_mark) | (reach(fill, delete_mark) & ~older_reach);
+    below_reach = (older_reach & ~reach(fill, insert_new_mark)) | (~older_reach & ~reach(fill, insert_mark));
     for (int a = 0; a < 8; a++) begin
       far_zero[a] = far_mark <= 9'(a) + {6'd0, reads};
+      older_zero[a] = older_mark <= 9'(a) + {6'd0, reads};
     end
     for (int a = 0; a < 7; a++) begin
-      above_zero[a] = delete_mark <= 9'(a) + {6'd0, reads};
-      below_zero[a] = insert_mark > 9'(a) + {6'd0, reads};
+      above_zero[a] = (delete_new_mark <= 9'(a) + {6'd0, reads})
+                      || (!older_zero[a] && (delete_mark <= 9'(a) + {6'd0, reads}));
+      below_zero[a] = older_zero[a] ? (insert_new_mark > 9'(a) + {6'd0, reads})
+                                    : (insert_mark > 9'(a) + {6'd0, reads});
     end
     for (int b = 0; b < 9; b++) begin
       logic [4:0] step;

@@ -5,7 +5,7 @@ module client_adapter_queue (
   input  logic [3:0]       request,
   input  logic [3:0][6:0]  request_key,
   input  logic [3:0][64:0] request_block,
-  input  logic [5:0]       read_word,
+  input  logic [5:0]       later_word,
   output logic             write_enable,
   output logic [5:0]       write_address,
   output logic [64:0]      write_block,
@@ -25,14 +25,16 @@ module client_adapter_queue (
   logic [15:0][64:0] entry_block;
   logic [119:0]      earlier;
 
-  // an entry is late once the mapper reads its word in the next cycle
+  // An entry is late once the mapper reads its word in the next cycle. The match is registered a
+  // cycle early against the word after, to keep the key compare off the grant path.
+  logic [15:0] due;
   logic [15:0] late;
   logic [15:0] eligible;
   logic [15:0] grant;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      late[i] = valid[i] && (entry_key[i][5:0] == read_word);
+      late[i] = valid[i] && due[i];
       eligible[i] = valid[i] && !late[i];
     end
     for (int i = 0; i < 16; i++) begin
@@ -211,6 +213,20 @@ module client_adapter_queue (
 
   always_ff @(posedge clk) begin
     earlier <= earlier_next;
+  end
+
+  logic [3:0] request_due;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      request_due[k] = request_key[k][5:0] == later_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      due[i] <= insert[i] ? |(take[i] & request_due) : (entry_key[i][5:0] == later_word);
+    end
   end
 
   always_ff @(posedge clk) begin

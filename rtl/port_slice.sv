@@ -63,6 +63,7 @@ module port_slice
   logic [1:0][CLIENTS-1:0][31:0] ctx;
   logic [1:0][59:0][9:0]         sched;
   logic                          rx_locked;
+  logic                          receive_copy;
   logic [2:0]                    ev_rx_misplaced;
   logic [2:0]                    ev_rx_bad_sync;
   logic [2:0]                    ev_rx_bad_tag;
@@ -90,6 +91,7 @@ module port_slice
     .cal_switch_pending_q(cal_switch_pending_q),
     .cal_copy_q(cal_copy_q),
     .rx_locked(rx_locked),
+    .rx_copy(receive_copy),
     .ev_rx_misplaced(ev_rx_misplaced),
     .ev_rx_bad_sync(ev_rx_bad_sync),
     .ev_rx_bad_tag(ev_rx_bad_tag),
@@ -142,6 +144,7 @@ module port_slice
     .map_write_address(map_write_address),
     .map_write_block(map_write_block),
     .rx_locked(rx_locked),
+    .receive_copy(receive_copy),
     .ev_rx_misplaced(ev_rx_misplaced),
     .ev_rx_bad_sync(ev_rx_bad_sync),
     .ev_rx_bad_tag(ev_rx_bad_tag),
