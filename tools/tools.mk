@@ -1,0 +1,17 @@
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_THREADS := 4
+SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route: one script a session, no init file
+PNR_TOOL := laypnr
+PNR_THREADS := 4
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# simulation
+SIM_TOOL := poppy
+SIM_RUN = $(SIM_TOOL) sim
+
+# equivalence
+EQUIV_TOOL := eqcheck
+EQUIV_RUN = $(EQUIV_TOOL) --config
