@@ -15,3 +15,5 @@ SIM_RUN = $(SIM_TOOL) sim
 # equivalence
 EQUIV_TOOL := eqcheck
 EQUIV_RUN = $(EQUIV_TOOL) --config
+
+include tools/equiv.mk
