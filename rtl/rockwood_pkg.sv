@@ -1,7 +1,7 @@
 package rockwood_pkg;
 
   // client contexts per port
-  parameter int CLIENTS = 8;
+  parameter int CLIENTS = 4;
 
   // calendar geometry
   parameter int LANES = 4;

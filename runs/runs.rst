@@ -1,0 +1,51 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS with 5% derates and
+the SDC's uncertainty (setup) and at FF (hold), in ps; clocks are ideal
+before the clock tree. Area is standard-cell area in um2 without macros.
+Each run's record is in this folder under its number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - 01
+     - port_slice
+     - synthesis, ``CLIENTS`` 8 and 4
+     - +7 (estimate)
+     -
+     -
+     -
+     -
+     - 94,982 / 81,580
+     - 17,209 / 15,458
+   * - 02
+     - port_slice
+     - detailed placement (``CLIENTS`` 8)
+     - -2.8
+     - -2.8
+     - -10.1
+     -
+     -
+     - 102,392
+     - 17,887
+   * - 03
+     - rockwood
+     - detailed placement and global route trial
+     - +75.3
+     - 0
+     - -0.1
+     - 1,266 edges by 1 track
+     -
+     - 23,344
+     -
