@@ -8,6 +8,9 @@ PNR_TOOL := laypnr
 PNR_THREADS := 4
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# the tree builder spends skew on timing unless it is bounded
+PNR_CTS_OPTIONS := -max_skew 30
+
 # simulation
 SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
