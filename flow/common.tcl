@@ -52,8 +52,14 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# fill of both flavours: a gap beside an SLVT cell takes SLVT fill, whose implant matches
+set fill_cells {}
+foreach flavour {R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # views and parasitics for a layout session
 # roles: a list such as {slow fast}; one role gives a session without named corners
@@ -86,7 +92,7 @@ proc set_parasitics {} {
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
 }
 
-# slack, area and cells of a stage; cells leave out taps and banks
+# slack, area and cells of a stage; cells leave out taps, fill and banks
 proc report_summary {} {
   report_worst_slack -max
   report_tns
@@ -102,7 +108,7 @@ proc report_summary {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [string match TAPCELL* $name]} {
+    if {[$master isBlock] || [string match TAPCELL* $name] || [lsearch -exact $::fill_cells $name] >= 0} {
       continue
     }
     incr cells

@@ -28,8 +28,9 @@ foreach line [split $text "\n"] {
 }
 close $sink
 
+# the routed wires, read again after the constraints, whose port loads need them
+read_spef $::env(ABSTRACT_SPEF)
 set ::clock_tree_built 1
 read_sdc $undriven
-set_parasitics
-estimate_parasitics -placement
+read_spef $::env(ABSTRACT_SPEF)
 write_timing_model -library_name port_slice_$view -cell_name port_slice $::env(ABSTRACT_OUT)

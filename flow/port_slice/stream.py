@@ -1,0 +1,48 @@
+import os
+import re
+import sys
+
+import klayout.db as db
+
+top_name = os.environ["STREAM_TOP"]
+allowed_empty = re.compile(os.environ.get("STREAM_EMPTY", "^$"))
+
+# layer map and DEF options of the platform, with the LEF files given in full, because the
+# technology file names its LEF relative to the DEF's folder and vias go missing otherwise
+technology = db.Technology()
+technology.load(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/KLayout/asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in os.environ["STREAM_LEFS"].split()]
+
+layout = db.Layout()
+layout.read(os.environ["STREAM_DEF"], options)
+top = layout.cell(top_name)
+
+# the cells' LEF views give way to their layouts, vias stay
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in os.environ["STREAM_CELLS"].split():
+    layout.read(path)
+
+merged = db.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top_name).copy_tree(top)
+
+errors = 0
+for cell in merged.each_cell():
+    if cell.name == top_name:
+        continue
+    if cell.is_empty():
+        if allowed_empty.match(cell.name):
+            print(f"empty cell {cell.name}: the kit has no layout for it")
+        else:
+            print(f"error: cell {cell.name} has no layout")
+            errors += 1
+    if cell.parent_cells() == 0:
+        print(f"error: cell {cell.name} is placed nowhere")
+        errors += 1
+
+merged.write(os.environ["STREAM_OUT"])
+print(f"wrote {os.environ['STREAM_OUT']}: {sum(1 for _ in merged.each_cell())} cells")
+sys.exit(1 if errors else 0)
