@@ -421,16 +421,84 @@ write of one word in one cycle read the old data. ``clock_gate`` wraps the
 integrated clock gate and ``sync_cell`` a two-flop synchronizer. Nothing
 else instantiates a kit cell or macro.
 
+Floorplan
+---------
+
+The die is 684.1 x 428.0 um, 1.60:1. Slices 0, 1 and 2 form the south row
+from west to east and slices 3, 4 and 5 the north row, mirrored about the
+x axis so that every slice has its PHY edge at the die edge and its spine
+edge at the spine. Slices sit on a grid of 0.432 um, common to the 0.054
+um sites and the 0.048 um M5 tracks, so that every slice pin lies on the
+track of its die pin; this leaves channels of 9.666 um between the slices
+of a row, within the 10 um limit.
+
+The spine is 99.9 um high. Its busiest cut lies inside the four lane groups
+at its middle: about 1,584 data wires, their selects and the ``cfg_``,
+``cal_`` and scan wires to the far slices, about 1,800 in all. They run on
+horizontal M4 and M6 only, because M7 is vertical and no top wire runs
+horizontally over a slice; at 20.8 and 15.6 tracks a micron and half of
+them used, the cut needs about 100 um. The lane groups sit side by side,
+lane 0 westmost, over the middle slice column; the calendar controller and
+the register hub sit at the west end beside the west-edge pins. A north
+strip of 25.1 um above the north row and an east strip of 25 um beside
+slice 5 are kept free of top logic other than port buffers, for the ECO
+route of port 5, and a south strip of 5.4 um holds the port buffers of
+ports 0 to 2.
+
+The slice core is 211.086 x 146.61 um (30,947 um2), which is the synthesized
+cell area with four client contexts (15,458 um2) and the eight banks
+(1,873 um2) at 56% utilization. Its ratio of 1.44:1 is the one at which
+three slices and two channels across, plus the east strip, and two slices
+and the spine high, plus the strips, give the die its 1.6:1. The slice is
+drawn with its PHY edge south and its spine edge north. Receive pins lie
+on the west half of the PHY edge and transmit pins on the east half, in
+the lane-major order of the integration notes; ``sw_out_`` pins lie on the
+west half of the spine edge and ``sw_in_`` on the east half, with clock,
+reset, ``cal_``, ``cfg_`` and scan pins between them at the middle. The
+four mapper banks stand as two back-to-back pairs in the west half and the
+four re-timer banks likewise in the east half, each pair's pins facing out
+to its lane logic. The timing-driven placer keeps the receive, transmit and
+switch registers within a few microns of their pins, so no register bands
+are drawn.
+
 Unit offsets
 ------------
 
-The offsets below are in cycles from the slice's ``cal_`` pins; a
-positive offset is later.
+The offsets below are in cycles. A stage at offset +k holds, in cycle t,
+the calendar position that the slice's registered ``cal_`` values will
+name k cycles later (a negative offset, one that they named earlier). The
+registered values lag the ``cal_`` pins by one cycle, and the pins lag the
+controller by one more.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit and stage
      - Offset
-   * - to be filled from the RTL
-     -
+   * - Adapter: horizon registers (phase, round and copies of four rounds)
+     - +14
+   * - Adapter: fill loop, whose reads are those of the read horizon
+     - +10
+   * - Adapter: earliest position that a block decided now can take
+     - +10, six cycles before that position's read address
+   * - Mapper: read address, owner lookup, written-flag read and clear
+     - +4
+   * - Mapper: read data registered beside the banks
+     - +2
+   * - Mapper: ``sw_out_data`` at the pins
+     - +1 (the positions of ``cal_phase`` at the pins in the same cycle)
+   * - Re-timer: schedule lookup and ``sw_out_sel`` register
+     - +1 to -1
+   * - Re-timer: input register (third switch stage)
+     - -2
+   * - Re-timer: read address and copy of a transmit cycle
+     - +1 of the transmit calendar
+   * - Rebuilder: ``tx_`` pins
+     - the transmit cycle at the pins in cycle t is ``cal_phase`` at the
+       pins in cycle t - 5
+
+A block received at the pins in cycle t is in the pin registers at t + 1,
+classified at t + 2 and decided at t + 3. After the decision the position
+lookup takes two cycles, the queue entry is valid at t + 4, and the bank is
+written at the end of t + 5 at the earliest. The latest re-timer write of a
+round lands six cycles before that word's read.
