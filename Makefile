@@ -21,3 +21,76 @@ help:
 
 include flow/port_slice.mk
 -include flow/rockwood.mk
+
+# reference model
+.PHONY: model-check
+model-check:
+	python3 model/test_model.py
+
+# continuous integration
+# the bench and its mutants on RTL, the slice flow through global placement with its gate,
+# equivalence of that netlist with the RTL, the early sign-off of both levels and the
+# project's own layout checks
+CI_OUT := build/ci
+
+.PHONY: ci ci-lock ci-bench ci-model ci-slice ci-equiv ci-early ci-checks
+ci: ci-lock ci-model ci-bench ci-slice ci-equiv ci-early ci-checks
+
+ci-lock:
+	signoff lock
+
+ci-model: model-check
+
+ci-bench:
+	signoff run signoff/rockwood.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench
+
+ci-slice: slice-gate
+
+ci-equiv: slice-global-place
+	$(MAKE) slice-equiv EQUIV_SLICE_FROM=$(SLICE_BUILD)/global_place.odb
+
+ci-early: slice-global-place top-place
+	signoff run signoff/port_slice.toml --early $(SLICE_BUILD)/global_place.def --out $(CI_OUT)/early_port_slice
+	signoff run signoff/rockwood.toml --early $(TOP_BUILD)/place.def --out $(CI_OUT)/early_rockwood
+
+# the project's own layout and target checks, and the bad inputs that each must fail on
+CHECKS := build/checks
+.PHONY: check-layout check-targets check-bad-cases
+
+check-layout: $(SLICE_BUILD)/place.def $(TOP_BUILD)/place.def
+	python3 scripts/check_layout.py --level port_slice --def $(SLICE_BUILD)/place.def
+	python3 scripts/check_layout.py --level rockwood --def $(TOP_BUILD)/place.def
+
+check-targets: $(SLICE_BUILD)/place.def $(TOP_BUILD)/place.def
+	python3 scripts/check_targets.py --level port_slice --def $(SLICE_BUILD)/place.def
+	python3 scripts/check_targets.py --level rockwood --def $(TOP_BUILD)/place.def
+	python3 scripts/check_targets.py --level rockwood --netlist tests/cases/switch_two_stages.v \
+	  --slice-lef tests/cases/port_slice_stub.lef
+
+check-bad-cases: $(SLICE_BUILD)/place.def $(TOP_BUILD)/place.def $(TOP_BUILD)/synth.v
+	python3 tests/make_bad_cases.py --slice-def $(SLICE_BUILD)/place.def --top-def $(TOP_BUILD)/place.def \
+	  --top-netlist $(TOP_BUILD)/synth.v --out $(CHECKS)/bad
+	@while read -r script level item arguments; do \
+	  if python3 scripts/$$script --level $$level $$arguments > $(CHECKS)/bad/last.log 2>&1; then \
+	    echo "not caught: $$arguments"; exit 1; \
+	  fi; \
+	  ! grep "internal error" $(CHECKS)/bad/last.log || exit 1; \
+	  grep -m1 "^FAIL $$item:" $(CHECKS)/bad/last.log \
+	    || { echo "failed, but not on $$item: $$arguments"; cat $(CHECKS)/bad/last.log; exit 1; }; \
+	done < $(CHECKS)/bad/cases.txt
+
+ci-checks: check-layout check-targets check-bad-cases
+
+# four-state simulation: no control output is unknown after a reset of the minimum length,
+# and the same run without the reset must fail
+RESET_STATE_FILES := build/reset_state/files.f
+.PHONY: reset-state
+reset-state:
+	@mkdir -p build/reset_state
+	python3 -c 'import json, os, sys; files = json.load(open("designs/rockwood.json"))["files"]; \
+	  files += ["models/fakeregfile_64x64.sv", os.environ["FLOW_HOME"] + "/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v", "tests/reset_state_tb.sv"]; \
+	  open(sys.argv[1], "w").write("\n".join(files) + "\n")' $(RESET_STATE_FILES)
+	$(SIM_RUN) -f $(RESET_STATE_FILES) --top reset_state_tb --seed 1 > build/reset_state/run.log 2>&1; \
+	  status=$$?; grep -h 'RESET STATE' build/reset_state/run.log; test $$status -eq 0
+	! $(SIM_RUN) -f $(RESET_STATE_FILES) --top reset_state_tb --seed 1 +no_reset > build/reset_state/no_reset.log 2>&1
+	grep -q 'RESET STATE FAIL' build/reset_state/no_reset.log

@@ -1,0 +1,1108 @@
+`timescale 1ns/1ps
+
+module rockwood_tb;
+  import rockwood_tb_pkg::*;
+
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  logic [263:0] rx_data [PORTS];
+  logic [11:0] rx_tag [PORTS];
+  logic [3:0] rx_valid [PORTS];
+  logic rx_boundary [PORTS];
+  wire [263:0] tx_data [PORTS];
+  wire [11:0] tx_tag [PORTS];
+  wire [3:0] tx_valid [PORTS];
+  wire tx_boundary [PORTS];
+
+  logic reg_req;
+  logic reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  logic scan_en;
+  logic test_mode;
+  logic [25:0] scan_in;
+  wire [25:0] scan_out;
+
+  rockwood dut (
+    .clk(clk), .reg_clk(reg_clk), .rst_n(rst_n), .reg_rst_n(reg_rst_n),
+    .rx0_data(rx_data[0]), .rx0_tag(rx_tag[0]), .rx0_valid(rx_valid[0]), .rx0_boundary(rx_boundary[0]),
+    .rx1_data(rx_data[1]), .rx1_tag(rx_tag[1]), .rx1_valid(rx_valid[1]), .rx1_boundary(rx_boundary[1]),
+    .rx2_data(rx_data[2]), .rx2_tag(rx_tag[2]), .rx2_valid(rx_valid[2]), .rx2_boundary(rx_boundary[2]),
+    .rx3_data(rx_data[3]), .rx3_tag(rx_tag[3]), .rx3_valid(rx_valid[3]), .rx3_boundary(rx_boundary[3]),
+    .rx4_data(rx_data[4]), .rx4_tag(rx_tag[4]), .rx4_valid(rx_valid[4]), .rx4_boundary(rx_boundary[4]),
+    .rx5_data(rx_data[5]), .rx5_tag(rx_tag[5]), .rx5_valid(rx_valid[5]), .rx5_boundary(rx_boundary[5]),
+    .tx0_data(tx_data[0]), .tx0_tag(tx_tag[0]), .tx0_valid(tx_valid[0]), .tx0_boundary(tx_boundary[0]),
+    .tx1_data(tx_data[1]), .tx1_tag(tx_tag[1]), .tx1_valid(tx_valid[1]), .tx1_boundary(tx_boundary[1]),
+    .tx2_data(tx_data[2]), .tx2_tag(tx_tag[2]), .tx2_valid(tx_valid[2]), .tx2_boundary(tx_boundary[2]),
+    .tx3_data(tx_data[3]), .tx3_tag(tx_tag[3]), .tx3_valid(tx_valid[3]), .tx3_boundary(tx_boundary[3]),
+    .tx4_data(tx_data[4]), .tx4_tag(tx_tag[4]), .tx4_valid(tx_valid[4]), .tx4_boundary(tx_boundary[4]),
+    .tx5_data(tx_data[5]), .tx5_tag(tx_tag[5]), .tx5_valid(tx_valid[5]), .tx5_boundary(tx_boundary[5]),
+    .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack), .reg_rdata(reg_rdata),
+    .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  bench_env env;
+  real period_ns;
+  real deadline_ns;
+  int error_limit;
+  string test;
+  int seed;
+  bit [31:0] shadow [PORTS][2][6][32];
+  int access_cycles_max;
+  int writes;
+  int accesses;
+  longint request_cycle;
+  realtime host_edge_ns;
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    period_ns = 0.853333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #1.3;
+    forever #2.0 reg_clk = ~reg_clk;
+  end
+
+  // per-cycle traffic and checks
+  always @(posedge clk) begin
+    logic [263:0] data;
+    logic [11:0] tag;
+    logic [3:0] valid;
+    logic boundary;
+    for (int p = 0; p < PORTS; p++) env.observe(p, tx_data[p], tx_tag[p], tx_valid[p], tx_boundary[p]);
+    env.tick();
+    for (int p = 0; p < PORTS; p++) begin
+      env.drive(p, data, tag, valid, boundary);
+      rx_data[p] <= data;
+      rx_tag[p] <= tag;
+      rx_valid[p] <= valid;
+      rx_boundary[p] <= boundary;
+    end
+  end
+
+  // watchdog and early stop
+  initial begin
+    deadline_ns = 40_000.0;
+    error_limit = 20;
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("deadline_ns=%f", deadline_ns));
+    forever begin
+      #1000;
+      if ($realtime > deadline_ns) begin
+        env.fail("watchdog: the run did not finish in time");
+        finish_run();
+      end
+      if (env.failures > error_limit) finish_run();
+    end
+  end
+
+  function automatic void fail(string message);
+    env.fail(message);
+  endfunction
+
+  task automatic finish_run();
+    if (env.failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", env.failures, test);
+      $error("test %s failed", test);
+    end
+    $finish;
+  endtask
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic rounds(int count);
+    repeat (count * CYCLES) @(posedge clk);
+  endtask
+
+  // register host, four-phase handshake
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit acked, input int timeout);
+    int waited;
+    if ($realtime != host_edge_ns) @(posedge reg_clk);
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    request_cycle = env.cycle;
+    acked = 0;
+    waited = 0;
+    while (!acked && waited < timeout) begin
+      @(posedge reg_clk);
+      waited++;
+      if (reg_ack === 1'b1) acked = 1;
+    end
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    if (acked) begin
+      accesses++;
+      if (waited > access_cycles_max) access_cycles_max = waited;
+      waited = 0;
+      while (reg_ack !== 1'b0 && waited < timeout) begin
+        @(posedge reg_clk);
+        waited++;
+      end
+      if (reg_ack !== 1'b0) fail($sformatf("reg_ack stays high after reg_req fell (address %h)", address));
+      host_edge_ns = $realtime;
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    reg_access(1'b1, address, data, unused, acked, 64);
+    if (!acked) fail($sformatf("no acknowledge for a write to %h", address));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit acked;
+    reg_access(1'b0, address, 32'h0, data, acked, 64);
+    if (!acked) fail($sformatf("no acknowledge for a read of %h", address));
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s at %h reads %h, expected %h", name, address, value & mask, expected & mask));
+  endtask
+
+  // an access that the host repeats when a reset swallowed it
+  task automatic access_with_retry(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                   output logic [31:0] rdata, output int retries);
+    bit acked;
+    retries = 0;
+    forever begin
+      reg_access(write, address, data, rdata, acked, 48);
+      if (acked) break;
+      retries++;
+      if (retries > 3) begin
+        fail($sformatf("no acknowledge for %h after %0d tries", address, retries));
+        break;
+      end
+      repeat (2) @(posedge reg_clk);
+    end
+  endtask
+
+  // resets
+  task automatic clear_shadow();
+    foreach (shadow[p, c, t, w]) shadow[p][c][t][w] = 0;
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit host, input int length);
+    @(posedge reg_clk);
+    if (core) begin
+      rst_n <= 1'b0;
+      env.start_core_reset();
+      clear_shadow();
+    end
+    if (host) reg_rst_n <= 1'b0;
+    reg_req <= 1'b0;
+    repeat (length) @(posedge reg_clk);
+    rst_n <= 1'b1;
+    reg_rst_n <= 1'b1;
+    if (core) begin
+      @(posedge clk);
+      env.core_reset = 0;
+      for (int p = 0; p < PORTS; p++) env.disable_cycle[p] = env.cycle;
+    end
+  endtask
+
+  // table programming, only the words that differ from what the slice holds
+  task automatic write_tables(input int copy, input int tables);
+    for (int p = 0; p < PORTS; p++)
+      for (int t = 0; t < 6; t++) begin
+        if (!tables[t]) continue;
+        for (int w = 0; w < table_words(t); w++) begin
+          bit [31:0] value;
+          value = env.copies[copy].words[p][t][w];
+          if (value != shadow[p][copy][t][w]) begin
+            reg_write(slice_address(p, table_offset(copy, t, w)), value);
+            shadow[p][copy][t][w] = value;
+            writes++;
+          end
+        end
+      end
+  endtask
+
+  function automatic bit port_used(int port);
+    for (int c = 0; c < 2; c++)
+      foreach (env.copies[c].conns[i])
+        if (env.copies[c].conns[i].src_port == port || env.copies[c].conns[i].dst_port == port) return 1;
+    return 0;
+  endfunction
+
+  task automatic place_copy(input int copy);
+    string message;
+    message = env.copies[copy].place();
+    if (message != "") begin
+      fail($sformatf("copy %0d: %s", copy, message));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_lock(input int port);
+    logic [31:0] value;
+    for (int i = 0; i < 20; i++) begin
+      reg_read(slice_address(port, STATUS), value);
+      if (value[0] === 1'b1) return;
+    end
+    fail($sformatf("line port %0d does not lock", port));
+  endtask
+
+  // copy A is written while the slices are disabled; the schedules follow once every source runs
+  task automatic bring_up();
+    bit line [PORTS];
+    place_copy(0);
+    if (env.copies[1].conns.size() == 0) begin
+      env.copies[1] = env.copies[0].clone();
+      place_copy(1);
+    end
+    line = env.copies[0].line_mode;
+    write_tables(0, 6'b10_1111);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_used(p)) continue;
+      env.set_enabled(p, 1'b1, line[p]);
+      reg_write(slice_address(p, CONTROL), {30'b0, line[p], 1'b1});
+      if (line[p]) env.junk[p] = 1;
+    end
+    write_tables(0, 6'b01_0000);
+    env.start_streams();
+    env.start_checks(2);
+    for (int p = 0; p < PORTS; p++)
+      if (env.enabled[p] && line[p]) wait_lock(p);
+    rounds(6);
+    report_counters("after bring-up");
+    env.packets(1);
+  endtask
+
+  // with +verbose, the error counters of the enabled slices at points of a run
+  task automatic report_counters(input string when);
+    logic [31:0] value;
+    string line;
+    if (!env.verbose) return;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!env.enabled[p]) continue;
+      line = $sformatf("counters %s port %0d:", when, p);
+      for (int offset = RX_MISPLACED; offset <= TX_BAD_SYNC; offset++) begin
+        reg_read(slice_address(p, offset), value);
+        line = {line, $sformatf(" %0d", value)};
+      end
+      for (int c = 0; c < CLIENTS; c++) begin
+        line = {line, " |"};
+        for (int k = DELETED; k <= DROPPED; k++) begin
+          reg_read(slice_address(p, client_counter(c, k)), value);
+          line = {line, $sformatf(" %0d", value)};
+        end
+      end
+      $display("%s", line);
+    end
+  endtask
+
+  task automatic drain(input int min_blocks);
+    env.packets(0);
+    for (int i = 0; i < 120 && !env.drained(); i++) rounds(1);
+    rounds(2);
+    env.final_stream_checks(min_blocks);
+    // sources stop so that the receive counters hold still for the reads
+    env.stop_streams();
+    rounds(2);
+  endtask
+
+  task automatic align_global();
+    logic [31:0] value;
+    longint start;
+    @(posedge reg_clk);
+    start = env.cycle;
+    reg_read(CAL_COUNT_ADDR, value);
+    // the core samples a few clk cycles after the request rises
+    env.align(int'(value[4:0]), int'(value[11:8]), request_cycle + 6);
+    if (value[11:8] > 14 || (value & 32'hFFFF_F0E0) != 0) fail($sformatf("CAL_COUNT reads %h", value));
+  endtask
+
+  // request a switch to the copy that is not in force; the test has written it
+  task automatic calendar_switch(output int round);
+    logic [31:0] value;
+    longint requested;
+    int old_copy;
+    old_copy = env.in_force;
+    align_global();
+    reg_write(CAL_SWITCH_ADDR, 32'h1);
+    requested = request_cycle;
+    reg_read(CAL_STATUS_ADDR, value);
+    round = int'(value[12:8]);
+    if (value[0] !== 1'b1 || value[1] !== 1'(old_copy))
+      fail($sformatf("CAL_STATUS %h after a switch request, expected busy with copy %0d", value, old_copy));
+    env.expect_switch(1 - old_copy, round, requested);
+  endtask
+
+  task automatic wait_switch();
+    logic [31:0] value;
+    for (int i = 0; i < 40 && env.switch_pending; i++) rounds(1);
+    if (env.switch_pending) fail("the switch never reached the transmit ports");
+    report_counters("after a switch");
+    reg_read(CAL_STATUS_ADDR, value);
+    if (value[0] !== 1'b0 || value[1] !== 1'(env.in_force))
+      fail($sformatf("CAL_STATUS %h after the switch, expected idle with copy %0d", value, env.in_force));
+    for (int p = 0; p < PORTS; p++)
+      if (env.enabled[p]) begin
+        reg_read(slice_address(p, STATUS), value);
+        if (value[1] !== 1'(env.in_force)) fail($sformatf("port %0d STATUS %h, copy in force %0d", p, value, env.in_force));
+        break;
+      end
+  endtask
+
+  // counters
+  function automatic longint capped(longint count);
+    return (count > 'hFFFF_FFFF) ? 'hFFFF_FFFF : count;
+  endfunction
+
+  task automatic check_port_counters(input int port, input int misplaced, input int bad_sync, input int bad_tag);
+    expect_read(slice_address(port, RX_MISPLACED), misplaced, 32'hFFFF_FFFF, $sformatf("port %0d RX_MISPLACED", port));
+    expect_read(slice_address(port, RX_BAD_SYNC), bad_sync, 32'hFFFF_FFFF, $sformatf("port %0d RX_BAD_SYNC", port));
+    expect_read(slice_address(port, RX_BAD_TAG), bad_tag, 32'hFFFF_FFFF, $sformatf("port %0d RX_BAD_TAG", port));
+    expect_read(slice_address(port, MAP_UNDERRUN), 0, 32'hFFFF_FFFF, $sformatf("port %0d MAP_UNDERRUN", port));
+    expect_read(slice_address(port, MAP_LATE), 0, 32'hFFFF_FFFF, $sformatf("port %0d MAP_LATE", port));
+    expect_read(slice_address(port, RT_LATE), 0, 32'hFFFF_FFFF, $sformatf("port %0d RT_LATE", port));
+    expect_read(slice_address(port, TX_BAD_SYNC), 0, 32'hFFFF_FFFF, $sformatf("port %0d TX_BAD_SYNC", port));
+  endtask
+
+  task automatic check_all_port_counters();
+    for (int p = 0; p < PORTS; p++)
+      if (env.enabled[p]) check_port_counters(p, env.markers_misplaced[p], 0, 0);
+  endtask
+
+  function automatic int client_counter(int client, int k);
+    return 'h100 + 16 * client + k;
+  endfunction
+
+  // per-client counters of one stream at its source and its destination
+  task automatic check_stream_counters(input int id);
+    stream s;
+    int dst;
+    int tag;
+    logic [31:0] value;
+    s = env.streams[id];
+    dst = env.copies[env.in_force].dst_port_of[id];
+    tag = env.copies[env.in_force].dst_tag_of[id];
+    reg_read(slice_address(s.src_port, client_counter(s.client, RX_BLOCKS)), value);
+    if (!env.line_mode[s.src_port] && value !== capped(s.sent))
+      fail($sformatf("stream %0d RX_BLOCKS %0d, sent %0d", id, value, s.sent));
+    if (env.line_mode[s.src_port] && (value > capped(s.sent) || value == 0))
+      fail($sformatf("stream %0d RX_BLOCKS %0d, sent %0d", id, value, s.sent));
+    if (!s.lossy && !s.expect_none)
+      expect_read(slice_address(s.src_port, client_counter(s.client, DROPPED)), 0, 32'hFFFF_FFFF,
+                  $sformatf("stream %0d DROPPED", id));
+    if (dst >= 0 && !env.line_mode[dst]) begin
+      expect_read(slice_address(dst, client_counter(tag, TX_BLOCKS)), capped(env.tx_nonidle[dst][tag]),
+                  32'hFFFF_FFFF, $sformatf("port %0d client %0d TX_BLOCKS", dst, tag));
+      expect_read(slice_address(dst, client_counter(tag, TX_ERRORS)), capped(env.tx_error_blocks[dst][tag]),
+                  32'hFFFF_FFFF, $sformatf("port %0d client %0d TX_ERRORS", dst, tag));
+    end
+  endtask
+
+  task automatic read_client_counter(input int port, input int client, input int k, output int value);
+    logic [31:0] word;
+    reg_read(slice_address(port, client_counter(client, k)), word);
+    value = int'(word);
+  endtask
+
+  // layouts
+  function automatic void spread_clients(layout l, int src, int dst, int counts[$], int first_tag);
+    foreach (counts[i]) void'(l.add(src, i, counts[i], dst, first_tag + i));
+  endfunction
+
+  function automatic void fill_list(ref int list[$], input int first, input int step, input int count);
+    list.delete();
+    for (int i = 0; i < count; i++) list.push_back(first + i * step);
+  endfunction
+
+  // run 1: every port at full load, with mixed slot counts, line to line on other lanes and two
+  // line clients on the same receive slots into one client port
+  task automatic test_workload();
+    layout a;
+    connection c;
+    longint start_ns;
+    real gbps;
+    a = env.copies[0];
+    a.spread_out = 1;
+    a.line_mode = '{0, 0, 0, 1, 1, 1};
+    c = a.add(4, 2, 6, 5, 0);
+    fill_list(c.positions, 0, 4, 6);
+    fill_list(c.dst_slots, 3, 4, 6);
+    c = a.add(4, 0, 6, 1, 0);
+    fill_list(c.rx_slots, 0, 1, 6);
+    c = a.add(5, 0, 6, 1, 3);
+    fill_list(c.rx_slots, 0, 1, 6);
+    fill_list(c.positions, 0, 4, 6);
+    c = a.add(2, 3, 6, 2, 2);
+    fill_list(c.positions, 0, 4, 6);
+    spread_clients(a, 0, 3, '{1, 7, 12, 40}, 0);
+    spread_clients(a, 1, 4, '{30, 15, 10, 5}, 0);
+    spread_clients(a, 2, 5, '{20, 20, 14}, 0);
+    spread_clients(a, 3, 0, '{24, 20, 12, 4}, 0);
+    void'(a.add(4, 1, 30, 1, 1));
+    void'(a.add(4, 3, 18, 1, 2));
+    void'(a.add(5, 1, 30, 2, 0));
+    void'(a.add(5, 2, 24, 2, 1));
+    bring_up();
+    rounds(20);
+    env.measuring = 1;
+    env.measure_cycles = 0;
+    env.measure_lanes = 0;
+    start_ns = longint'($realtime);
+    rounds(60);
+    env.measuring = 0;
+    gbps = real'(env.measure_lanes) * 64.0 / (real'(env.measure_cycles) * period_ns);
+    $display("FIGURE throughput_gbps %0d", int'($floor(gbps)));
+    $display("FIGURE steady_start_ns %0d", start_ns);
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    if (env.measure_lanes != 24 * env.measure_cycles)
+      fail($sformatf("%0d of %0d transmit lanes valid", env.measure_lanes, 24 * env.measure_cycles));
+    drain(100);
+    check_all_port_counters();
+    check_stream_counters(0 * CLIENTS + 0);
+    check_stream_counters(2 * CLIENTS + 3);
+    check_stream_counters(5 * CLIENTS + 0);
+  endtask
+
+  // run 4: resize, refused requests, a full re-timer lane moving from positions 45..59 to 0..14,
+  // and clients on the last cycle of the round through both switches
+  task automatic test_resize();
+    layout a;
+    layout b;
+    connection c;
+    logic [31:0] value;
+    int round;
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 1, 1, 1};
+    c = a.add(0, 2, 15, 5, 0);
+    fill_list(c.positions, 45, 1, 15);
+    fill_list(c.dst_slots, 0, 4, 15);
+    // the fill carries over the switch in positions, so the marks of both copies hold it
+    // within three rounds of the smaller count with room for a burst
+    c = a.add(0, 0, 10, 3, 0);
+    c.low = 18;
+    c.high = 24;
+    c = a.add(0, 1, 20, 4, 0);
+    c.low = 15;
+    c.high = 20;
+    void'(a.add(3, 0, 12, 1, 2));
+    void'(a.add(3, 1, 8, 1, 1));
+    void'(a.add(4, 0, 16, 2, 0));
+    void'(a.add(1, 0, 6, 2, 1));
+    c = a.add(1, 1, 12, 3, 0);
+    fill_list(c.positions, 48, 1, 12);
+    fill_list(c.dst_slots, 0, 1, 12);
+    c = a.add(4, 1, 4, 2, 2);
+    fill_list(c.positions, 56, 1, 4);
+    fill_list(c.rx_slots, 56, 1, 4);
+    fill_list(c.dst_slots, 56, 1, 4);
+    c = a.find(3, 0);
+    fill_list(c.positions, 44, 1, 12);
+    place_copy(0);
+    b = new;
+    b.line_mode = a.line_mode;
+    c = b.add(0, 2, 15, 5, 0);
+    fill_list(c.positions, 0, 1, 15);
+    fill_list(c.dst_slots, 0, 4, 15);
+    c = b.add(0, 0, 20, 3, 0);
+    c.low = 15;
+    c.high = 20;
+    c = b.add(0, 1, 10, 4, 0);
+    c.low = 18;
+    c.high = 24;
+    c = b.add(3, 0, 12, 1, 3);
+    fill_list(c.positions, 48, 1, 12);
+    void'(b.add(3, 1, 8, 1, 1));
+    void'(b.add(4, 0, 16, 2, 0));
+    void'(b.add(1, 0, 6, 2, 1));
+    c = b.add(1, 1, 12, 3, 0);
+    fill_list(c.positions, 48, 1, 12);
+    fill_list(c.dst_slots, 48, 1, 12);
+    c = b.add(4, 1, 4, 2, 2);
+    fill_list(c.positions, 56, 1, 4);
+    fill_list(c.dst_slots, 0, 1, 4);
+    env.copies[1] = b;
+    place_copy(1);
+    bring_up();
+    rounds(20);
+
+    // first switch, then a request while busy
+    write_tables(1, 6'b11_1111);
+    calendar_switch(round);
+    reg_write(CAL_SWITCH_ADDR, 32'h1);
+    reg_read(CAL_STATUS_ADDR, value);
+    if (value[16] !== 1'b1 || value[12:8] !== 5'(round))
+      fail($sformatf("CAL_STATUS %h after a request while busy, expected refused with R %0d", value, round));
+    reg_write(CAL_STATUS_ADDR, 32'h0);
+    expect_read(CAL_STATUS_ADDR, 32'h1_0000, 32'h1_0000, "CAL_STATUS.refused after writing 0");
+    reg_write(CAL_STATUS_ADDR, 32'h1_0000);
+    expect_read(CAL_STATUS_ADDR, 32'h0, 32'h1_0000, "CAL_STATUS.refused after writing 1");
+    wait_switch();
+    rounds(20);
+
+    // back to copy A, with a table write while busy
+    env.copies[0] = a.clone();
+    place_copy(0);
+    write_tables(0, 6'b11_1111);
+    calendar_switch(round);
+    reg_write(slice_address(2, table_offset(0, CTX, CLIENTS - 1)), 32'h0203_0101);
+    reg_read(slice_address(2, STATUS), value);
+    if (value[8] !== 1'b1) fail($sformatf("STATUS %h after a table write while busy", value));
+    wait_switch();
+    expect_read(slice_address(2, table_offset(0, CTX, CLIENTS - 1)), 32'h0, 32'hFFFF_FFFF, "refused table word");
+    reg_write(slice_address(2, STATUS), 32'h0);
+    expect_read(slice_address(2, STATUS), 32'h100, 32'h100, "STATUS.refused after writing 0");
+    reg_write(slice_address(2, STATUS), 32'h100);
+    expect_read(slice_address(2, STATUS), 32'h0, 32'h100, "STATUS.refused after writing 1");
+    rounds(30);
+    drain(20);
+    check_all_port_counters();
+    check_stream_counters(0 * CLIENTS + 0);
+    check_stream_counters(0 * CLIENTS + 2);
+    check_stream_counters(1 * CLIENTS + 1);
+    check_stream_counters(4 * CLIENTS + 1);
+  endtask
+
+  // run 5: bursts into a bank that two clients fill
+  task automatic test_burst();
+    layout a;
+    connection c;
+    int dropped;
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 1, 0, 0};
+    // bank 0 is fully used by clients 0 and 1
+    c = a.add(0, 0, 16, 1, 0);
+    c.low = 16;
+    c.high = 24;
+    fill_list(c.positions, 0, 4, 8);
+    c.positions = {c.positions, 1, 2, 3, 5, 6, 7, 9, 10};
+    c = a.add(0, 1, 14, 1, 1);
+    fill_list(c.positions, 32, 4, 7);
+    c.positions = {c.positions, 33, 34, 35, 37, 38, 39, 41};
+    void'(a.add(0, 2, 20, 3, 0));
+    void'(a.add(3, 0, 20, 2, 0));
+    bring_up();
+    rounds(20);
+
+    // a burst of 16 blocks above the rate
+    env.streams[0].next_length = 60;
+    env.streams[0].burst_on_start = 16;
+    rounds(40);
+    env.streams[0].next_length = 40;
+    env.streams[0].burst_on_start = 16;
+    rounds(40);
+    read_client_counter(0, 0, DROPPED, dropped);
+    if (dropped != 0) fail($sformatf("a burst of 16 blocks above the rate dropped %0d blocks", dropped));
+    expect_read(slice_address(0, MAP_LATE), 0, 32'hFFFF_FFFF, "MAP_LATE after a burst within the limit");
+
+    // far beyond the limit: client 0 loses, client 1 must not
+    env.streams[0].lossy = 1;
+    env.streams[0].next_length = 200;
+    env.streams[0].burst_on_start = 120;
+    rounds(60);
+    drain(20);
+    read_client_counter(0, 0, DROPPED, dropped);
+    if (dropped == 0) fail("an over-burst dropped nothing");
+    if (env.streams[0].drops == 0) fail("an over-burst lost no block at the destination");
+    check_port_counters(1, 0, 0, 0);
+    check_stream_counters(0 * CLIENTS + 1);
+    check_stream_counters(3 * CLIENTS + 0);
+  endtask
+
+  // run 6: line receive with gaps, empty slots, markers and the far end's copy bit
+  task automatic test_ppm();
+    layout a;
+    connection c;
+    int value;
+    logic [31:0] word;
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 1, 1, 1};
+    // faster far end: 16 receive slots into 15 switch slots, with gaps that leave it 110 ppm above them
+    c = a.add(3, 0, 15, 0, 0);
+    fill_list(c.rx_slots, 0, 1, 16);
+    c.low = 15;
+    c.high = 17;
+    // slower far end: 100 ppm of gaps
+    c = a.add(4, 0, 15, 1, 0);
+    c.low = 15;
+    c.high = 17;
+    void'(a.add(5, 0, 20, 2, 0));
+    void'(a.add(5, 1, 10, 2, 1));
+    void'(a.add(5, 2, 5, 2, 2));
+    place_copy(0);
+    env.copies[1] = a.clone();
+    c = env.copies[1].find(5, 0);
+    fill_list(c.rx_slots, 1, 3, 20);
+    c = env.copies[1].find(5, 1);
+    fill_list(c.rx_slots, 2, 6, 10);
+    c = env.copies[1].find(5, 2);
+    fill_list(c.rx_slots, 5, 12, 5);
+    place_copy(1);
+    env.gap_ppm[3] = 62_397;
+    env.gap_ppm[4] = 100;
+    env.gap_ppm[5] = 2_000;
+    env.gap_markers[5] = 1;
+    env.empty_permille[5] = 20;
+    bring_up();
+    // the slow far end's first gap comes about 300 cycles in, its next one long after the run
+    env.gap_acc[4] = 970_000;
+    rounds(60);
+
+    // the far end moves to receive map B
+    write_tables(1, 6'b00_0001);
+    env.far_copy_next[5] = 1;
+    rounds(4);
+    expect_read(slice_address(5, STATUS), 32'h5, 32'h105, "STATUS with receive copy B in use");
+    reg_write(slice_address(5, table_offset(1, RXMAP, 0)), 32'h0);
+    expect_read(slice_address(5, STATUS), 32'h105, 32'h105, "STATUS after a write to the receive copy in use");
+    expect_read(slice_address(5, table_offset(1, RXMAP, 0)), shadow[5][1][RXMAP][0], 32'hFFFF_FFFF, "receive map word in use");
+    reg_write(slice_address(5, STATUS), 32'h100);
+    rounds(40);
+
+    // one misplaced marker, then a new phase three times
+    foreach (env.streams[i]) if (env.streams[i].src_port == 5) env.streams[i].packets_on = 0;
+    env.junk[5] = 0;
+    env.empty_permille[5] = 0;
+    rounds(12);
+    env.misplace_at[5] = 7;
+    rounds(6);
+    expect_read(slice_address(5, RX_MISPLACED), 1, 32'hFFFF_FFFF, "RX_MISPLACED after one misplaced marker");
+    expect_read(slice_address(5, STATUS), 1, 32'h1, "STATUS.locked after the marker returned");
+    env.slip[5] = 5;
+    rounds(8);
+    env.markers_misplaced[5] += 3;
+    expect_read(slice_address(5, RX_MISPLACED), 4, 32'hFFFF_FFFF, "RX_MISPLACED after a new marker phase");
+    expect_read(slice_address(5, STATUS), 1, 32'h1, "STATUS.locked after a new marker phase");
+    foreach (env.streams[i]) if (env.streams[i].src_port == 5 && env.streams[i].active) env.streams[i].packets_on = 1;
+    rounds(60);
+    drain(20);
+    check_all_port_counters();
+    read_client_counter(3, 0, DELETED, value);
+    $display("fast far end: %0d idles deleted, %0d gaps", value, env.gaps_sent[3]);
+    if (value == 0) fail("no idle deleted for a far end above the calendar rate");
+    read_client_counter(4, 0, INSERTED, value);
+    $display("slow far end: %0d idles inserted, %0d gaps", value, env.gaps_sent[4]);
+    if (value == 0) fail("no idle inserted for a far end below the calendar rate");
+    check_stream_counters(3 * CLIENTS + 0);
+    check_stream_counters(4 * CLIENTS + 0);
+    check_stream_counters(5 * CLIENTS + 0);
+  endtask
+
+  // run 7: invalid sync headers, unprovisioned clients, over-burst
+  task automatic test_errors();
+    layout a;
+    connection c;
+    stream s;
+    int value;
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 1, 0, 0};
+    void'(a.add(0, 0, 10, 1, 0));
+    c = a.add(0, 1, 6, 1, 1);
+    c.low = 6;
+    c.high = 12;
+    void'(a.add(0, 2, 8, 3, 0));
+    void'(a.add(3, 0, 8, 1, 2));
+    // receive slots owned by a client without switch slots
+    c = a.add(3, 3, 0, -1, 0);
+    fill_list(c.rx_slots, 30, 1, 4);
+    bring_up();
+    // a tag without a context on the client port
+    s = env.streams[0 * CLIENTS + 3];
+    s.active = 1;
+    s.expect_none = 1;
+    s.fixed_rate = 5;
+    s.packets_on = 1;
+    env.add_port_stream(0, s.id);
+    env.streams[3 * CLIENTS + 3].expect_none = 1;
+    env.bad_tags_pending[0] = 25;
+    rounds(10);
+    env.streams[0].bad_sync_pending = 12;
+    env.streams[3 * CLIENTS + 0].bad_sync_pending = 4;
+    rounds(40);
+    env.streams[1].lossy = 1;
+    env.streams[1].next_length = 120;
+    env.streams[1].burst_on_start = 80;
+    rounds(80);
+    s.active = 0;
+    drain(20);
+    if (env.streams[0].bad_sync_pending != 0) fail("not every invalid sync header was sent");
+    if (env.bad_tags_pending[0] != 0) fail("not every bad tag was sent");
+    check_port_counters(0, 0, env.streams[0].bad_sync_sent, env.bad_tags_sent[0]);
+    check_port_counters(3, 0, env.streams[3 * CLIENTS + 0].bad_sync_sent, 0);
+    check_port_counters(1, 0, 0, 0);
+    check_stream_counters(0 * CLIENTS + 0);
+    check_stream_counters(3 * CLIENTS + 0);
+    read_client_counter(0, 3, DROPPED, value);
+    if (value != capped(s.sent)) fail($sformatf("unprovisioned client DROPPED %0d, sent %0d", value, s.sent));
+    read_client_counter(0, 3, RX_BLOCKS, value);
+    if (value != capped(s.sent)) fail($sformatf("unprovisioned client RX_BLOCKS %0d, sent %0d", value, s.sent));
+    read_client_counter(3, 3, DROPPED, value);
+    if (value == 0 || value > env.streams[3 * CLIENTS + 3].sent)
+      fail($sformatf("line client without context DROPPED %0d, sent %0d", value, env.streams[3 * CLIENTS + 3].sent));
+    read_client_counter(0, 1, DROPPED, value);
+    if (value == 0) fail("an over-burst dropped nothing");
+    if (env.streams[1].received_errors == 0) fail("no error block after an over-burst");
+    read_client_counter(1, 1, TX_ERRORS, value);
+    if (value != env.tx_error_blocks[1][1]) fail($sformatf("TX_ERRORS %0d, %0d error blocks seen", value, env.tx_error_blocks[1][1]));
+    // a write clears a counter
+    reg_write(slice_address(0, RX_BAD_SYNC), 32'hFFFF);
+    expect_read(slice_address(0, RX_BAD_SYNC), 0, 32'hFFFF_FFFF, "RX_BAD_SYNC after a write");
+    reg_write(slice_address(0, client_counter(3, DROPPED)), 32'h0);
+    expect_read(slice_address(0, client_counter(3, DROPPED)), 0, 32'hFFFF_FFFF, "DROPPED after a write");
+  endtask
+
+  // run 8: resets
+  task automatic small_layout();
+    layout a;
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 1, 0, 0};
+    void'(a.add(0, 0, 12, 3, 0));
+    void'(a.add(0, 1, 5, 3, 0));
+    void'(a.add(3, 0, 12, 1, 0));
+    void'(a.add(3, 1, 3, 1, 1));
+    env.copies[1] = new;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    int retries;
+    bit acked;
+    logic [15:0] word;
+    logic [31:0] previous;
+    int round;
+
+    // host reset in mid-traffic: traffic goes on
+    small_layout();
+    bring_up();
+    rounds(20);
+    pulse_reset(0, 1, 32);
+    access_with_retry(0, ID_ADDR, 0, value, retries);
+    if (value !== ID_VALUE) fail($sformatf("ID %h after a host reset", value));
+    rounds(20);
+    drain(10);
+    check_all_port_counters();
+
+    // core reset in mid-traffic after a switch to copy B
+    env.copies[1] = env.copies[0].clone();
+    env.copies[1].find(3, 1).dst_tag = 2;
+    place_copy(1);
+    write_tables(1, 6'b11_1111);
+    env.packets(1);
+    calendar_switch(round);
+    wait_switch();
+    rounds(10);
+    pulse_reset(1, 0, 32);
+    rounds(20);
+    access_with_retry(0, CAL_STATUS_ADDR, 0, value, retries);
+    if (value !== 32'h0) fail($sformatf("CAL_STATUS %h after a core reset", value));
+    expect_read(slice_address(0, CONTROL), 0, 32'hFFFF_FFFF, "CONTROL after a core reset");
+    expect_read(slice_address(0, table_offset(1, SWMAP, 0)), 0, 32'hFFFF_FFFF, "SWMAP after a core reset");
+    expect_read(slice_address(3, table_offset(0, RXMAP, 0)), 0, 32'hFFFF_FFFF, "RXMAP after a core reset");
+    expect_read(slice_address(0, client_counter(0, RX_BLOCKS)), 0, 32'hFFFF_FFFF, "RX_BLOCKS after a core reset");
+    expect_read(slice_address(3, STATUS), 0, 32'hFFFF_FFFF, "STATUS after a core reset");
+
+    // an access at each of the first reg_clk edges after a reset ends
+    for (int domain = 0; domain < 2; domain++)
+      for (int k = 0; k < 4; k++) begin
+        pulse_reset(domain == 0, domain == 1, 32);
+        repeat (k) @(posedge reg_clk);
+        access_with_retry(0, ID_ADDR, 0, value, retries);
+        if (value !== ID_VALUE) fail($sformatf("ID %h in edge %0d after a reset", value, k));
+        if (retries != 0) fail($sformatf("a request %0d edges after a reset needed %0d retries", k, retries));
+      end
+
+    // a reset of each domain in each cycle of a register transfer
+    word = slice_address(1, table_offset(1, CTX, 2));
+    previous = 0;
+    for (int domain = 0; domain < 2; domain++)
+      for (int k = 0; k < 10; k++) begin
+        logic [31:0] data;
+        data = (32'h0A0B_0000 | (domain << 8) | k) & 32'hFFFF_3F3F;
+        @(posedge reg_clk);
+        reg_we <= 1'b1;
+        reg_addr <= word;
+        reg_wdata <= data;
+        reg_req <= 1'b1;
+        for (int i = 0; i < k; i++) begin
+          @(posedge reg_clk);
+          if (reg_ack === 1'b1) reg_req <= 1'b0;
+        end
+        if (domain == 0) begin
+          rst_n <= 1'b0;
+          env.start_core_reset();
+          clear_shadow();
+        end else begin
+          reg_rst_n <= 1'b0;
+        end
+        reg_req <= 1'b0;
+        for (int i = 0; i < 32; i++) begin
+          @(posedge reg_clk);
+          if (i > 4 && reg_ack !== 1'b0) fail($sformatf("reg_ack %b during a reset (domain %0d, edge %0d)", reg_ack, domain, k));
+        end
+        rst_n <= 1'b1;
+        reg_rst_n <= 1'b1;
+        if (domain == 0) begin
+          @(posedge clk);
+          env.core_reset = 0;
+        end
+        for (int i = 0; i < 8; i++) begin
+          @(posedge reg_clk);
+          if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b after a reset without a request", reg_ack));
+        end
+        access_with_retry(0, word, 0, value, retries);
+        if (domain == 0 && value !== 32'h0) fail($sformatf("table word %h after a core reset", value));
+        if (domain == 1 && value !== data && value !== previous)
+          fail($sformatf("table word %h after an interrupted write of %h over %h", value, data, previous));
+        if (retries != 0) fail($sformatf("a request after a reset (domain %0d, edge %0d) was not taken", domain, k));
+        access_with_retry(1, word, data, value, retries);
+        access_with_retry(0, word, 0, value, retries);
+        if (value !== data) fail($sformatf("table word %h, expected %h", value, data));
+        previous = data;
+      end
+
+    // a request held high through a reset is not new
+    for (int domain = 0; domain < 2; domain++) begin
+      @(posedge reg_clk);
+      reg_we <= 1'b0;
+      reg_addr <= ID_ADDR;
+      reg_req <= 1'b1;
+      @(posedge reg_clk);
+      if (domain == 0) begin
+        rst_n <= 1'b0;
+        env.start_core_reset();
+        clear_shadow();
+      end else begin
+        reg_rst_n <= 1'b0;
+      end
+      repeat (32) @(posedge reg_clk);
+      rst_n <= 1'b1;
+      reg_rst_n <= 1'b1;
+      if (domain == 0) begin
+        @(posedge clk);
+        env.core_reset = 0;
+      end
+      acked = 0;
+      for (int i = 0; i < 100; i++) begin
+        @(posedge reg_clk);
+        if (i > 4 && reg_ack === 1'b1) acked = 1;
+      end
+      if (acked) fail($sformatf("a request held through a reset (domain %0d) was taken", domain));
+      reg_req <= 1'b0;
+      repeat (4) @(posedge reg_clk);
+      reg_read(ID_ADDR, value);
+      if (value !== ID_VALUE) fail($sformatf("ID %h after re-raising the request", value));
+    end
+
+    // both resets together at the minimum length
+    pulse_reset(1, 1, 32);
+    access_with_retry(0, ID_ADDR, 0, value, retries);
+    if (value !== ID_VALUE) fail($sformatf("ID %h after both resets", value));
+    expect_read(word, 0, 32'hFFFF_FFFF, "table word after both resets");
+  endtask
+
+  function automatic bit word_tested(bit full, int port, int copy, int table_id, int word);
+    if (full) return copy == 0 || word == 0 || word == table_words(table_id) - 1;
+    return copy == port % 2 && word == (port + table_id) % table_words(table_id);
+  endfunction
+
+  // run 9: register map
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    int round;
+    int unmapped_top[$];
+    int unmapped_slice[$];
+    unmapped_top = '{'h8004, 'h8010, 'h8FFF, 'h6000, 'h7001, 'h9000, 'hA800, 'hF000};
+    unmapped_slice = '{'h002, 'h00F, 'h017, 'h0FF, 'h106, 'h10F, 'h180, 'h1FF, 'h200, 'h7FF,
+                       'hB00, 'hB80, 'h80F, 'h81F, 'h90F, 'h860, 'h820};
+    unmapped_slice.push_back('h100 + 16 * CLIENTS);
+
+    expect_read(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_write(ID_ADDR, 32'hFFFF_FFFF);
+    expect_read(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    expect_read(CAL_STATUS_ADDR, 0, 32'hFFFF_FFFF, "CAL_STATUS reset value");
+    expect_read(CAL_SWITCH_ADDR, 0, 32'hFFFF_FFFF, "CAL_SWITCH");
+    reg_write(CAL_SWITCH_ADDR, 32'hFFFF_FFFE);
+    expect_read(CAL_STATUS_ADDR, 0, 32'hFFFF_FFFF, "CAL_STATUS after writing CAL_SWITCH bit 0 as 0");
+    reg_write(CAL_STATUS_ADDR, 32'hFFFF_FFFF);
+    expect_read(CAL_STATUS_ADDR, 0, 32'hFFFF_FFFF, "CAL_STATUS after writing ones");
+    align_global();
+    reg_write(CAL_COUNT_ADDR, 32'h0);
+    align_global();
+
+    foreach (unmapped_top[i]) begin
+      reg_write(16'(unmapped_top[i]), 32'hFFFF_FFFF);
+      expect_read(16'(unmapped_top[i]), 0, 32'hFFFF_FFFF, "unmapped address");
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      expect_read(slice_address(p, CONTROL), 0, 32'hFFFF_FFFF, $sformatf("port %0d CONTROL reset value", p));
+      expect_read(slice_address(p, STATUS), 0, 32'hFFFF_FFFF, $sformatf("port %0d STATUS reset value", p));
+    end
+    expect_read(CAL_STATUS_ADDR, 0, 32'hFFFF_FFFF, "CAL_STATUS after writes to unmapped addresses");
+
+    // slice 4 in full, the others by sample
+    for (int p = 0; p < PORTS; p++) begin
+      bit full;
+      full = (p == 4);
+      env.set_enabled(p, 1'b1, 1'b1);
+      reg_write(slice_address(p, CONTROL), 32'hFFFF_FFFF);
+      expect_read(slice_address(p, CONTROL), 32'h3, 32'hFFFF_FFFF, "CONTROL after writing ones");
+      reg_write(slice_address(p, CONTROL), 32'h0);
+      env.set_enabled(p, 1'b0, 1'b0);
+      expect_read(slice_address(p, CONTROL), 32'h0, 32'hFFFF_FFFF, "CONTROL after writing zero");
+      reg_write(slice_address(p, STATUS), 32'hFFFF_FFFF);
+      expect_read(slice_address(p, STATUS), 0, 32'hFFFF_FFFF, "STATUS after writing ones");
+      for (int offset = RX_MISPLACED; offset <= TX_BAD_SYNC; offset++) begin
+        if (!full && offset != RT_LATE) continue;
+        expect_read(slice_address(p, offset), 0, 32'hFFFF_FFFF, $sformatf("port %0d counter %h", p, offset));
+      end
+      for (int c = 0; c < CLIENTS; c++)
+        for (int k = 0; k < 16; k++) begin
+          if (full ? !(c == 0 || c == CLIENTS - 1) : !(c == p % CLIENTS && (k == 0 || k == 5 || k == 6))) continue;
+          if (k < 6) reg_write(slice_address(p, client_counter(c, k)), 32'hFFFF);
+          expect_read(slice_address(p, client_counter(c, k)), 0, 32'hFFFF_FFFF, $sformatf("port %0d client counter %h", p, client_counter(c, k)));
+        end
+      if (full)
+        foreach (unmapped_slice[i]) begin
+          reg_write(slice_address(p, unmapped_slice[i]), 32'hFFFF_FFFF);
+          expect_read(slice_address(p, unmapped_slice[i]), 0, 32'hFFFF_FFFF, $sformatf("unmapped offset %h", unmapped_slice[i]));
+        end
+
+      // tables: copy A in full and the ends of copy B on slice 4, one word of each on the others
+      for (int copy = 0; copy < 2; copy++)
+        for (int t = 0; t < 6; t++)
+          for (int w = 0; w < table_words(t); w++) begin
+            if (!word_tested(full, p, copy, t, w)) continue;
+            pattern = 32'(env.rng.next());
+            reg_write(slice_address(p, table_offset(copy, t, w)), pattern);
+            shadow[p][copy][t][w] = pattern & table_mask(t, w);
+          end
+      for (int copy = 0; copy < 2; copy++)
+        for (int t = 0; t < 6; t++)
+          for (int w = 0; w < table_words(t); w++) begin
+            if (!word_tested(full, p, copy, t, w)) continue;
+            expect_read(slice_address(p, table_offset(copy, t, w)), shadow[p][copy][t][w], 32'hFFFF_FFFF,
+                        $sformatf("port %0d copy %0d table %0d word %0d", p, copy, t, w));
+          end
+      if (full)
+        for (int copy = 0; copy < 2; copy++)
+          for (int t = 0; t < 8; t++) begin
+            int w;
+            if (copy == 1 && t != CTX) continue;
+            w = (t < 6) ? table_words(t) : 0;
+            reg_write(slice_address(p, table_offset(copy, t, w)), 32'hFFFF_FFFF);
+            expect_read(slice_address(p, table_offset(copy, t, w)), 0, 32'hFFFF_FFFF,
+                        $sformatf("copy %0d table %0d word %0d beyond the table", copy, t, w));
+          end
+    end
+
+    // no slice took the writes to unmapped slice numbers
+    for (int p = 0; p < PORTS; p++)
+      expect_read(slice_address(p, CONTROL), 0, 32'hFFFF_FFFF, "CONTROL after all writes");
+
+    // sticky flags and the copy in force with all slices disabled
+    reg_write(CAL_SWITCH_ADDR, 32'h1);
+    reg_read(CAL_STATUS_ADDR, value);
+    round = int'(value[12:8]);
+    if (value[1:0] !== 2'b01) fail($sformatf("CAL_STATUS %h after a switch request", value));
+    reg_write(CAL_SWITCH_ADDR, 32'h1);
+    expect_read(CAL_STATUS_ADDR, 32'h1_0000 | (round << 8), 32'h1_1F00, "CAL_STATUS after a request while busy");
+    for (int i = 0; i < 12; i++) rounds(1);
+    expect_read(CAL_STATUS_ADDR, 32'h1_0002 | (round << 8), 32'h1_1F03, "CAL_STATUS after the switch");
+    for (int p = 0; p < PORTS; p++)
+      expect_read(slice_address(p, STATUS), 32'h2, 32'hFFFF_FFFF, $sformatf("port %0d STATUS after the switch", p));
+    reg_write(CAL_STATUS_ADDR, 32'h1);
+    expect_read(CAL_STATUS_ADDR, 32'h1_0000, 32'h1_0000, "CAL_STATUS.refused after writing bit 0");
+    reg_write(CAL_STATUS_ADDR, 32'h1_0000);
+    expect_read(CAL_STATUS_ADDR, 32'h2 | (round << 8), 32'hFFFF_FFFF, "CAL_STATUS after clearing refused");
+    reg_write(CAL_SWITCH_ADDR, 32'h1);
+    reg_read(CAL_STATUS_ADDR, value);
+    round = int'(value[12:8]);
+    if (value[1:0] !== 2'b11) fail($sformatf("CAL_STATUS %h after a switch request", value));
+    reg_write(slice_address(3, table_offset(1, SWMAP, 2)), 32'h1234_5678);
+    expect_read(slice_address(3, STATUS), 32'h100, 32'h100, "STATUS.refused after a table write while busy");
+    for (int i = 0; i < 12; i++) rounds(1);
+    expect_read(slice_address(3, table_offset(1, SWMAP, 2)), shadow[3][1][SWMAP][2], 32'hFFFF_FFFF, "refused table word");
+    expect_read(slice_address(3, STATUS), 32'h100, 32'hFFFF_FFFF, "STATUS with refused and copy A");
+    reg_write(slice_address(3, STATUS), 32'h100);
+    expect_read(slice_address(3, STATUS), 32'h0, 32'hFFFF_FFFF, "STATUS after clearing refused");
+    expect_read(slice_address(2, STATUS), 32'h0, 32'hFFFF_FFFF, "STATUS of a slice without a refused write");
+    expect_read(CAL_STATUS_ADDR, (round << 8), 32'hFFFF_FFFF, "CAL_STATUS back on copy A");
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 16'h0;
+    reg_wdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 26'h0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_data[p] = 264'h0;
+      rx_tag[p] = 12'h0;
+      rx_valid[p] = 4'h0;
+      rx_boundary[p] = 1'b0;
+    end
+    access_cycles_max = 0;
+    accesses = 0;
+    request_cycle = 0;
+    host_edge_ns = -1.0;
+    writes = 0;
+    clear_shadow();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    env = new(64'(seed));
+    env.verbose = $test$plusargs("verbose");
+    void'($value$plusargs("print_limit=%d", env.print_limit));
+    for (int p = 0; p < PORTS; p++) env.trace_ports[p] = $test$plusargs($sformatf("trace%0d", p));
+    env.start_core_reset();
+
+    #200;
+    @(posedge reg_clk);
+    rst_n <= 1'b1;
+    reg_rst_n <= 1'b1;
+    @(posedge clk);
+    env.core_reset = 0;
+    repeat (8) @(posedge reg_clk);
+
+    case (test)
+      "workload": test_workload();
+      "resize": test_resize();
+      "burst": test_burst();
+      "ppm": test_ppm();
+      "errors": test_errors();
+      "resets": test_resets();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    $display("test %s: %0d cycles, %0d register accesses of which %0d table writes, longest %0d reg_clk cycles",
+             test, env.cycle, accesses, writes, access_cycles_max);
+    $display("FIGURE cycles %0d", env.cycle);
+    if (access_cycles_max > 16) fail($sformatf("a register access took %0d reg_clk cycles", access_cycles_max));
+    finish_run();
+  end
+
+endmodule
