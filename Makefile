@@ -94,3 +94,9 @@ reset-state:
 	  status=$$?; grep -h 'RESET STATE' build/reset_state/run.log; test $$status -eq 0
 	! $(SIM_RUN) -f $(RESET_STATE_FILES) --top reset_state_tb --seed 1 +no_reset > build/reset_state/no_reset.log 2>&1
 	grep -q 'RESET STATE FAIL' build/reset_state/no_reset.log
+
+# the small layout picture of the README, drawn from the routed top at about 1.2 um a pixel
+doc/layout.png: $(TOP_BUILD)/final.def flow/rockwood/picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	  PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=1.2 \
+	  openroad -no_init -no_splash -exit flow/rockwood/picture.tcl > $(TOP_BUILD)/logs/doc_picture.log 2>&1

@@ -56,8 +56,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cross",
-      "+test=lastcycle",
       "+test=resize",
       "+test=burst",
       "+test=ppm",

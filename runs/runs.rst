@@ -49,3 +49,23 @@ Each run's record is in this folder under its number.
      -
      - 23,344
      -
+   * - 04
+     - rockwood
+     - routed GDS (slice views of run 02's flow)
+     - -2.4 (``scan_en`` into slice 2, mended in the route stage)
+     -
+     -
+     - none
+     -
+     -
+     -
+   * - 05
+     - port_slice
+     - full sign-off, ``CLIENTS`` 4
+     - +10.2
+     - 0
+     - +5.5
+     - none
+     - 0
+     - 96,235
+     - 16,931

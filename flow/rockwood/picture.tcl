@@ -7,7 +7,8 @@ foreach lef [concat $cell_lefs $macro_lefs [list $slice_views/port_slice.lef]] {
 read_def $::env(PICTURE_DEF)
 
 # cells, slices and pins, without the supply mesh that would hide them
-save_image -resolution 0.25 \
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Misc/Scale bar} true} \
