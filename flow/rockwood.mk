@@ -12,12 +12,14 @@ TOP_SLICE_VIEWS ?= $(SLICE_BUILD)/views
 TOP_SLICE_FILES = $(TOP_SLICE_VIEWS)/port_slice.lef \
   $(foreach corner,slow typical fast,$(TOP_SLICE_VIEWS)/port_slice_$(corner).lib)
 
-TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_FUNC_SDC) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+# the tree builder's own options (skew bound) are set with the tools, in PNR_CTS_OPTIONS
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_FUNC_SDC) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+  TOP_CTS_OPTIONS='$(PNR_CTS_OPTIONS)'
 TOP_SETTINGS = $(TOP_ENV) $(SLOW_LIBS) $(KIT_LEFS) $(PNR_RUN)
 TOP_SCRIPT_FILES = flow/common.tcl $(TOP_SCRIPTS)/views.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_FILES)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place top-route-trial \
-  top-picture top-early
+  top-cts top-global-route top-route top-finish top-gds top-clock-report top-picture top-early
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -26,7 +28,12 @@ top-scan: $(TOP_BUILD)/scan.odb
 top-global-place: $(TOP_BUILD)/global_place.odb
 top-place: $(TOP_BUILD)/place.odb
 top-route-trial: $(TOP_BUILD)/reports/route_trial.txt
-top-picture: $(TOP_BUILD)/place.png $(TOP_BUILD)/congestion.png
+top-cts: $(TOP_BUILD)/cts.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
+top-route: $(TOP_BUILD)/route.odb
+top-finish: $(TOP_BUILD)/final.def
+top-picture: $(TOP_BUILD)/place.png $(TOP_BUILD)/congestion.png $(TOP_BUILD)/global_route_congestion.png \
+  $(TOP_BUILD)/final.png
 
 # synthesis, the slices as black boxes from their slow view
 $(TOP_BUILD)/synth.sum: FORCE
@@ -58,6 +65,11 @@ $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_stage,global_place,$(TOP_BUILD)/scan.odb,$(TOP_BUILD)/global_place.odb $(TOP_BUILD)/global_place.def))
 $(eval $(call top_stage,place,$(TOP_BUILD)/global_place.odb,$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def))
 $(eval $(call top_stage,route_trial,$(TOP_BUILD)/place.odb,$(TOP_BUILD)/reports/route_trial.txt))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def))
+$(eval $(call top_stage,global_route,$(TOP_BUILD)/cts.odb,$(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.def))
+$(eval $(call top_stage,route,$(TOP_BUILD)/global_route.odb,$(TOP_BUILD)/route.odb))
+$(eval $(call top_stage,finish,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def \
+  $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef))
 
 # picture of the placement, drawn by OpenROAD from the DEF
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def $(TOP_SCRIPTS)/picture.tcl
@@ -72,3 +84,36 @@ top-early: $(TOP_BUILD)/place.def
 $(TOP_BUILD)/congestion.png: $(TOP_BUILD)/place.def $(TOP_SCRIPTS)/congestion.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$< PICTURE_OUT=$@ \
 	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/congestion.tcl > $(TOP_BUILD)/logs/congestion.log 2>&1
+
+# clock slew, skew and latency on the extracted wires, and the slices' balance, one corner a session
+TOP_CORNERS := slow typical fast
+
+$(TOP_BUILD)/reports/clock_%.txt: $(TOP_BUILD)/final.def $(TOP_SCRIPTS)/clock_report.tcl $(TOP_SCRIPTS)/views.tcl
+	$(TOP_ENV) CLOCK_ROLE=$* $(PNR_RUN) $(TOP_SCRIPTS)/clock_report.tcl > $(TOP_BUILD)/logs/clock_$*.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/logs/clock_$*.log; exit 1; }
+
+top-clock-report: $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/clock_$(corner).txt)
+
+# layout stream: the DEF with the kit's cell layouts and the slice's own GDS in its abstract.
+# The slice's GDS is named by its full path, so that make compares its date but never rebuilds the
+# slice from here.
+TOP_BLOCK_GDS := $(abspath $(SLICE_BUILD)/final.gds)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BLOCK_GDS) $(TOP_SCRIPTS)/stream.py
+	STREAM_DEF=$< STREAM_OUT=$@ STREAM_TOP=rockwood \
+	  STREAM_LEFS="$(KIT_LEFS) $(TOP_SLICE_VIEWS)/port_slice.lef" STREAM_CELLS="$(SLICE_CELL_GDS)" \
+	  STREAM_BLOCKS="port_slice=$(TOP_BLOCK_GDS)" STREAM_EMPTY='fakeregfile_.*' \
+	  $(PYTHON_EXE) $(TOP_SCRIPTS)/stream.py > $(TOP_BUILD)/logs/stream.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/logs/stream.log; exit 1; }
+
+top-gds: $(TOP_BUILD)/final.gds
+
+# congestion map of the global route's placement, the map of the run record
+$(TOP_BUILD)/global_route_congestion.png: $(TOP_BUILD)/global_route.def $(TOP_SCRIPTS)/congestion.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/congestion.tcl > $(TOP_BUILD)/logs/global_route_congestion.log 2>&1
+
+# picture of the routed top
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/logs/final_picture.log 2>&1

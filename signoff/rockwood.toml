@@ -2,6 +2,9 @@
 include = ["signoff/rockwood.limits.toml", "build/rockwood/power_sources.toml"]
 design = "designs/rockwood.json"
 
+# the layout holds six routed slices, whose GDS the layout checks read in full
+patience = 2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rockwood_func.sdc"]

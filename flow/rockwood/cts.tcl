@@ -1,0 +1,44 @@
+source flow/rockwood/views.tcl
+set reports $build/reports
+
+read_top_views {slow fast}
+read_db $build/place.odb
+read_sdc $::env(TOP_SDC)
+set_parasitics
+set_dont_use $layout_dont_use
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+# tree
+# The slice clock pins are sinks with the insertion delay of their timing views, so the builder
+# clocks them that much ahead of the top's registers. The skew bound comes with the tools.
+set_max_transition -clock_path 60 [all_clocks]
+clock_tree_synthesis {*}$::env(TOP_CTS_OPTIONS)
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.txt
+report_clock_latency > $reports/cts_latency.txt
+report_slice_balance slow slow
+report_slice_balance fast fast
+
+# repair at both corners
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -corner slow -format full_clock_expanded > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -corner fast -format full_clock_expanded > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
+report_clock_skew >> $reports/cts_skew.txt
+report_slice_balance slow slow
+report_slice_balance fast fast
+report_summary
+
+write_db $build/cts.odb
+write_def $build/cts.def
