@@ -69,3 +69,13 @@ Each run's record is in this folder under its number.
      - 0
      - 96,235
      - 16,931
+   * - 06
+     - rockwood
+     - full sign-off
+     - -3.1
+     - -5.0
+     - +7.4
+     - none
+     - 0
+     - 11,295 logic
+     -
