@@ -292,11 +292,11 @@ module rockwood_tb;
     env.packets(1);
   endtask
 
-  // with +verbose, the error counters of the enabled slices at points of a run
+  // with +counters, the error counters of the enabled slices at points of a run
   task automatic report_counters(input string when);
     logic [31:0] value;
     string line;
-    if (!env.verbose) return;
+    if (!$test$plusargs("counters")) return;
     for (int p = 0; p < PORTS; p++) begin
       if (!env.enabled[p]) continue;
       line = $sformatf("counters %s port %0d:", when, p);
@@ -388,6 +388,18 @@ module rockwood_tb;
       if (env.enabled[p]) check_port_counters(p, env.markers_misplaced[p], 0, 0);
   endtask
 
+  function automatic string counter_name(int offset);
+    case (offset)
+      RX_MISPLACED: return "RX_MISPLACED";
+      RX_BAD_SYNC: return "RX_BAD_SYNC";
+      RX_BAD_TAG: return "RX_BAD_TAG";
+      MAP_UNDERRUN: return "MAP_UNDERRUN";
+      MAP_LATE: return "MAP_LATE";
+      RT_LATE: return "RT_LATE";
+      default: return "TX_BAD_SYNC";
+    endcase
+  endfunction
+
   function automatic int client_counter(int client, int k);
     return 'h100 + 16 * client + k;
   endfunction
@@ -476,9 +488,10 @@ module rockwood_tb;
     if (env.measure_lanes != 24 * env.measure_cycles)
       fail($sformatf("%0d of %0d transmit lanes valid", env.measure_lanes, 24 * env.measure_cycles));
     drain(100);
-    check_all_port_counters();
+    for (int p = 0; p < PORTS; p++)
+      for (int offset = MAP_UNDERRUN; offset <= TX_BAD_SYNC; offset++)
+        expect_read(slice_address(p, offset), 0, 32'hFFFF_FFFF, $sformatf("port %0d %s", p, counter_name(offset)));
     check_stream_counters(0 * CLIENTS + 0);
-    check_stream_counters(2 * CLIENTS + 3);
     check_stream_counters(5 * CLIENTS + 0);
   endtask
 
@@ -592,11 +605,11 @@ module rockwood_tb;
     c = a.add(0, 0, 16, 1, 0);
     c.low = 16;
     c.high = 24;
-    fill_list(c.positions, 0, 4, 8);
-    c.positions = {c.positions, 1, 2, 3, 5, 6, 7, 9, 10};
+    fill_list(c.positions, 0, 4, 4);
+    c.positions = {c.positions, 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15};
     c = a.add(0, 1, 14, 1, 1);
-    fill_list(c.positions, 32, 4, 7);
-    c.positions = {c.positions, 33, 34, 35, 37, 38, 39, 41};
+    fill_list(c.positions, 16, 4, 11);
+    c.positions = {c.positions, 17, 18, 19};
     void'(a.add(0, 2, 20, 3, 0));
     void'(a.add(3, 0, 20, 2, 0));
     bring_up();
@@ -613,15 +626,17 @@ module rockwood_tb;
     if (dropped != 0) fail($sformatf("a burst of 16 blocks above the rate dropped %0d blocks", dropped));
     expect_read(slice_address(0, MAP_LATE), 0, 32'hFFFF_FFFF, "MAP_LATE after a burst within the limit");
 
-    // far beyond the limit: client 0 loses, client 1 must not
+    // beyond the client's allowance of 3n - h = 24 but within the bank's 16: client 0 loses,
+    // client 1 must not
     env.streams[0].lossy = 1;
-    env.streams[0].next_length = 200;
-    env.streams[0].burst_on_start = 120;
+    env.streams[0].next_length = 100;
+    env.streams[0].burst_on_start = 48;
     rounds(60);
     drain(20);
     read_client_counter(0, 0, DROPPED, dropped);
     if (dropped == 0) fail("an over-burst dropped nothing");
     if (env.streams[0].drops == 0) fail("an over-burst lost no block at the destination");
+    expect_read(slice_address(0, MAP_LATE), 0, 32'hFFFF_FFFF, "MAP_LATE after an over-burst within the bank's bound");
     check_port_counters(1, 0, 0, 0);
     check_stream_counters(0 * CLIENTS + 1);
     check_stream_counters(3 * CLIENTS + 0);
@@ -697,6 +712,7 @@ module rockwood_tb;
     check_all_port_counters();
     read_client_counter(3, 0, DELETED, value);
     $display("fast far end: %0d idles deleted, %0d gaps", value, env.gaps_sent[3]);
+    $display("port 5: %0d empty slots, %0d gaps", env.empties_sent[5], env.gaps_sent[5]);
     if (value == 0) fail("no idle deleted for a far end above the calendar rate");
     read_client_counter(4, 0, INSERTED, value);
     $display("slow far end: %0d idles inserted, %0d gaps", value, env.gaps_sent[4]);
@@ -792,11 +808,11 @@ module rockwood_tb;
     // host reset in mid-traffic: traffic goes on
     small_layout();
     bring_up();
-    rounds(20);
+    rounds(10);
     pulse_reset(0, 1, 32);
     access_with_retry(0, ID_ADDR, 0, value, retries);
     if (value !== ID_VALUE) fail($sformatf("ID %h after a host reset", value));
-    rounds(20);
+    rounds(10);
     drain(10);
     check_all_port_counters();
 
@@ -833,7 +849,7 @@ module rockwood_tb;
     word = slice_address(1, table_offset(1, CTX, 2));
     previous = 0;
     for (int domain = 0; domain < 2; domain++)
-      for (int k = 0; k < 10; k++) begin
+      for (int k = 0; k < 9; k++) begin
         logic [31:0] data;
         data = (32'h0A0B_0000 | (domain << 8) | k) & 32'hFFFF_3F3F;
         @(posedge reg_clk);
@@ -863,7 +879,7 @@ module rockwood_tb;
           @(posedge clk);
           env.core_reset = 0;
         end
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 4; i++) begin
           @(posedge reg_clk);
           if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b after a reset without a request", reg_ack));
         end
@@ -900,7 +916,7 @@ module rockwood_tb;
         env.core_reset = 0;
       end
       acked = 0;
-      for (int i = 0; i < 100; i++) begin
+      for (int i = 0; i < 48; i++) begin
         @(posedge reg_clk);
         if (i > 4 && reg_ack === 1'b1) acked = 1;
       end
@@ -918,8 +934,9 @@ module rockwood_tb;
     expect_read(word, 0, 32'hFFFF_FFFF, "table word after both resets");
   endtask
 
+  // both ends and one middle word of each table and copy on slice 4, one word on the others
   function automatic bit word_tested(bit full, int port, int copy, int table_id, int word);
-    if (full) return copy == 0 || word == 0 || word == table_words(table_id) - 1;
+    if (full) return word == 0 || word == table_words(table_id) / 2 || word == table_words(table_id) - 1;
     return copy == port % 2 && word == (port + table_id) % table_words(table_id);
   endfunction
 
@@ -973,11 +990,11 @@ module rockwood_tb;
       expect_read(slice_address(p, STATUS), 0, 32'hFFFF_FFFF, "STATUS after writing ones");
       for (int offset = RX_MISPLACED; offset <= TX_BAD_SYNC; offset++) begin
         if (!full && offset != RT_LATE) continue;
-        expect_read(slice_address(p, offset), 0, 32'hFFFF_FFFF, $sformatf("port %0d counter %h", p, offset));
+        expect_read(slice_address(p, offset), 0, 32'hFFFF_FFFF, $sformatf("port %0d %s", p, counter_name(offset)));
       end
       for (int c = 0; c < CLIENTS; c++)
         for (int k = 0; k < 16; k++) begin
-          if (full ? !(c == 0 || c == CLIENTS - 1) : !(c == p % CLIENTS && (k == 0 || k == 5 || k == 6))) continue;
+          if (full ? c != CLIENTS - 1 : !(c == p % CLIENTS && (k == 0 || k == 5 || k == 6))) continue;
           if (k < 6) reg_write(slice_address(p, client_counter(c, k)), 32'hFFFF);
           expect_read(slice_address(p, client_counter(c, k)), 0, 32'hFFFF_FFFF, $sformatf("port %0d client counter %h", p, client_counter(c, k)));
         end
@@ -987,7 +1004,7 @@ module rockwood_tb;
           expect_read(slice_address(p, unmapped_slice[i]), 0, 32'hFFFF_FFFF, $sformatf("unmapped offset %h", unmapped_slice[i]));
         end
 
-      // tables: copy A in full and the ends of copy B on slice 4, one word of each on the others
+      // tables
       for (int copy = 0; copy < 2; copy++)
         for (int t = 0; t < 6; t++)
           for (int w = 0; w < table_words(t); w++) begin

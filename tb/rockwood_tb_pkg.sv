@@ -199,8 +199,7 @@ package rockwood_tb_pkg;
       return other;
     endfunction
 
-    // pick count entries spread evenly over the candidates
-    // contiguous picks keep the number of table words to write small
+    // contiguous picks unless asked to spread, since they keep the table words to write few
     function void spread(int candidates[$], int count, ref int picked[$]);
       picked.delete();
       for (int i = 0; i < count; i++)
@@ -369,7 +368,6 @@ package rockwood_tb_pkg;
     // pacing on a client port, in blocks per round
     int rate;
     int fixed_rate;
-    int ppm;
     longint credit;
     int burst;
 
@@ -420,7 +418,6 @@ package rockwood_tb_pkg;
       gap_left = 0;
       credit = 0;
       burst = 0;
-      ppm = 0;
       bad_sync_pending = 0;
       next_length = -1;
       burst_on_start = 0;
@@ -555,9 +552,8 @@ package rockwood_tb_pkg;
       return "";
     endfunction
 
-    // Blocks may be lost. A loss at the mapper leaves an error block in its place; a drop at the
-    // adapter leaves nothing, and every later data or terminate block of that packet must then be
-    // an error block.
+    // a loss at the mapper leaves an error block in its place, a drop at the adapter leaves
+    // nothing, and every later data or terminate block of that packet must then be an error block
     function string receive_lossy(block_t d);
       int found;
       int skipped;
@@ -595,8 +591,6 @@ package rockwood_tb_pkg;
   endclass
 
   // the whole bench state that runs at clk
-  // locals are assigned apart from their declarations, since Verilator kept a stale class handle
-  // from an initialized declaration inside a loop
   class bench_env;
     longint cycle;
     prng rng;
@@ -633,7 +627,6 @@ package rockwood_tb_pkg;
     int gaps_sent[PORTS];
     int empties_sent[PORTS];
     int markers_misplaced[PORTS];
-    longint line_cycles[PORTS];
 
     bit core_reset;
     longint core_reset_cycle;
@@ -657,7 +650,6 @@ package rockwood_tb_pkg;
     int switch_to;
     int switch_round;
     longint switch_start;
-    longint switch_seen;
     int switch_offset;
     longint rate_change_cycle;
     int rate_copy;
@@ -718,7 +710,6 @@ package rockwood_tb_pkg;
         gaps_sent[p] = 0;
         empties_sent[p] = 0;
         markers_misplaced[p] = 0;
-        line_cycles[p] = 0;
         for (int c = 0; c < CLIENTS; c++) begin
           tx_nonidle[p][c] = 0;
           tx_error_blocks[p][c] = 0;
@@ -872,7 +863,7 @@ package rockwood_tb_pkg;
         int r;
         s = streams[port_streams[port][k]];
         r = (s.fixed_rate >= 0) ? s.fixed_rate : s.rate;
-        if (s.active) s.credit += longint'(r) * (1_000_000 + s.ppm);
+        if (s.active) s.credit += longint'(r) * 1_000_000;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         int chosen;
@@ -923,7 +914,6 @@ package rockwood_tb_pkg;
         if (gap_markers[port]) boundary = rng.below(2);
         return;
       end
-      line_cycles[port]++;
       if (slip[port] != 0) begin
         cal_index[port] = (cal_index[port] + slip[port]) % CYCLES;
         slip[port] = 0;
@@ -1087,7 +1077,6 @@ package rockwood_tb_pkg;
           copy = switch_to;
           in_force = switch_to;
           switch_pending = 0;
-          switch_seen = round_start;
           switch_offset = int'(round_start - (switch_start + 3 * CYCLES));
           note($sformatf("switch: round R = %0d seen at transmit %0d cycles after global round R+3 began", switch_round, switch_offset));
           if (switch_offset < -4 || switch_offset > 30)
