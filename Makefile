@@ -33,8 +33,11 @@ model-check:
 # project's own layout checks
 CI_OUT := build/ci
 
+# mutants join once every bench run passes, coverage at RTL freeze
+CI_BENCH_CHECKS := lock,design,bench
+
 .PHONY: ci ci-lock ci-bench ci-model ci-slice ci-equiv ci-early ci-checks
-ci: ci-lock ci-model ci-bench ci-slice ci-equiv ci-early ci-checks
+ci: ci-lock ci-model ci-bench ci-slice ci-equiv ci-early ci-checks reset-state
 
 ci-lock:
 	signoff lock
@@ -100,3 +103,12 @@ doc/layout.png: $(TOP_BUILD)/final.def flow/rockwood/picture.tcl
 	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	  PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=1.2 \
 	  openroad -no_init -no_splash -exit flow/rockwood/picture.tcl > $(TOP_BUILD)/logs/doc_picture.log 2>&1
+
+# every level from a clean build to GDS, the full sign-off of each and the own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-finish slice-gds slice-abstract
+	signoff run signoff/port_slice.toml -j 4
+	$(MAKE) top-finish top-gds
+	signoff run signoff/rockwood.toml -j 4
+	$(MAKE) check-layout check-targets check-bad-cases reset-state
