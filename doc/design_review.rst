@@ -28,7 +28,7 @@ First review
        read from bank 2, and the client is lost every round.
      - The re-timer steers each block to the bank of its destination
        slot's lane through a write staging queue per bank.
-     - ``test=cross``, model ``line_to_line_other_lanes``
+     - ``test=workload``, model ``line_to_line_other_lanes``
    * - R2
      - serious
      - Position 50 leaves in cycle 12 of round r and arrives in cycle 0 of
@@ -37,7 +37,7 @@ First review
      - Every unit takes phase, round and copy from the global counters at
        its stated offset; the re-timer at exactly the switch latency. The
        select travels with its data.
-     - ``test=lastcycle``, model ``last_cycle_switchover``
+     - ``test=resize``, model ``last_cycle_switchover``
    * - R3
      - serious
      - With 2-bit rounds a switch round four ahead equals the current round
@@ -60,7 +60,7 @@ First review
        the same cycle and one is lost.
      - Superseded by R6: line clients are rate adapted and take free
        switch positions.
-     - ``test=cross``, model ``two_line_clients_same_slots``
+     - ``test=workload``, model ``two_line_clients_same_slots``
    * - R6
      - serious
      - A line group running 110 ppm below the calendar falls a round
