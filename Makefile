@@ -44,7 +44,8 @@ ci-lock:
 
 ci-model: model-check
 
-ci-bench:
+# the top's sign-off settings include the bump plan that its power grid stage writes
+ci-bench: $(TOP_BUILD)/pdn.odb
 	signoff run signoff/rockwood.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench
 
 ci-slice: slice-gate
