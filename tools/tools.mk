@@ -13,7 +13,8 @@ PNR_CTS_OPTIONS := -max_skew 30
 
 # simulation
 SIM_TOOL := poppy
-SIM_RUN = $(SIM_TOOL) sim
+SIM_THREADS := 4
+SIM_RUN = $(SIM_TOOL) sim --threads $(SIM_THREADS)
 
 # equivalence
 EQUIV_TOOL := eqcheck
