@@ -79,3 +79,13 @@ Each run's record is in this folder under its number.
      - 0
      - 11,295 logic
      -
+   * - 09
+     - port_slice, rockwood
+     - gate-level scan shift of the routed netlists: 4 and 26 chains pass
+     -
+     -
+     -
+     -
+     -
+     - 24,369 / 150,086 scan flops
+     -
