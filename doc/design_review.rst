@@ -294,3 +294,60 @@ same way. The serious findings changed the design as below.
      - The slice's view decides; every access takes longer than the two
        cycles, so a write issued after busy reads 0 is never refused.
      - ``test=resize``
+
+Findings from the bench and the model
+-------------------------------------
+
+These were found by bench runs and by reading the adapter against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R31
+     - serious
+     - Clients that start empty build their fill by inserting idles, so
+       only every other entry of a client's position list is written. A
+       30-slot client on positions that alternate lanes 0 and 2 then sends
+       every kept block to bank 0, whose lane is fully owned, and the bank's
+       write queue fills (one entry lost at start-up, counted as
+       ``MAP_LATE``).
+     - A vacant client's fill holds its low mark, so its first block lands
+       that many positions past the read point and the positions before it
+       stay empty on each of its lanes in proportion to its share.
+     - ``test=workload``; model ``test_fill_from_empty``
+   * - R32
+     - serious
+     - A client shrinking from 20 to 10 slots keeps its source at 20
+       blocks a round until the switch round R. Its low mark, compared with
+       the new copy's positions alone, asks for idles while the old fill is
+       still carried into the new positions, and two blocks inside a packet
+       are dropped when the fill reaches the high mark.
+     - No idle is inserted while the adapter's window still holds rounds
+       before R; the high mark of the new copy still leaves the older
+       positions out.
+     - ``test=resize`` (seed 1); model ``test_shrink_at_switch``
+   * - R33
+     - serious
+     - The four-round window of position assignment is counted from the
+       horizon's round, not from the mapper's read round. In 6 cycles of
+       every 15, a client that bursts beyond its allowance (fill above 3n)
+       can be given a position 60 or more cycles past its read, whose bank
+       word is still unread, and the 7-bit queue keys can then misorder.
+     - Open: the window and the burst allowance need a decision.
+     - Not yet tested
+   * - R34
+     - minor
+     - The hold on insertion of R32 applies to every client of the slice
+       during a switch, not only to those that change size, for up to about
+       three rounds.
+     - Accepted: the source of a client that keeps its size differs from
+       its slot rate only by its clock offset (about 110 ppm at most), which
+       moves its fill by far less than one block in three rounds.
+     - ``test=resize``
+

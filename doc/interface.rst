@@ -152,10 +152,14 @@ blocks above its rate in any window; the two are the positions inside
 the adapter's horizon. A client of one slot therefore cannot burst. The blocks for one bank (the clients' positions on one lane)
 may exceed one a cycle by at most 16 in any window, which the bank's write
 queue holds. On a lane whose 15 positions are all owned the bank can never
-write ahead of its reads, so a client's fill above the level it reached
-while positions went empty stays in the queue. The marks must therefore
-keep the sum of (h - l) times the client's share of its positions on that
-lane within 16 over the lane's clients. Blocks beyond either bound are dropped and counted, and the
+write ahead of its reads, so a client's fill above the level it had when
+its positions on that lane last went empty stays in the queue. A client
+starts at its low mark with the positions before its first block empty, so
+that level is l while its fill stays at l or above. The marks must
+therefore keep the sum of (h - l) times the client's share of its positions
+on that lane within 16 over the lane's clients. A client whose source
+pauses between packets until its fill falls to f refills by insertion and
+adds (l - f) times its share in the same way. Blocks beyond either bound are dropped and counted, and the
 packet ends in error blocks.
 
 Line port

@@ -185,22 +185,41 @@ terminate block is replaced by the error block, and the mode ends after a
 terminate block or at any block that is not data. Insertion and deletion
 therefore happen only between packets.
 
-When the mapper reads a position of a client whose f is 0, the position
-was never assigned: it is empty, and the client's next position moves on
-past it. The mapper sends idle there, or the error block inside a packet
-(``MAP_UNDERRUN``).
+A client whose f is 0 is vacant. Its next position stays l positions past
+the read point, where l is the low mark that applies there, and the
+positions that the mapper reads meanwhile were never assigned. They are
+sent as idle, or as the error block inside a packet (``MAP_UNDERRUN``).
+The next block that the client keeps takes that position, so the client
+starts at its low mark with f = l + 1, and the l positions before it stay
+unwritten on each of its lanes in proportion to its positions there. A
+client that filled from empty by insertion would instead write only every
+other entry of its list. If the list alternates two lanes, every kept
+block then goes to one bank, at twice that bank's share, for as long as
+the fill takes to reach l, and a bank whose lane is fully owned overflows
+its write queue.
 
-The marks are compared with the fill counted in positions of the copy of
-the client's next position. While a client's next position is already in
-round R or later but positions of earlier rounds are still unread, those
-older positions are left out of the comparison. Without this, a client
-that shrinks deletes idles against its new, small high mark while its old
-positions drain, reaches a fill of 0 just as it enters its new positions,
-and underruns inside the next packet.
+The high mark is compared with the fill counted in positions of the copy
+of the client's next position. While a client's next position is already
+in round R or later but positions of earlier rounds are still unread,
+those older positions are left out of that comparison. Without this, a
+client that shrinks deletes idles against its new, small high mark while
+its old positions drain, reaches a fill of 0 just as it enters its new
+positions, and underruns inside the next packet.
 
-A client with a slot count of 0 in the copy of its next position keeps its
-next position just after the read point, so that a client that grows from
-0 slots starts in round R.
+A client whose next position is in round R or later inserts no idle until
+the read point reaches round R. A shrinking client's source may keep its
+old rate until R (see "Resize"), and the blocks that it sends meanwhile
+carry the old fill into the new positions, so that the fill keeps growing
+until R. Compared with the new low mark before then, the fill looks low,
+and idles inserted on top of it take the client to the four-round limit of
+rule 3 inside a packet. A source that slows down as its next position
+enters round R leaves the client about f/n rounds of its new rate at R, and
+insertion resumes there.
+
+A client with a slot count of 0 in the copy of its next position stays
+vacant, since rule 1 drops its blocks. A client that grows from 0 slots
+starts at the low mark of the new copy, counted from the first position of
+round R.
 
 A client's next position is an index into its entries of the position
 list. Its switch round selects the copy, and the index wraps to 0, moving
@@ -220,6 +239,30 @@ one bank. A queue writes its entries in order of their read cycle, not of
 arrival, so that a burst of one client cannot make another's write late.
 An entry whose read cycle arrives while it is still queued, or that finds
 its queue full, is lost and counted in ``MAP_LATE``.
+
+No entry is passed by its read while every client's fill stays within
+three rounds of its positions (3n), which the marks and the burst
+allowance of the interface manual keep. The earliest position that a
+decision can take is read six cycles later. Its entry reaches the queue
+four cycles after the decision and, being then the earliest there, is
+written in the next cycle, one cycle before the read (see "Unit offsets").
+A lane has one position a cycle, so the entries of a queue have distinct
+read cycles, and writing the earliest entry every cycle meets each of
+them. The order of two entries is taken from their round and cycle, which
+is exact while they lie within four rounds of the read, as they do with a
+fill of at most 3n. ``MAP_LATE`` then counts only entries that find their
+queue full.
+
+A queue holds the entries that its bank receives beyond one a cycle. On a
+lane whose positions are all owned the bank cannot write ahead of its
+reads, so the queue keeps the excess that it has received since the lane
+last had an empty position. A client's kept blocks follow its position
+list, except while it inserts, so its part of the excess on a lane is its
+share of the positions there times the rise of its fill above the level at
+which its positions on that lane last went empty. After a vacant start
+that level is the low mark. After a pause that leaves the fill at f, the
+refill by insertion counts from f. The bound that the marks must keep is
+in the interface manual (client port).
 
 Resize
 ~~~~~~
@@ -498,7 +541,9 @@ controller by one more.
        pins in cycle t - 5
 
 A block received at the pins in cycle t is in the pin registers at t + 1,
-classified at t + 2 and decided at t + 3. After the decision the position
-lookup takes two cycles, the queue entry is valid at t + 4, and the bank is
-written at the end of t + 5 at the earliest. The latest re-timer write of a
-round lands six cycles before that word's read.
+classified at t + 2 and decided at t + 3, when the earliest position that
+it can take has its read address at t + 9. Its list index is registered at
+t + 5 and its position and bank at t + 6, the queue entry is valid at
+t + 7, and the bank is written at the end of t + 8 at the earliest, one
+cycle before that read address. The latest re-timer write of a round lands
+six cycles before that word's read.

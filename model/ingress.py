@@ -177,6 +177,22 @@ class ClientAdapter:
         client.next_round, client.next_index = target
         client.read_round, client.read_index = target
 
+    def start_at_low(self, state, owner, client, virtual):
+        # the low mark of the read point's copy, in positions that exist; the positions passed over
+        # count as assigned and are read empty
+        _, ctx = self.context(state, owner, virtual // CYCLES)
+        limit = state.round + self.options.read_ahead_limit
+        round_absolute, index = client.next_round, client.next_index
+        skipped = 0
+        while skipped < ctx.low and round_absolute < limit:
+            if self.position(state, owner, round_absolute, index) is None:
+                round_absolute, index = round_absolute + 1, 0
+                continue
+            round_absolute, index = self.advance(state, owner, round_absolute, index)
+            skipped += 1
+        client.next_round, client.next_index = round_absolute, index
+        client.fill = skipped
+
     def marked_fill(self, state, owner, client, copy):
         if self.options.marks_fill == "all" or client.fill == 0:
             return client.fill
@@ -201,10 +217,18 @@ class ClientAdapter:
 
         client = self.states[owner]
         inside = client.packet
+        vacant = None
         if client.fill == 0:
             self.catch_up(state, owner, client, virtual)
+            if self.options.vacant_start == "low":
+                vacant = (client.next_round, client.next_index)
+                self.start_at_low(state, owner, client, virtual)
         copy, ctx = self.context(state, owner, client.next_round)
         fill_before = self.marked_fill(state, owner, client, copy)
+        insert = fill_before < ctx.low
+        if self.options.marks_fill == "split":
+            # the source may keep its old rate until the new copy is read
+            insert = copy == self.controller.select_copy(state, virtual // CYCLES) and client.fill < ctx.low
         limit = self.options.read_ahead_limit
 
         kept = dropped = False
@@ -234,6 +258,10 @@ class ClientAdapter:
             client.packet = False
 
         if not kept:
+            # a vacant client takes its positions only with a kept block
+            if vacant is not None:
+                client.next_round, client.next_index = vacant
+                client.fill = 0
             return
         position = self.tables.poslist[copy][ctx.base + client.next_index]
         self.stage(client.next_round, position, block, owner)
@@ -241,7 +269,7 @@ class ClientAdapter:
         client.fill += 1
 
         # insertion leaves the following position unwritten
-        if kind == IDLE and not inside and fill_before < ctx.low:
+        if kind == IDLE and not inside and insert:
             following = self.position(state, owner, client.next_round, client.next_index)
             if following is not None and client.next_round - state.round < limit:
                 client.next_round, client.next_index = self.advance(state, owner, client.next_round, client.next_index)

@@ -24,8 +24,13 @@ class Options:
     # a queue may write an entry in the cycle it arrives
     same_cycle_write: bool = True
 
-    # "all" compares every assigned position with the marks, "copy" only those of the next position's copy
+    # "all" compares every assigned position with the marks, "copy" only those of the next position's copy,
+    # "split" only those for the high mark, and inserts nothing while the next position is in a later copy
+    # than the read point
     marks_fill: str = "all"
+    # where a client without assigned positions starts: "read" just past the read point, "low" its low mark
+    # positions past it
+    vacant_start: str = "read"
 
     retimer_steering: bool = True
     retimer_lookup_delay: int = None

@@ -535,7 +535,7 @@ def test_resize():
     assert losses(rockwood) == {"slice 0 MAP_UNDERRUN": underrun} and underrun > 0
     sent = {c: len(streams[c].sent) for c in streams}
 
-    rockwood, streams, sink, _ = run_resize(True, Options(marks_fill="copy"))
+    rockwood, streams, sink, _ = run_resize(True, Options(marks_fill="split", vacant_start="low"))
     assert_clean(rockwood, streams, sink)
     counters = rockwood.slices[0].counters.client
     changes = {c: (counters[c]["DELETED"], counters[c]["INSERTED"]) for c in streams}
@@ -545,9 +545,97 @@ def test_resize():
     assert at_switch
     return (f"client 0 from 20 to 2 slots, client 1 from 4 to 16 at round {switch_round}, upstream rate by the copy "
             f"of the next position: every block once and in order {sent}, but {underrun} error block inside a "
-            f"client 0 packet (MAP_UNDERRUN) with marks against the whole fill, none with marks against the fill "
-            f"of the next position's copy, (deleted, inserted) {changes}; second request and table write refused; "
-            f"upstream rate changed at round R instead: {at_switch}")
+            f"client 0 packet (MAP_UNDERRUN) with marks against the whole fill, none with the high mark against "
+            f"the fill of the next position's copy and no insertion before the read point reaches R, (deleted, "
+            f"inserted) {changes}; second request and table write refused; upstream rate changed at round R "
+            f"instead: {at_switch}")
+
+
+# a client whose source keeps its old rate until round R while it shrinks
+
+def run_shrink_at_switch(marks_fill, seed):
+    rockwood = Rockwood(Options(clients=4, marks_fill=marks_fill, vacant_start="low"))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+    before = {0: list(range(15, 35)), 1: list(range(0, 10)), 2: list(range(40, 60))}
+    after = {0: list(range(0, 10)), 1: list(range(15, 35)), 2: list(range(40, 60))}
+    marks = {0: (15, 20), 1: (18, 24), 2: (20, 40)}
+    source.provision(0, before, marks)
+    source.provision(1, after, {0: marks[1], 1: marks[0], 2: marks[2]})
+    for copy, owned in ((0, before), (1, after)):
+        slots = {p: c for c, positions in owned.items() for p in positions}
+        route(destination, copy, {p: (0, p) for p in slots}, slots)
+
+    streams = {c: ClientStream(140 + c, seed + c, 30, (6, 20)) for c in before}
+    source_port = ClientPortSource(streams, {0: 20, 1: 10, 2: 20})
+    sink = Sink()
+    simulate(rockwood, 600, {0: source_port}, {3: sink})
+    assert rockwood.request_switch()
+    switch_round = rockwood.controller.accepted[0][1]
+
+    def upstream_rates():
+        # the growing client follows its next position, the shrinking one changes at R
+        controller, adapter = rockwood.controller, rockwood.slices[0].adapter
+        if controller.select_copy(controller.current, adapter.states[1].next_round) == 1:
+            source_port.rates[1] = 20
+        if controller.current.round >= switch_round:
+            source_port.rates[0] = 10
+
+    simulate(rockwood, 2400, {0: source_port}, {3: sink}, {2100: quiet(streams)}, upstream_rates)
+    return rockwood, streams, sink
+
+
+def test_shrink_at_switch():
+    seeds = (7, 13, 29, 41, 53, 71)
+    for seed in seeds:
+        assert_clean(*run_shrink_at_switch("split", seed))
+    lost = {}
+    for seed in seeds:
+        rockwood, _, _ = run_shrink_at_switch("copy", seed)
+        if losses(rockwood):
+            lost[seed] = losses(rockwood)
+    assert lost
+    return (f"client 0 from 20 to 10 slots, marks 15-20 then 18-24, its source slowing down only at R, "
+            f"{len(seeds)} traffic seeds: all whole without insertion before the read point reaches R; with both "
+            f"marks against the new positions {len(lost)} lose blocks, {lost}")
+
+
+# a client list that alternates two lanes, filling from empty on fully used lanes
+
+def run_fill_from_empty(vacant_start):
+    rockwood = Rockwood(Options(clients=4, vacant_start=vacant_start))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+    odd = list(range(1, 60, 2))
+    positions = {0: list(range(0, 60, 2)), 1: odd[0::2]}
+    rest = odd[1::2]
+    positions[2] = [rest[i] for i in range(15) if i % 3 != 2]
+    positions[3] = [rest[i] for i in range(15) if i % 3 == 2]
+    rates = {c: len(owned) for c, owned in positions.items()}
+    marks = {c: (n, 2 * n) for c, n in rates.items()}
+    # lane 0 holds (60 - 40) / 2 = 10 entries of client 0's fill above its low mark, within the queue
+    marks[0] = (40, 60)
+    source.provision(0, positions, marks)
+    slots = {p: c for c, owned in positions.items() for p in owned}
+    route(destination, 0, {p: (0, p) for p in slots}, slots)
+    streams = {c: ClientStream(150 + c, 51 + c, 30, (8, 40), start=200) for c in positions}
+    sink = Sink()
+    simulate(rockwood, 2000, {0: ClientPortSource(streams, rates)}, {3: sink}, {1700: quiet(streams)})
+    return rockwood, streams, sink
+
+
+def test_fill_from_empty():
+    rockwood, streams, sink = run_fill_from_empty("low")
+    assert_clean(rockwood, streams, sink)
+    peaks = [queue.peak for queue in rockwood.slices[0].map_queues]
+    rockwood, streams, sink = run_fill_from_empty("read")
+    full = sum(queue.lost_full for queue in rockwood.slices[0].map_queues)
+    assert full
+    old_peaks = [queue.peak for queue in rockwood.slices[0].map_queues]
+    return (f"clients of 30, 15, 10 and 5 slots, client 0 on lanes 0 and 2 alternately with marks 40 and 60, every "
+            f"lane used: started at the low mark, whole with write queue peaks {peaks}; filled from the read point "
+            f"by insertion, every kept block of client 0 on lane 0: peaks {old_peaks}, {full} entries lost to a "
+            f"full queue")
 
 
 # error cases
@@ -704,6 +792,8 @@ CASES = [
     ("gap cycles hold the receive slot count", test_gap_holds_count),
     ("receive owner map copy from the far end", test_far_end_copy),
     ("resize with packets", test_resize),
+    ("shrink with the source slowing down at R", test_shrink_at_switch),
+    ("filling from empty on fully used lanes", test_fill_from_empty),
     ("bad tag, unprovisioned client, over-burst", test_errors),
     ("switch control and refusals", test_switch_control),
     ("burst bound of small clients", test_small_client_burst),

@@ -337,11 +337,10 @@ module client_adapter
   logic [CLIENTS-1:0]      next_empty_2;
 
   // Rounds before the switch round are counted apart when the window holds both copies, so that
-  // the marks of the new copy see only the new positions.
+  // the high mark of the new copy sees only the new positions.
   logic                    split_2;
   logic [CLIENTS-1:0][7:0] older_2;
   logic [CLIENTS-1:0][8:0] delete_base_2;
-  logic [CLIENTS-1:0][8:0] insert_base_2;
 
   always_ff @(posedge clk) begin
     logic split;
@@ -365,7 +364,6 @@ module client_adapter
       end
       older_2[c] <= older;
       delete_base_2[c] <= 9'(older) + 9'(ctx[horizon_copy_3[3]][c][31:24]) + 9'd1;
-      insert_base_2[c] <= 9'(older) + 9'(ctx[horizon_copy_3[3]][c][23:16]);
     end
   end
 
@@ -399,6 +397,7 @@ module client_adapter
 
   // positions left before each round boundary, and the thresholds
   logic [2:0]              horizon_round_1;
+  logic                    split_1;
   logic [3:0]              horizon_copy_1;
   logic [CLIENTS-1:0][2:0] reads_1;
   logic [CLIENTS-1:0]      empty_1;
@@ -415,6 +414,7 @@ module client_adapter
 
   always_ff @(posedge clk) begin
     horizon_round_1 <= horizon_round_2;
+    split_1 <= split_2;
     horizon_copy_1 <= horizon_copy_2;
     for (int c = 0; c < CLIENTS; c++) begin
       logic [5:0] rank;
@@ -433,7 +433,7 @@ module client_adapter
       insert_mark_1[c] <= 9'(ctx[horizon_copy_2[0]][c][23:16]) + 9'(reads_1[c]);
       older_mark_1[c] <= (split_2 ? 9'(older_2[c] - 8'(rank)) : 9'd0) + 9'(reads_1[c]);
       delete_new_mark_1[c] <= delete_base_2[c] - (split_2 ? 9'(rank) : 9'd0) + 9'(reads_1[c]);
-      insert_new_mark_1[c] <= insert_base_2[c] - (split_2 ? 9'(rank) : 9'd0) + 9'(reads_1[c]);
+      insert_new_mark_1[c] <= 9'(ctx[horizon_copy_2[3]][c][23:16]) + 9'(reads_1[c]);
     end
   end
 
@@ -482,6 +482,7 @@ module client_adapter
       .far_mark(far_mark_1[c]),
       .delete_mark(delete_mark_1[c]),
       .insert_mark(insert_mark_1[c]),
+      .split(split_1),
       .older_mark(older_mark_1[c]),
       .delete_new_mark(delete_new_mark_1[c]),
       .insert_new_mark(insert_new_mark_1[c]),

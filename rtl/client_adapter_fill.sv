@@ -8,6 +8,7 @@ module client_adapter_fill (
   input  logic [8:0]      far_mark,
   input  logic [8:0]      delete_mark,
   input  logic [8:0]      insert_mark,
+  input  logic            split,
   input  logic [8:0]      older_mark,
   input  logic [8:0]      delete_new_mark,
   input  logic [8:0]      insert_new_mark,
@@ -23,7 +24,12 @@ module client_adapter_fill (
   // offset a that a block can meet: bit a is set when fill + a reaches the threshold. They are
   // worked out a cycle ahead for every possible outcome, which keeps adders out of the loop. The
   // marks are the thresholds of the next cycle with the reads of this cycle added.
-  logic       fill_zero;
+  //
+  // A vacant client has no position assigned. Its fill holds its low mark, so that its next block
+  // starts it that many positions past the read point, with the positions before it empty on each
+  // of its lanes. Filling from empty by insertion would write only every other list entry, and a
+  // list that alternates two lanes would then load one bank at twice its share.
+  logic       vacant;
   logic [7:0] far;
   logic [6:0] above;
   logic [6:0] below;
@@ -36,7 +42,7 @@ module client_adapter_fill (
   logic [3:0][6:0] drop_at;
 
   always_comb begin
-    empty = start_empty && fill_zero;
+    empty = start_empty && vacant;
     for (int k = 0; k < 4; k++) begin
       for (int a = 0; a < 7; a++) begin
         delete_at[k][a] = present[k] && !empty && idle_outside[k] && above[a];
@@ -90,10 +96,10 @@ module client_adapter_fill (
   end
 
   // bit m is set when fill + m reaches the mark, for m up to 15
-  function automatic logic [15:0] reach(input logic [7:0] level, input logic [8:0] mark);
+  function automatic logic [15:0] reach(input logic [8:0] level, input logic [8:0] mark);
     logic [9:0] difference;
     logic close;
-    difference = {2'b00, level} - {1'b0, mark};
+    difference = {1'b0, level} - {1'b0, mark};
     close = &difference[9:4];
     reach[0] = !difference[9];
     for (int m = 1; m < 16; m++) begin
@@ -101,21 +107,27 @@ module client_adapter_fill (
     end
   endfunction
 
-  // Marks by copy. Once fill + m reaches the older positions, the new copy's marks apply, raised
-  // by those positions.
+  // Marks by copy. Once fill + m reaches the older positions, the high mark of the new copy
+  // applies, raised by those positions. No idle is inserted there while the window still holds
+  // the older copy, because the source may keep its old rate until the new copy is read and its
+  // blocks then carry the old fill into the new positions. The new low mark is used only to
+  // place a vacant client.
   logic [15:0]     older_reach;
-  logic [7:0]      older_zero;
+
+  // A vacant client starts at the first level that is not below the low mark that applies there.
+  logic [8:0]      start_mark;
+  logic [7:0]      start_level;
+  logic [15:0]     older_start;
+  logic [15:0]     far_start;
+  logic [15:0]     above_start;
+  logic [15:0]     below_start;
 
   // every outcome b of the final offset
   logic [15:0]     far_reach;
   logic [15:0]     above_reach;
   logic [15:0]     below_reach;
-  logic [7:0]      far_zero;
-  logic [6:0]      above_zero;
-  logic [6:0]      below_zero;
   logic [8:0][7:0] level_after;
-  logic [8:0]      zero_after;
-  logic [8:0]      clamp_after;
+  logic [8:0]      vacant_after;
   logic [8:0][7:0] far_after;
   logic [8:0][6:0] above_after;
   logic [8:0][6:0] below_after;
@@ -124,64 +136,58 @@ module client_adapter_fill (
     far_reach = reach(fill, far_mark);
     older_reach = reach(fill, older_mark);
     above_reach = reach(fill, delete_new_mark) | (reach(fill, delete_mark) & ~older_reach);
-    below_reach = (older_reach & ~reach(fill, insert_new_mark)) | (~older_reach & ~reach(fill, insert_mark));
-    for (int a = 0; a < 8; a++) begin
-      far_zero[a] = far_mark <= 9'(a) + {6'd0, reads};
-      older_zero[a] = older_mark <= 9'(a) + {6'd0, reads};
+    below_reach = ~reach(fill, insert_mark) & ~(split ? older_reach : 16'd0);
+    if (insert_mark < older_mark) begin
+      start_mark = insert_mark;
+    end else if (insert_new_mark > older_mark) begin
+      start_mark = insert_new_mark;
+    end else begin
+      start_mark = older_mark;
     end
-    for (int a = 0; a < 7; a++) begin
-      above_zero[a] = (delete_new_mark <= 9'(a) + {6'd0, reads})
-                      || (!older_zero[a] && (delete_mark <= 9'(a) + {6'd0, reads}));
-      below_zero[a] = older_zero[a] ? (insert_new_mark > 9'(a) + {6'd0, reads})
-                                    : (insert_mark > 9'(a) + {6'd0, reads});
-    end
+    start_level = 8'(start_mark - {6'd0, reads});
+    far_start = reach(start_mark, far_mark);
+    older_start = reach(start_mark, older_mark);
+    above_start = reach(start_mark, delete_new_mark) | (reach(start_mark, delete_mark) & ~older_start);
+    below_start = ~reach(start_mark, insert_mark) & ~(split ? older_start : 16'd0);
     for (int b = 0; b < 9; b++) begin
       logic [4:0] step;
       logic [7:0] sum;
       step = 5'(b) - {2'b00, reads};
       sum = fill + {{3{step[4]}}, step};
-      clamp_after[b] = ({1'b0, fill} + 9'(b)) < {6'd0, reads};
-      level_after[b] = clamp_after[b] ? 8'd0 : sum;
-      zero_after[b] = ({1'b0, fill} + 9'(b)) <= {6'd0, reads};
-      far_after[b] = clamp_after[b] ? far_zero : far_reach[b +: 8];
-      above_after[b] = clamp_after[b] ? above_zero : above_reach[b +: 7];
-      below_after[b] = clamp_after[b] ? below_zero : below_reach[b +: 7];
+      vacant_after[b] = rst || (vacant && (b == 0)) || (({1'b0, fill} + 9'(b)) <= {6'd0, reads});
+      level_after[b] = vacant_after[b] ? start_level : sum;
+      far_after[b] = vacant_after[b] ? far_start[7:0] : far_reach[b +: 8];
+      above_after[b] = vacant_after[b] ? above_start[6:0] : above_reach[b +: 7];
+      below_after[b] = vacant_after[b] ? below_start[6:0] : below_reach[b +: 7];
     end
   end
 
   // pick the outcome by the final offset
   logic [7:0] fill_next;
-  logic       zero_next;
+  logic       vacant_next;
   logic [7:0] far_next;
   logic [6:0] above_next;
   logic [6:0] below_next;
 
   always_comb begin
     fill_next = 8'd0;
-    zero_next = 1'b0;
+    vacant_next = 1'b0;
     far_next = 8'd0;
     above_next = 7'd0;
     below_next = 7'd0;
     for (int b = 0; b < 9; b++) begin
       fill_next = fill_next | (position[4][b] ? level_after[b] : 8'd0);
-      zero_next = zero_next | (position[4][b] && zero_after[b]);
+      vacant_next = vacant_next | (position[4][b] && vacant_after[b]);
       far_next = far_next | (position[4][b] ? far_after[b] : 8'd0);
       above_next = above_next | (position[4][b] ? above_after[b] : 7'd0);
       below_next = below_next | (position[4][b] ? below_after[b] : 7'd0);
     end
   end
 
+  // a reset leaves every client vacant, and no block is present while it lasts
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fill <= 8'd0;
-    end else begin
-      fill <= fill_next;
-    end
-  end
-
-  // no block is present during reset, so these follow the empty fill level from its first cycle
-  always_ff @(posedge clk) begin
-    fill_zero <= zero_next;
+    fill <= fill_next;
+    vacant <= vacant_next;
     far <= far_next;
     above <= above_next;
     below <= below_next;
