@@ -117,3 +117,44 @@ $(TOP_BUILD)/global_route_congestion.png: $(TOP_BUILD)/global_route.def $(TOP_SC
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$< PICTURE_OUT=$@ \
 	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/logs/final_picture.log 2>&1
+
+# flat timing across both levels: the routed netlists and extracted wires of the top and of the slice,
+# whose six copies each read the slice's own file, in each mode, setup at SS and hold at FF, one corner
+# a session. Both levels' files are named by their full paths, so that make compares their dates but
+# never rebuilds a level from here.
+FLAT_SLICE_BUILD ?= $(SLICE_BUILD)
+FLAT_INPUTS = $(abspath $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(FLAT_SLICE_BUILD)/final.v $(FLAT_SLICE_BUILD)/final.spef)
+FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_BUILD)/reports/flat_$(mode)_$(corner).txt))
+flat_mode = $(word 1,$(subst _, ,$1))
+flat_corner = $(word 2,$(subst _, ,$1))
+
+$(TOP_BUILD)/reports/flat_%.txt: $(FLAT_INPUTS) flow/flat_timing.tcl flow/common.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	FLAT_MODE=$(call flat_mode,$*) FLAT_ROLE=$(call flat_corner,$*) \
+	  FLAT_SDC=$(if $(filter func,$(call flat_mode,$*)),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC)) \
+	  FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/final.spef \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_BUILD)/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_BUILD)/final.spef \
+	  FLAT_REPORT=$@.new $(PNR_RUN) flow/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$*.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/logs/flat_$*.log; exit 1; }
+	mv $@.new $@
+
+# every report must hold a slack line, with a number, for each group of paths, and none may be negative
+FLAT_GROUPS := all into_u_slice_5 out_of_u_slice_5 $(foreach port,0 1 2 3 4 5,inside_u_slice_$(port))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_REPORTS)
+	@status=0; \
+	for report in $(FLAT_REPORTS); do \
+	  groups="$(FLAT_GROUPS)"; \
+	  case $$report in *_fast.txt) groups="$$groups into_macros";; esac; \
+	  for group in $$groups; do \
+	    line=$$(grep -E "^slack (setup|hold) [a-z]+ [a-z]+ $$group " $$report); \
+	    if ! echo "$$line" | grep -qE " wns -?[0-9]+\.[0-9]+ tns -?[0-9]+\.[0-9]+ failing [0-9]+$$"; then \
+	      echo "$$report: no slack for $$group"; status=1; \
+	    elif echo "$$line" | grep -q " wns -"; then \
+	      echo "$$report: $${line#slack }"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	grep -h '^slack ' $(FLAT_REPORTS) | cut -c7-; \
+	exit $$status

@@ -79,6 +79,26 @@ Each run's record is in this folder under its number.
      - 0
      - 11,295 logic
      -
+   * - 07
+     - rockwood
+     - routed GDS on the four-context views, enable trunk, SLVT tree
+     - +45.1 (sign-off +47.0)
+     - 0
+     - +10.8 (sign-off +10.3)
+     - 47 edges over the reserve by 1, free tracks beside
+     - 0
+     - 33,424
+     - 4,085
+   * - 08
+     - port_slice, rockwood
+     - flat timing, func and shift, SS and FF
+     - +17.1
+     - 0
+     - +5.7
+     -
+     -
+     - 610,888 flat
+     -
    * - 09
      - port_slice, rockwood
      - gate-level scan shift of the routed netlists: 4 and 26 chains pass

@@ -27,26 +27,12 @@ repair_routed_timing -hold_margin 8 -all_gains \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args $route_options
 
-# far slices
-# The scan enable runs about 600 um from the west edge to the slices at the far end of the spine, and
-# the repair leaves it a few ps short at SS there. Each such slice has a clock leaf buffer of its own,
-# which is sized down one step: that clocks the slice about 5 ps later, within the tree's skew.
+# slice balance on the extracted wires, as after the tree; leaves that change are placed and routed again
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set block [ord::get_db_block]
-set late_slices {}
-for {set port 0} {$port < 6} {incr port} {
-  set pin [get_pins u_slice_$port/scan_en]
-  if {[get_property $pin slack_max] < 3.0} {
-    lappend late_slices $port
-  }
-}
-puts "slices clocked later for the scan enable: $late_slices"
-if {[llength $late_slices]} {
+write_spef $build/route.spef
+read_spef $build/route.spef
+if {[llength [balance_slices slow slow 3.0]]} {
   global_route -start_incremental
-  foreach port $late_slices {
-    set leaf [[[[$block findInst u_slice_$port] findITerm clk] getNet] getFirstOutput]
-    replace_cell [get_cells [[$leaf getInst] getName]] BUFx8_ASAP7_75t_SL
-  }
   detailed_placement
   global_route -end_incremental
   detailed_route {*}$route_options -output_drc $reports/route_drc.rpt
