@@ -19,7 +19,7 @@ FORCE:
 help:
 	@echo "slice:  make slice-synth | slice-floorplan | slice-pdn | slice-scan | slice-global-place | slice-place | slice-cts | slice-route | slice-finish | slice-gds | slice-abstract"
 	@echo "top:    make top-synth ... top-finish | top-gds"
-	@echo "checks: make model-check | reset-state | scan-shift | scan-shift-bad | check-layout | check-targets | check-bad-cases | ci | signoff"
+	@echo "checks: make model-check | reset-state | flat-timing | scan-shift | scan-shift-bad | check-layout | check-targets | check-bad-cases | ci | signoff"
 
 include flow/port_slice.mk
 -include flow/rockwood.mk
@@ -115,4 +115,4 @@ signoff:
 	signoff run signoff/port_slice.toml -j 4
 	$(MAKE) top-finish top-gds
 	signoff run signoff/rockwood.toml -j 4
-	$(MAKE) check-layout check-targets check-bad-cases reset-state scan-shift scan-shift-bad
+	$(MAKE) flat-timing check-layout check-targets check-bad-cases reset-state scan-shift scan-shift-bad
