@@ -108,6 +108,11 @@ doc/layout.png: $(TOP_BUILD)/final.def flow/rockwood/picture.tcl
 	  PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=1.2 \
 	  openroad -no_init -no_splash -exit flow/rockwood/picture.tcl > $(TOP_BUILD)/logs/doc_picture.log 2>&1
 
+# the slice's routed layout for the documents, at 0.35 um a pixel
+doc/port_slice.png: $(SLICE_BUILD)/final.def flow/port_slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.35 \
+	  openroad -no_init -no_splash -exit flow/port_slice/picture.tcl > $(SLICE_BUILD)/logs/doc_picture.log 2>&1
+
 # every level from a clean build to GDS, the full sign-off of each and the own checks
 .PHONY: signoff
 signoff:
