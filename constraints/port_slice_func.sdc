@@ -49,7 +49,7 @@ set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # scan
 # the enable reaches every flop and clock gate, as the reset does
-set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_en]
+set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max [expr {0.70 * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]

@@ -420,6 +420,12 @@ to pin includes clock-to-output.
    * - Slice register to transmit pin (70%)
      - 597.3 ps
      - 231.0 ps
+   * - Top scan enable pin to register (20%)
+     - 170.7 ps
+     - 657.7 ps
+   * - Slice scan enable pin to register (50%)
+     - 426.7 ps
+     - 401.7 ps
    * - Register port, each way (45% of 4 ns)
      - 1800 ps
      - 2175 ps
@@ -430,7 +436,9 @@ figures from the start. The top's share in the ECO revision is 384.6 -
 which covers the ECO route of port 5 (about 210 um with two buffers, about
 170 ps). The slice's other ports (switch, ``cal_`` and ``cfg_``) are held
 at 70%, which leaves each spine stage the period less 231 ps at each end.
-Drivers and loads at the ports are taken from the neighbors: a
+The scan enable leaves the top 426.7 - 170.7 = 256.0 ps from its pin to
+each slice pin, for a buffered run of about 600 um to the far slices
+(about 210 ps) and the slices' spread of clock arrival. Drivers and loads at the ports are taken from the neighbors: a
 ``BUFx4_ASAP7_75t_R`` drives each input and each output sees 5 fF.
 
 Power

@@ -41,7 +41,7 @@ input_pct = [0, 40]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_pct = [0, 40]
+input_pct = [0, 50]
 
 # the register file has a typical view only
 [[macro]]
