@@ -333,14 +333,22 @@ These were found by bench runs and by reading the adapter against them.
        positions out.
      - ``test=resize`` (seed 1); model ``test_shrink_at_switch``
    * - R33
-     - serious
-     - The four-round window of position assignment is counted from the
-       horizon's round, not from the mapper's read round. In 6 cycles of
-       every 15, a client that bursts beyond its allowance (fill above 3n)
-       can be given a position 60 or more cycles past its read, whose bank
-       word is still unread, and the 7-bit queue keys can then misorder.
-     - Open: the window and the burst allowance need a decision.
-     - Not yet tested
+     - minor
+     - A 2-slot client on cycles 3 and 14 bursts beyond its allowance.
+       With the horizon at cycle 0, the four-round window lets a block take
+       cycle 14 of the fourth round, 59 cycles past the horizon. Its queue
+       entry has the bank word that the mapper reads in the next cycle and
+       is taken for late, so a kept block is lost, counted in ``MAP_LATE``
+       but not in ``DROPPED``, and its position is sent empty. No unread
+       word is overwritten, the queue's keys stay exact, and no other client
+       is affected.
+     - Rule 3 also drops a block 59 or more cycles past the horizon. With
+       the horizon at cycle 0 the adapter leaves cycle 14 of the fourth
+       round out of the window's count. The rounds stay counted from the
+       horizon, and the specification now says so.
+     - Model ``test_window_edge``; a directed simulation of one slice
+       failed with 9 and 3 lost blocks in two layouts before the fix and
+       passes after it. No bench run of ``tb/`` covers it yet.
    * - R34
      - minor
      - The hold on insertion of R32 applies to every client of the slice

@@ -7,17 +7,22 @@ class ModelError(Exception):
 
 
 class StagingQueue:
-    def __init__(self, depth, order, same_cycle_write, on_full=None, on_late=None):
+    def __init__(self, depth, order, same_cycle_write, on_full=None, on_late=None, delay=0, late_by_word=False,
+                 key_bits=None):
         self.depth = depth
         self.by_read_cycle = order == "read"
         self.same_cycle_write = same_cycle_write
         self.on_full = on_full
         self.on_late = on_late
+        self.delay = delay
+        self.late_by_word = late_by_word
+        self.key_bits = key_bits
         self.entries = []
         self.sequence = 0
         self.peak = 0
         self.lost_full = 0
         self.lost_late = 0
+        self.misordered = 0
 
     def push(self, cycle, read_cycle, item):
         # the entry written this cycle frees its place at the same edge
@@ -28,26 +33,42 @@ class StagingQueue:
             if self.on_full:
                 self.on_full()
             return False
-        self.entries.append((read_cycle, self.sequence, cycle, item))
+        self.entries.append((read_cycle, self.sequence, cycle + self.delay, item))
         self.sequence += 1
         return True
 
+    def late(self, entry, cycle):
+        if entry[0] <= cycle:
+            return True
+        # the word of a position is read a whole number of four-round spans before it
+        return self.late_by_word and entry[2] <= cycle and (entry[0] - cycle) % (4 * CYCLES) == 0
+
+    def key_first(self, first, second):
+        modulus = 1 << self.key_bits
+        key = [(entry[0] // CYCLES % (modulus // 16)) * 16 + entry[0] % CYCLES for entry in (first, second)]
+        return (key[0] - key[1]) % modulus >= modulus // 2
+
     def pop(self, cycle):
         # an entry is late once its word has been read
-        if self.entries and min(entry[0] for entry in self.entries) <= cycle:
-            kept = [entry for entry in self.entries if entry[0] > cycle]
-            for _ in range(len(self.entries) - len(kept)):
-                self.lost_late += 1
-                if self.on_late:
-                    self.on_late()
-            self.entries = kept
+        kept = [entry for entry in self.entries if not self.late(entry, cycle)]
+        for _ in range(len(self.entries) - len(kept)):
+            self.lost_late += 1
+            if self.on_late:
+                self.on_late()
+        self.entries = kept
 
-        ready = self.entries
-        if not self.same_cycle_write:
+        if self.same_cycle_write:
+            ready = [entry for entry in self.entries if entry[2] <= cycle]
+        else:
             ready = [entry for entry in self.entries if entry[2] < cycle]
         chosen = None
         if ready:
             chosen = min(ready) if self.by_read_cycle else ready[0]
+            if self.key_bits:
+                first = [entry for entry in ready
+                         if all(self.key_first(entry, other) for other in ready if other is not entry)]
+                if first != [chosen]:
+                    self.misordered += 1
             self.entries.remove(chosen)
         self.peak = max(self.peak, len(self.entries))
         return None if chosen is None else chosen[3]
@@ -134,6 +155,17 @@ class ClientAdapter:
             return round_absolute, index + 1
         return round_absolute + 1, 0
 
+    def window_round(self, state, virtual):
+        if self.options.window_from == "horizon":
+            return virtual // CYCLES
+        return state.round
+
+    def in_window(self, state, virtual, round_absolute, position):
+        if round_absolute - self.window_round(state, virtual) >= self.options.read_ahead_limit:
+            return False
+        cycles = self.options.window_cycles
+        return cycles is None or round_absolute * CYCLES + position // 4 - virtual < cycles
+
     def run(self, cycle, state, blocks):
         self.cycle = cycle
         virtual = state.round * CYCLES + state.phase + self.options.horizon
@@ -181,7 +213,7 @@ class ClientAdapter:
         # the low mark of the read point's copy, in positions that exist; the positions passed over
         # count as assigned and are read empty
         _, ctx = self.context(state, owner, virtual // CYCLES)
-        limit = state.round + self.options.read_ahead_limit
+        limit = self.window_round(state, virtual) + self.options.read_ahead_limit
         round_absolute, index = client.next_round, client.next_index
         skipped = 0
         while skipped < ctx.low and round_absolute < limit:
@@ -229,14 +261,14 @@ class ClientAdapter:
         if self.options.marks_fill == "split":
             # the source may keep its old rate until the new copy is read
             insert = copy == self.controller.select_copy(state, virtual // CYCLES) and client.fill < ctx.low
-        limit = self.options.read_ahead_limit
 
         kept = dropped = False
         if client.next_index >= ctx.count:
             dropped = True
         elif kind == IDLE and not inside and fill_before > ctx.high:
             count("DELETED", owner)
-        elif client.next_round - state.round >= limit:
+        elif not self.in_window(state, virtual, client.next_round,
+                                self.tables.poslist[copy][ctx.base + client.next_index]):
             dropped = True
         else:
             kept = True
@@ -271,7 +303,7 @@ class ClientAdapter:
         # insertion leaves the following position unwritten
         if kind == IDLE and not inside and insert:
             following = self.position(state, owner, client.next_round, client.next_index)
-            if following is not None and client.next_round - state.round < limit:
+            if following is not None and self.in_window(state, virtual, client.next_round, following):
                 client.next_round, client.next_index = self.advance(state, owner, client.next_round, client.next_index)
                 client.fill += 1
                 count("INSERTED", owner)

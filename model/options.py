@@ -17,9 +17,20 @@ class Options:
     transmit_offset: int = 3
     # a position this many rounds ahead of the mapper read is dropped
     read_ahead_limit: int = 4
+    # "read" counts those rounds from the round of the mapper read, "horizon" from the round of the
+    # adapter's horizon
+    window_from: str = "read"
+    # a position this many cycles or more past the horizon is dropped as well
+    window_cycles: int = None
 
     map_queue_depth: int = 16
     map_queue_order: str = "read"
+    # cycles from a decision until its entry can be written
+    map_staging_delay: int = 0
+    # a mapper queue entry is late when its bank word is read in any round, not only in its own
+    map_late_by_word: bool = False
+    # mapper queue entries ordered by keys of this many bits (round and cycle), not by read cycle
+    map_queue_key_bits: int = None
     retimer_queue_depth: int = 22
     # a queue may write an entry in the cycle it arrives
     same_cycle_write: bool = True

@@ -27,7 +27,9 @@ class PortSlice:
 
         lose = lambda: self.counters.count("MAP_LATE")
         self.map_queues = [StagingQueue(options.map_queue_depth, options.map_queue_order, options.same_cycle_write,
-                                        on_full=lose, on_late=lose)
+                                        on_full=lose, on_late=lose, delay=options.map_staging_delay,
+                                        late_by_word=options.map_late_by_word,
+                                        key_bits=options.map_queue_key_bits)
                            for _ in range(LANES)]
         self.adapter = ClientAdapter(self.tables, controller, options, self.counters, self.map_queues)
         self.mapper = CalendarMapper(self.tables, controller, self.counters, options.clients)
@@ -95,6 +97,7 @@ class PortSlice:
         return {
             "mapper overwrites": self.mapper.overwrites,
             "mapper aliases": self.mapper.aliases,
+            "mapper queue misorders": sum(queue.misordered for queue in self.map_queues),
             "retimer overwrites": self.retimer.overwrites,
             "retimer aliases": self.retimer.aliases,
             "retimer misplaced": self.retimer.misplaced,

@@ -780,6 +780,94 @@ def test_small_client_burst():
     return f"largest burst above rate without a drop by slot count, marks 1 and 2: {found}"
 
 
+# a client over its allowance at the edge of the four-round window
+
+WINDOW_TIMING = dict(horizon=6, map_staging_delay=5, window_from="horizon", map_late_by_word=True,
+                     map_queue_key_bits=7, marks_fill="split", vacant_start="low")
+
+
+def run_window_edge(**settings):
+    rockwood = Rockwood(Options(clients=4, **settings))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+    positions = {0: [12, 56], 1: [0, 8, 16, 24, 32, 40, 48, 52]}
+    source.provision(0, positions, {0: (2, 4), 1: (8, 16)})
+    slots = {p: c for c, owned in positions.items() for p in owned}
+    route(destination, 0, {p: (0, p) for p in slots}, slots)
+
+    streams = {0: ClientStream(160, 61, 60), 1: ClientStream(161, 62, 30)}
+    source_port = ClientPortSource(streams, {0: 2, 1: 8})
+    sink = Sink()
+    # 241 cycles apart, so that each burst starts one calendar cycle later than the one before
+    events = {900 + 241 * k: (lambda: source_port.burst(0, 10)) for k in range(30)}
+    end = 900 + 241 * 30 + 300
+    events[end] = quiet(streams)
+    simulate(rockwood, end + 1200, {0: source_port}, {3: sink}, events)
+    return rockwood, streams, sink
+
+
+def unaccounted(rockwood, streams, sink, client):
+    # every block sent is written (an error block in error mode included) or counted as dropped
+    counters = rockwood.slices[0].counters
+    written = len(sink.flows.get(client, [])) - counters.slice["MAP_UNDERRUN"]
+    return len(streams[client].sent) - written - counters.client[client]["DROPPED"]
+
+
+def kept_in_order(streams, sink, client):
+    order = {block: index for index, block in enumerate(streams[client].sent)}
+    kept = [order[block] for block in sink.flows.get(client, []) if block != ERROR_BLOCK]
+    return all(earlier < later for earlier, later in zip(kept, kept[1:]))
+
+
+def window_outcome(**settings):
+    rockwood, streams, sink = run_window_edge(**settings)
+    assert not model_faults(rockwood), model_faults(rockwood)
+    assert sink.flows[1] == streams[1].sent and rockwood.slices[0].counters.client[1]["DROPPED"] == 0
+    assert kept_in_order(streams, sink, 0)
+    counters = rockwood.slices[0].counters
+    return counters.slice["MAP_LATE"], unaccounted(rockwood, streams, sink, 0), counters.client[0]["DROPPED"]
+
+
+def burst_drops(settings, positions, marks, burst):
+    # drops of a burst started at each cycle of the round
+    found = {}
+    for phase in range(CYCLES):
+        rockwood = Rockwood(Options(**settings))
+        source = rockwood.configure(0)
+        source.provision(0, {0: positions}, {0: marks})
+        source_port = ClientPortSource({0: ClientStream(170, 63, 10_000)}, {0: len(positions)})
+        simulate(rockwood, 480, {0: source_port}, events={300 + phase: lambda: source_port.burst(0, burst)})
+        dropped = rockwood.slices[0].counters.client[0]["DROPPED"]
+        if dropped:
+            found[phase] = dropped
+    return found
+
+
+def test_window_edge():
+    late, lost, dropped = window_outcome(**WINDOW_TIMING)
+    assert late and lost == late
+    exact, exact_lost, _ = window_outcome(**dict(WINDOW_TIMING, map_late_by_word=False))
+    assert exact == exact_lost == 0
+    fixed, fixed_lost, fixed_dropped = window_outcome(**WINDOW_TIMING, window_cycles=59)
+    assert fixed == fixed_lost == 0 and fixed_dropped
+
+    # the manual's allowance of 3n - h - 2, from a fill near the high mark, for a client with a position
+    # in each of cycles 0 to 9
+    positions, marks = list(range(0, 40, 4)), (7, 8)
+    allowance = 3 * len(positions) - marks[1] - 2
+    by_horizon = burst_drops(dict(WINDOW_TIMING, window_cycles=59), positions, marks, allowance)
+    by_read = burst_drops(dict(WINDOW_TIMING, window_from="read"), positions, marks, allowance)
+    assert not by_horizon and by_read
+    return (f"2-slot client in cycles 3 and 14 bursting 10 above its rate 30 times, one cycle later each time, beside "
+            f"an 8-slot neighbour on bank 0, with the adapter's timing: neighbour whole, kept blocks in order, no "
+            f"overwrite or queue misorder, but {late} entries at 59 cycles past the horizon taken for late "
+            f"(MAP_LATE) and {lost} kept blocks neither written nor counted as dropped ({dropped} dropped); with the late "
+            f"check by read cycle, none; with the window cut at 59 cycles, none ({fixed_dropped} dropped); "
+            f"a burst of the allowance ({allowance}) of a 10-slot client with marks 7 and 8 keeps every block "
+            f"with rounds counted from the horizon, and loses blocks at {len(by_read)} of 15 start cycles when "
+            f"they are counted from the read round, {by_read}")
+
+
 CASES = [
     ("steering to other lanes", test_steering),
     ("positions 48 to 59 across a switch", test_last_cycle_positions),
@@ -797,6 +885,7 @@ CASES = [
     ("bad tag, unprovisioned client, over-burst", test_errors),
     ("switch control and refusals", test_switch_control),
     ("burst bound of small clients", test_small_client_burst),
+    ("over-burst at the edge of the window", test_window_edge),
 ]
 
 

@@ -293,6 +293,25 @@ module client_adapter
     end
   end
 
+  // with the horizon at cycle 0, the last cycle of the fourth round shares its words with the cycle
+  // that the mapper reads just as a queue entry of this decision arrives, and the queue would take
+  // the entry for late. That cycle is left out of the fourth round's count, so that a block that
+  // would take one of its positions is dropped and counted. The shorter count follows the tables a
+  // cycle late, which only a write to the copy in force can see.
+  logic [1:0][CLIENTS-1:0][5:0] count_early;
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        logic [3:0] last;
+        for (int l = 0; l < 4; l++) begin
+          last[l] = swmap[copy][56 + l] == {1'b1, 3'(c)};
+        end
+        count_early[copy][c] <= ctx[copy][c][13:8] - 6'(count_bits(last));
+      end
+    end
+  end
+
   // reads at the horizon and counts of the four rounds from it
   logic [3:0]                   horizon_phase_3;
   logic [2:0]                   horizon_round_3;
@@ -319,8 +338,13 @@ module client_adapter
         hits[l] = read_owner[l] == {1'b1, 3'(c)};
       end
       reads_3[c] <= count_bits(hits);
-      for (int o = 0; o < 4; o++) begin
+      for (int o = 0; o < 3; o++) begin
         count_3[c][o] <= ctx[horizon_copy_4[o]][c][13:8];
+      end
+      if (horizon_phase_4 == 4'd0) begin
+        count_3[c][3] <= count_early[horizon_copy_4[3]][c];
+      end else begin
+        count_3[c][3] <= ctx[horizon_copy_4[3]][c][13:8];
       end
     end
   end
