@@ -172,9 +172,10 @@ subtracted:
 2. An idle block outside a packet is deleted when f is above the high
    mark.
 3. Any other block takes the client's next position, and f increases by
-   one. If that position would be four or more rounds ahead of the round
-   that the mapper reads, the block is dropped instead, and f does not
-   change.
+   one. The block is dropped instead, and f does not change, if that
+   position lies four or more rounds after the round of the earliest
+   position that the decision can take (the horizon), or 59 or more cycles
+   after that position.
 4. An idle block outside a packet that is kept while f is below the low
    mark also leaves the following position unwritten, and f increases by
    one more. The mapper sends idle there.
@@ -221,6 +222,16 @@ vacant, since rule 1 drops its blocks. A client that grows from 0 slots
 starts at the low mark of the new copy, counted from the first position of
 round R.
 
+The rounds of rule 3 are counted from the horizon, not from the round
+that the mapper reads. Counted from the read, the window would be a round
+shorter in 6 cycles of 15 and would drop bursts within the allowance of
+the interface manual. The limit of 59 cycles matters only when the horizon
+is in cycle 0 of its round, where it leaves out the last cycle of the
+fourth round. A position there shares its bank word with the position
+that the mapper reads in the cycle after its queue entry arrives, so the
+queue would take the entry for late and lose a kept block without counting
+it as dropped.
+
 A client's next position is an index into its entries of the position
 list. Its switch round selects the copy, and the index wraps to 0, moving
 to the next round, at the slot count of the copy for that round.
@@ -248,10 +259,12 @@ four cycles after the decision and, being then the earliest there, is
 written in the next cycle, one cycle before the read (see "Unit offsets").
 A lane has one position a cycle, so the entries of a queue have distinct
 read cycles, and writing the earliest entry every cycle meets each of
-them. The order of two entries is taken from their round and cycle, which
-is exact while they lie within four rounds of the read, as they do with a
-fill of at most 3n. ``MAP_LATE`` then counts only entries that find their
-queue full.
+them. Rule 3 holds every position within 59 cycles of the horizon of its
+decision, so an entry arrives only after the word that it shares with the
+position four rounds earlier has been read, and lies less than 60 cycles
+past any entry still waiting. The order of two entries is taken from their
+round and cycle, which is then exact whatever the fill. ``MAP_LATE``
+counts only entries that find their queue full.
 
 A queue holds the entries that its bank receives beyond one a cycle. On a
 lane whose positions are all owned the bank cannot write ahead of its
@@ -438,7 +451,10 @@ which covers the ECO route of port 5 (about 210 um with two buffers, about
 at 70%, which leaves each spine stage the period less 231 ps at each end.
 The scan enable leaves the top 426.7 - 170.7 = 256.0 ps from its pin to
 each slice pin, for a buffered run of about 600 um to the far slices
-(about 210 ps) and the slices' spread of clock arrival. Drivers and loads at the ports are taken from the neighbors: a
+(about 210 ps) and the slices' spread of clock arrival. The slice holds its receive pins for data that arrives 25.6 ps (3%)
+before its own mean arrival, so that a slice clocked up to about that much
+later than the top's registers needs no hold buffer on the top's receive
+route, which lies in the strips kept for the ECO. Drivers and loads at the ports are taken from the neighbors: a
 ``BUFx4_ASAP7_75t_R`` drives each input and each output sees 5 fF.
 
 Power
