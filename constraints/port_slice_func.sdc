@@ -25,9 +25,9 @@ set outside [at_mean_arrival clk]
 # PHY receive and transmit
 # the top takes the larger share, which covers its longer route to port 5
 set_input_delay {*}$outside -max [expr {0.72 * $period}] [get_ports rx_*]
-# receive data may arrive 3% of the period before the slice's mean arrival, so that the slice holds it
+# receive data may arrive 1.5% of the period before the slice's mean arrival, so that the slice holds it
 # itself where the top clocks it late, and the top's route through the strips needs no hold buffer
-set_input_delay {*}$outside -min [expr {-0.03 * $period}] [get_ports rx_*]
+set_input_delay {*}$outside -min [expr {-0.015 * $period}] [get_ports rx_*]
 set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports tx_*]
 set_output_delay {*}$outside -min 0 [get_ports tx_*]
 

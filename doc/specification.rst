@@ -451,10 +451,12 @@ which covers the ECO route of port 5 (about 210 um with two buffers, about
 at 70%, which leaves each spine stage the period less 231 ps at each end.
 The scan enable leaves the top 426.7 - 170.7 = 256.0 ps from its pin to
 each slice pin, for a buffered run of about 600 um to the far slices
-(about 210 ps) and the slices' spread of clock arrival. The slice holds its receive pins for data that arrives 25.6 ps (3%)
-before its own mean arrival, so that a slice clocked up to about that much
-later than the top's registers needs no hold buffer on the top's receive
-route, which lies in the strips kept for the ECO. Drivers and loads at the ports are taken from the neighbors: a
+(about 210 ps) and the slices' spread of clock arrival. The slice holds its receive pins for data that arrives 12.8 ps (1.5%)
+before its own mean arrival. Its receive registers sit at the pins and
+hang late on its tree, so the hold delay that this adds in the slice also
+covers a slice clocked about 20 ps later than the top's registers, and the
+top's receive route, which lies in the strips kept for the ECO, needs no
+hold buffer. Drivers and loads at the ports are taken from the neighbors: a
 ``BUFx4_ASAP7_75t_R`` drives each input and each output sees 5 fF.
 
 Power
