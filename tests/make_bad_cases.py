@@ -107,8 +107,11 @@ def slice_cases(source, out, library, design):
         lines.write(path)
         cases.append(f"{script} port_slice {item} --def {path}")
 
-    case("slice_utilization", "utilization", lambda lines: lines.substitute(
-        "COMPONENTS", " INVx1_ASAP7_75t_R ", " INVx13_ASAP7_75t_R "))
+    def oversize(lines):
+        for small in ("INVx1", "INVx2", "INVx4", "BUFx3"):
+            lines.substitute("COMPONENTS", f" {small}_ASAP7_75t_R ", " INVx13_ASAP7_75t_R ")
+        lines.substitute("COMPONENTS", " SDFHx1_ASAP7_75t_R ", " SDFHx4_ASAP7_75t_R ")
+    case("slice_utilization", "utilization", oversize)
 
     bank = design.components["u_mapper.g_bank\\[2\\].u_bank.u_macro"]
     victim = next(name for name, component in design.components.items()
@@ -196,7 +199,8 @@ def top_cases(source, out, library, design):
     moved = next(flop for flop in chain if netlist.pin_net.get((flop, "CLK")) == "reg_clk")
 
     def other_clock(lines):
-        lines.replace("NETS", "reg_clk", f"( {moved} CLK ) ", "")
+        # a connection may end its line, without the space that follows the others
+        lines.replace("NETS", "reg_clk", f"( {moved} CLK )", "")
         lines.replace("NETS", "clk", "( PIN clk ) ", f"( PIN clk ) ( {moved} CLK ) ")
     case("top_chain_domain", "scan-domains", other_clock)
 
