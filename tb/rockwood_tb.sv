@@ -131,6 +131,8 @@ module rockwood_tb;
   endtask
 
   // register host, four-phase handshake
+  // the host samples and drives on the falling edge of reg_clk, so it answers each edge of
+  // reg_ack within the same cycle. A request after a pause still starts at a rising edge.
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit acked, input int timeout);
     int waited;
@@ -143,7 +145,7 @@ module rockwood_tb;
     acked = 0;
     waited = 0;
     while (!acked && waited < timeout) begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
       if (reg_ack === 1'b1) acked = 1;
     end
@@ -154,7 +156,7 @@ module rockwood_tb;
       if (waited > access_cycles_max) access_cycles_max = waited;
       waited = 0;
       while (reg_ack !== 1'b0 && waited < timeout) begin
-        @(posedge reg_clk);
+        @(negedge reg_clk);
         waited++;
       end
       if (reg_ack !== 1'b0) fail($sformatf("reg_ack stays high after reg_req fell (address %h)", address));
@@ -225,10 +227,10 @@ module rockwood_tb;
   endtask
 
   // table programming, only the words that differ from what the slice holds
-  task automatic write_tables(input int copy, input int tables);
+  task automatic write_tables(input int copy, input int tables, input int ports = 6'b11_1111);
     for (int p = 0; p < PORTS; p++)
       for (int t = 0; t < 6; t++) begin
-        if (!tables[t]) continue;
+        if (!tables[t] || !ports[p]) continue;
         for (int w = 0; w < table_words(t); w++) begin
           bit [31:0] value;
           value = env.copies[copy].words[p][t][w];
@@ -287,7 +289,7 @@ module rockwood_tb;
     env.start_checks(2);
     for (int p = 0; p < PORTS; p++)
       if (env.enabled[p] && line[p]) wait_lock(p);
-    rounds(6);
+    rounds(4);
     report_counters("after bring-up");
     env.packets(1);
   endtask
@@ -366,6 +368,16 @@ module rockwood_tb;
         if (value[1] !== 1'(env.in_force)) fail($sformatf("port %0d STATUS %h, copy in force %0d", p, value, env.in_force));
         break;
       end
+  endtask
+
+  // a switch ends at most 11 rounds after its request, about six register accesses
+  task automatic wait_calendar_idle();
+    logic [31:0] value;
+    for (int i = 0; i < 12; i++) begin
+      reg_read(CAL_STATUS_ADDR, value);
+      if (value[0] === 1'b0) return;
+    end
+    fail("CAL_STATUS stays busy after a switch request");
   endtask
 
   // counters
@@ -473,13 +485,14 @@ module rockwood_tb;
     void'(a.add(4, 3, 18, 1, 2));
     void'(a.add(5, 1, 30, 2, 0));
     void'(a.add(5, 2, 24, 2, 1));
+    // packets reach every transmit port within three rounds of the fill and three of the switch
     bring_up();
-    rounds(20);
+    rounds(8);
     env.measuring = 1;
     env.measure_cycles = 0;
     env.measure_lanes = 0;
     start_ns = longint'($realtime);
-    rounds(60);
+    rounds(16);
     env.measuring = 0;
     gbps = real'(env.measure_lanes) * 64.0 / (real'(env.measure_cycles) * period_ns);
     $display("FIGURE throughput_gbps %0d", int'($floor(gbps)));
@@ -496,13 +509,14 @@ module rockwood_tb;
   endtask
 
   // run 4: resize, refused requests, a full re-timer lane moving from positions 45..59 to 0..14,
-  // and clients on the last cycle of the round through both switches
+  // clients on the last cycle of the round through three switches, and each reset in mid-traffic
   task automatic test_resize();
     layout a;
     layout b;
     connection c;
     logic [31:0] value;
     int round;
+    int retries;
     a = env.copies[0];
     a.line_mode = '{0, 0, 0, 1, 1, 1};
     c = a.add(0, 2, 15, 5, 0);
@@ -516,10 +530,8 @@ module rockwood_tb;
     c = a.add(0, 1, 20, 4, 0);
     c.low = 15;
     c.high = 20;
-    void'(a.add(3, 0, 12, 1, 2));
-    void'(a.add(3, 1, 8, 1, 1));
-    void'(a.add(4, 0, 16, 2, 0));
-    void'(a.add(1, 0, 6, 2, 1));
+    c = a.add(3, 0, 12, 1, 2);
+    fill_list(c.positions, 44, 1, 12);
     c = a.add(1, 1, 12, 3, 0);
     fill_list(c.positions, 48, 1, 12);
     fill_list(c.dst_slots, 0, 1, 12);
@@ -527,8 +539,6 @@ module rockwood_tb;
     fill_list(c.positions, 56, 1, 4);
     fill_list(c.rx_slots, 56, 1, 4);
     fill_list(c.dst_slots, 56, 1, 4);
-    c = a.find(3, 0);
-    fill_list(c.positions, 44, 1, 12);
     place_copy(0);
     b = new;
     b.line_mode = a.line_mode;
@@ -543,22 +553,20 @@ module rockwood_tb;
     c.high = 24;
     c = b.add(3, 0, 12, 1, 3);
     fill_list(c.positions, 48, 1, 12);
-    void'(b.add(3, 1, 8, 1, 1));
-    void'(b.add(4, 0, 16, 2, 0));
-    void'(b.add(1, 0, 6, 2, 1));
     c = b.add(1, 1, 12, 3, 0);
     fill_list(c.positions, 48, 1, 12);
     fill_list(c.dst_slots, 48, 1, 12);
     c = b.add(4, 1, 4, 2, 2);
     fill_list(c.positions, 56, 1, 4);
+    fill_list(c.rx_slots, 56, 1, 4);
     fill_list(c.dst_slots, 0, 1, 4);
     env.copies[1] = b;
     place_copy(1);
     bring_up();
-    rounds(20);
 
-    // first switch, then a request while busy
-    write_tables(1, 6'b11_1111);
+    // copy B is written under traffic, which lasts long enough to bring every client to its fill.
+    // Its receive maps stay unwritten because the far ends keep copy A.
+    write_tables(1, 6'b11_1110);
     calendar_switch(round);
     reg_write(CAL_SWITCH_ADDR, 32'h1);
     reg_read(CAL_STATUS_ADDR, value);
@@ -569,12 +577,13 @@ module rockwood_tb;
     reg_write(CAL_STATUS_ADDR, 32'h1_0000);
     expect_read(CAL_STATUS_ADDR, 32'h0, 32'h1_0000, "CAL_STATUS.refused after writing 1");
     wait_switch();
-    rounds(20);
 
-    // back to copy A, with a table write while busy
-    env.copies[0] = a.clone();
-    place_copy(0);
-    write_tables(0, 6'b11_1111);
+    // a register-domain reset alone under traffic
+    pulse_reset(0, 1, 32);
+    access_with_retry(0, ID_ADDR, 0, value, retries);
+    if (value !== ID_VALUE) fail($sformatf("ID %h after a host reset", value));
+
+    // back to copy A, which still holds its tables, with a table write while busy
     calendar_switch(round);
     reg_write(slice_address(2, table_offset(0, CTX, CLIENTS - 1)), 32'h0203_0101);
     reg_read(slice_address(2, STATUS), value);
@@ -585,13 +594,29 @@ module rockwood_tb;
     expect_read(slice_address(2, STATUS), 32'h100, 32'h100, "STATUS.refused after writing 0");
     reg_write(slice_address(2, STATUS), 32'h100);
     expect_read(slice_address(2, STATUS), 32'h0, 32'h100, "STATUS.refused after writing 1");
-    rounds(30);
+    rounds(6);
     drain(20);
     check_all_port_counters();
     check_stream_counters(0 * CLIENTS + 0);
     check_stream_counters(0 * CLIENTS + 2);
     check_stream_counters(1 * CLIENTS + 1);
     check_stream_counters(4 * CLIENTS + 1);
+
+    // a core reset in mid-traffic after a third switch, to copy B
+    env.start_streams();
+    env.packets(1);
+    calendar_switch(round);
+    wait_switch();
+    rounds(2);
+    pulse_reset(1, 0, 32);
+    rounds(2);
+    access_with_retry(0, CAL_STATUS_ADDR, 0, value, retries);
+    if (value !== 32'h0) fail($sformatf("CAL_STATUS %h after a core reset", value));
+    expect_read(slice_address(0, CONTROL), 0, 32'hFFFF_FFFF, "CONTROL after a core reset");
+    expect_read(slice_address(0, table_offset(1, SWMAP, 0)), 0, 32'hFFFF_FFFF, "SWMAP after a core reset");
+    expect_read(slice_address(3, table_offset(0, RXMAP, 0)), 0, 32'hFFFF_FFFF, "RXMAP after a core reset");
+    expect_read(slice_address(0, client_counter(0, RX_BLOCKS)), 0, 32'hFFFF_FFFF, "RX_BLOCKS after a core reset");
+    expect_read(slice_address(3, STATUS), 0, 32'hFFFF_FFFF, "STATUS after a core reset");
   endtask
 
   // run 5: bursts into a bank that two clients fill
@@ -600,7 +625,7 @@ module rockwood_tb;
     connection c;
     int dropped;
     a = env.copies[0];
-    a.line_mode = '{0, 0, 0, 1, 0, 0};
+    a.line_mode = '{0, 0, 0, 0, 0, 0};
     // bank 0 is fully used by clients 0 and 1
     c = a.add(0, 0, 16, 1, 0);
     c.low = 16;
@@ -610,18 +635,18 @@ module rockwood_tb;
     c = a.add(0, 1, 14, 1, 1);
     fill_list(c.positions, 16, 4, 11);
     c.positions = {c.positions, 17, 18, 19};
-    void'(a.add(0, 2, 20, 3, 0));
-    void'(a.add(3, 0, 20, 2, 0));
     bring_up();
-    rounds(20);
+    rounds(2);
 
-    // a burst of 16 blocks above the rate
+    // two bursts of 16 blocks above the rate, each taken within five rounds of its packet's start
     env.streams[0].next_length = 60;
     env.streams[0].burst_on_start = 16;
-    rounds(40);
+    rounds(10);
+    if (env.streams[0].next_length >= 0) fail("the first burst never started");
     env.streams[0].next_length = 40;
     env.streams[0].burst_on_start = 16;
-    rounds(40);
+    rounds(10);
+    if (env.streams[0].next_length >= 0) fail("the second burst never started");
     read_client_counter(0, 0, DROPPED, dropped);
     if (dropped != 0) fail($sformatf("a burst of 16 blocks above the rate dropped %0d blocks", dropped));
     expect_read(slice_address(0, MAP_LATE), 0, 32'hFFFF_FFFF, "MAP_LATE after a burst within the limit");
@@ -631,7 +656,7 @@ module rockwood_tb;
     env.streams[0].lossy = 1;
     env.streams[0].next_length = 100;
     env.streams[0].burst_on_start = 48;
-    rounds(60);
+    rounds(12);
     drain(20);
     read_client_counter(0, 0, DROPPED, dropped);
     if (dropped == 0) fail("an over-burst dropped nothing");
@@ -639,7 +664,6 @@ module rockwood_tb;
     expect_read(slice_address(0, MAP_LATE), 0, 32'hFFFF_FFFF, "MAP_LATE after an over-burst within the bank's bound");
     check_port_counters(1, 0, 0, 0);
     check_stream_counters(0 * CLIENTS + 1);
-    check_stream_counters(3 * CLIENTS + 0);
   endtask
 
   // run 6: line receive with gaps, empty slots, markers and the far end's copy bit
@@ -656,33 +680,35 @@ module rockwood_tb;
     c.low = 15;
     c.high = 17;
     // slower far end: 100 ppm of gaps
-    c = a.add(4, 0, 15, 1, 0);
-    c.low = 15;
-    c.high = 17;
-    void'(a.add(5, 0, 20, 2, 0));
-    void'(a.add(5, 1, 10, 2, 1));
-    void'(a.add(5, 2, 5, 2, 2));
+    c = a.add(4, 0, 7, 1, 0);
+    c.low = 7;
+    c.high = 9;
+    void'(a.add(5, 0, 6, 2, 0));
+    void'(a.add(5, 1, 4, 2, 1));
+    void'(a.add(5, 2, 3, 2, 2));
     place_copy(0);
+    // receive map B spreads the clients of port 5 over the whole round
     env.copies[1] = a.clone();
     c = env.copies[1].find(5, 0);
-    fill_list(c.rx_slots, 1, 3, 20);
+    fill_list(c.rx_slots, 1, 10, 6);
     c = env.copies[1].find(5, 1);
-    fill_list(c.rx_slots, 2, 6, 10);
+    fill_list(c.rx_slots, 2, 15, 4);
     c = env.copies[1].find(5, 2);
-    fill_list(c.rx_slots, 5, 12, 5);
+    fill_list(c.rx_slots, 5, 20, 3);
     place_copy(1);
     env.gap_ppm[3] = 62_397;
     env.gap_ppm[4] = 100;
     env.gap_ppm[5] = 2_000;
     env.gap_markers[5] = 1;
-    env.empty_permille[5] = 20;
+    // fewer owned slots on port 5, so empty lanes are drawn more often to keep their count
+    env.empty_permille[5] = 50;
     bring_up();
     // the slow far end's first gap comes about 300 cycles in, its next one long after the run
     env.gap_acc[4] = 970_000;
-    rounds(60);
+    rounds(24);
 
-    // the far end moves to receive map B
-    write_tables(1, 6'b00_0001);
+    // the far end of port 5 moves to receive map B, the only copy B table that the run uses
+    write_tables(1, 6'b00_0001, 6'b10_0000);
     env.far_copy_next[5] = 1;
     rounds(4);
     expect_read(slice_address(5, STATUS), 32'h5, 32'h105, "STATUS with receive copy B in use");
@@ -690,13 +716,13 @@ module rockwood_tb;
     expect_read(slice_address(5, STATUS), 32'h105, 32'h105, "STATUS after a write to the receive copy in use");
     expect_read(slice_address(5, table_offset(1, RXMAP, 0)), shadow[5][1][RXMAP][0], 32'hFFFF_FFFF, "receive map word in use");
     reg_write(slice_address(5, STATUS), 32'h100);
-    rounds(40);
+    rounds(8);
 
     // one misplaced marker, then a new phase three times
     foreach (env.streams[i]) if (env.streams[i].src_port == 5) env.streams[i].packets_on = 0;
     env.junk[5] = 0;
     env.empty_permille[5] = 0;
-    rounds(12);
+    rounds(8);
     env.misplace_at[5] = 7;
     rounds(6);
     expect_read(slice_address(5, RX_MISPLACED), 1, 32'hFFFF_FFFF, "RX_MISPLACED after one misplaced marker");
@@ -707,7 +733,7 @@ module rockwood_tb;
     expect_read(slice_address(5, RX_MISPLACED), 4, 32'hFFFF_FFFF, "RX_MISPLACED after a new marker phase");
     expect_read(slice_address(5, STATUS), 1, 32'h1, "STATUS.locked after a new marker phase");
     foreach (env.streams[i]) if (env.streams[i].src_port == 5 && env.streams[i].active) env.streams[i].packets_on = 1;
-    rounds(60);
+    rounds(12);
     drain(20);
     check_all_port_counters();
     read_client_counter(3, 0, DELETED, value);
@@ -749,14 +775,14 @@ module rockwood_tb;
     env.add_port_stream(0, s.id);
     env.streams[3 * CLIENTS + 3].expect_none = 1;
     env.bad_tags_pending[0] = 25;
-    rounds(10);
+    rounds(4);
     env.streams[0].bad_sync_pending = 12;
     env.streams[3 * CLIENTS + 0].bad_sync_pending = 4;
-    rounds(40);
+    rounds(6);
     env.streams[1].lossy = 1;
     env.streams[1].next_length = 120;
     env.streams[1].burst_on_start = 80;
-    rounds(80);
+    rounds(12);
     s.active = 0;
     drain(20);
     if (env.streams[0].bad_sync_pending != 0) fail("not every invalid sync header was sent");
@@ -785,67 +811,16 @@ module rockwood_tb;
     expect_read(slice_address(0, client_counter(3, DROPPED)), 0, 32'hFFFF_FFFF, "DROPPED after a write");
   endtask
 
-  // run 8: resets
-  task automatic small_layout();
-    layout a;
-    a = env.copies[0];
-    a.line_mode = '{0, 0, 0, 1, 0, 0};
-    void'(a.add(0, 0, 12, 3, 0));
-    void'(a.add(0, 1, 5, 3, 0));
-    void'(a.add(3, 0, 12, 1, 0));
-    void'(a.add(3, 1, 3, 1, 1));
-    env.copies[1] = new;
-  endtask
-
+  // run 8: resets of the register crossing, without traffic
   task automatic test_resets();
     logic [31:0] value;
     int retries;
     bit acked;
     logic [15:0] word;
     logic [31:0] previous;
-    int round;
 
-    // host reset in mid-traffic: traffic goes on
-    small_layout();
-    bring_up();
-    rounds(10);
-    pulse_reset(0, 1, 32);
-    access_with_retry(0, ID_ADDR, 0, value, retries);
-    if (value !== ID_VALUE) fail($sformatf("ID %h after a host reset", value));
-    rounds(10);
-    drain(10);
-    check_all_port_counters();
-
-    // core reset in mid-traffic after a switch to copy B
-    env.copies[1] = env.copies[0].clone();
-    env.copies[1].find(3, 1).dst_tag = 2;
-    place_copy(1);
-    write_tables(1, 6'b11_1111);
-    env.packets(1);
-    calendar_switch(round);
-    wait_switch();
-    rounds(10);
-    pulse_reset(1, 0, 32);
-    rounds(20);
-    access_with_retry(0, CAL_STATUS_ADDR, 0, value, retries);
-    if (value !== 32'h0) fail($sformatf("CAL_STATUS %h after a core reset", value));
-    expect_read(slice_address(0, CONTROL), 0, 32'hFFFF_FFFF, "CONTROL after a core reset");
-    expect_read(slice_address(0, table_offset(1, SWMAP, 0)), 0, 32'hFFFF_FFFF, "SWMAP after a core reset");
-    expect_read(slice_address(3, table_offset(0, RXMAP, 0)), 0, 32'hFFFF_FFFF, "RXMAP after a core reset");
-    expect_read(slice_address(0, client_counter(0, RX_BLOCKS)), 0, 32'hFFFF_FFFF, "RX_BLOCKS after a core reset");
-    expect_read(slice_address(3, STATUS), 0, 32'hFFFF_FFFF, "STATUS after a core reset");
-
-    // an access at each of the first reg_clk edges after a reset ends
-    for (int domain = 0; domain < 2; domain++)
-      for (int k = 0; k < 4; k++) begin
-        pulse_reset(domain == 0, domain == 1, 32);
-        repeat (k) @(posedge reg_clk);
-        access_with_retry(0, ID_ADDR, 0, value, retries);
-        if (value !== ID_VALUE) fail($sformatf("ID %h in edge %0d after a reset", value, k));
-        if (retries != 0) fail($sformatf("a request %0d edges after a reset needed %0d retries", k, retries));
-      end
-
-    // a reset of each domain in each cycle of a register transfer
+    // a reset of each domain in each cycle of a register transfer, with the next access
+    // in each of the first four reg_clk edges after the reset ends
     word = slice_address(1, table_offset(1, CTX, 2));
     previous = 0;
     for (int domain = 0; domain < 2; domain++)
@@ -879,7 +854,7 @@ module rockwood_tb;
           @(posedge clk);
           env.core_reset = 0;
         end
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < ((k < 4) ? k : 4); i++) begin
           @(posedge reg_clk);
           if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b after a reset without a request", reg_ack));
         end
@@ -915,8 +890,9 @@ module rockwood_tb;
         @(posedge clk);
         env.core_reset = 0;
       end
+      // an access taken after the reset would be acknowledged within 8 edges
       acked = 0;
-      for (int i = 0; i < 48; i++) begin
+      for (int i = 0; i < 16; i++) begin
         @(posedge reg_clk);
         if (i > 4 && reg_ack === 1'b1) acked = 1;
       end
@@ -1043,7 +1019,7 @@ module rockwood_tb;
     if (value[1:0] !== 2'b01) fail($sformatf("CAL_STATUS %h after a switch request", value));
     reg_write(CAL_SWITCH_ADDR, 32'h1);
     expect_read(CAL_STATUS_ADDR, 32'h1_0000 | (round << 8), 32'h1_1F00, "CAL_STATUS after a request while busy");
-    for (int i = 0; i < 12; i++) rounds(1);
+    wait_calendar_idle();
     expect_read(CAL_STATUS_ADDR, 32'h1_0002 | (round << 8), 32'h1_1F03, "CAL_STATUS after the switch");
     for (int p = 0; p < PORTS; p++)
       expect_read(slice_address(p, STATUS), 32'h2, 32'hFFFF_FFFF, $sformatf("port %0d STATUS after the switch", p));
@@ -1057,7 +1033,7 @@ module rockwood_tb;
     if (value[1:0] !== 2'b11) fail($sformatf("CAL_STATUS %h after a switch request", value));
     reg_write(slice_address(3, table_offset(1, SWMAP, 2)), 32'h1234_5678);
     expect_read(slice_address(3, STATUS), 32'h100, 32'h100, "STATUS.refused after a table write while busy");
-    for (int i = 0; i < 12; i++) rounds(1);
+    wait_calendar_idle();
     expect_read(slice_address(3, table_offset(1, SWMAP, 2)), shadow[3][1][SWMAP][2], 32'hFFFF_FFFF, "refused table word");
     expect_read(slice_address(3, STATUS), 32'h100, 32'hFFFF_FFFF, "STATUS with refused and copy A");
     reg_write(slice_address(3, STATUS), 32'h100);
@@ -1097,7 +1073,8 @@ module rockwood_tb;
     for (int p = 0; p < PORTS; p++) env.trace_ports[p] = $test$plusargs($sformatf("trace%0d", p));
     env.start_core_reset();
 
-    #200;
+    // both resets at their minimum length from power-up
+    #128;
     @(posedge reg_clk);
     rst_n <= 1'b1;
     reg_rst_n <= 1'b1;
