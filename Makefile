@@ -37,7 +37,7 @@ model-check:
 CI_OUT := build/ci
 
 # mutants join once every bench run passes, coverage at RTL freeze
-CI_BENCH_CHECKS := lock,design,bench
+CI_BENCH_CHECKS := lock,design,bench,coverage
 
 .PHONY: ci ci-lock ci-bench ci-model ci-slice ci-equiv ci-early ci-checks
 ci: ci-lock ci-model ci-bench ci-slice ci-equiv ci-early ci-checks reset-state

@@ -109,3 +109,23 @@ Each run's record is in this folder under its number.
      -
      - 24,369 / 150,086 scan flops
      -
+   * - 10
+     - port_slice, rockwood
+     - routed GDS of both levels on the corrected adapter, enable and receive hold budgets
+     - slice +0.9, top +102.9, flat +5.9
+     - 0
+     - slice +2.9, top +10.1, flat +6.9
+     - top 38 edges over the reserve, free tracks beside
+     - 0
+     - 82,626 / 23,272 placed
+     - 16,843 slice
+   * - 11
+     - port_slice, rockwood
+     - full sign-off of run 10
+     - slice +1.7
+     - 0
+     - slice +1.7
+     -
+     - 0 (slice)
+     - 82,392
+     - 16,843
