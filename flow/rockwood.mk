@@ -35,8 +35,8 @@ top-finish: $(TOP_BUILD)/final.def
 top-picture: $(TOP_BUILD)/place.png $(TOP_BUILD)/congestion.png $(TOP_BUILD)/global_route_congestion.png \
   $(TOP_BUILD)/final.png
 
-# synthesis, the slices as black boxes from their slow view
-$(TOP_BUILD)/synth.sum: FORCE
+# synthesis, the slices as black boxes from their slow view, which a clean build makes first
+$(TOP_BUILD)/synth.sum: $(TOP_SLICE_FILES) FORCE
 	$(call stamp,$@,$(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_SLICE_VIEWS)/port_slice_slow.lib tools/synth.tcl flow/common.tcl,$(SLOW_LIBS) $(KIT_LEFS) $(SYNTH_DONT_USE) $(SYNTH_RUN))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
