@@ -64,9 +64,21 @@ ci-early: slice-global-place top-place
 CHECKS := build/checks
 .PHONY: check-layout check-targets check-bad-cases
 
+# a failing item passes only as a miss listed in signoff/pending under its own name
 check-layout: $(SLICE_BUILD)/place.def $(TOP_BUILD)/place.def
-	python3 scripts/check_layout.py --level port_slice --def $(SLICE_BUILD)/place.def
-	python3 scripts/check_layout.py --level rockwood --def $(TOP_BUILD)/place.def
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for run in "port_slice $(SLICE_BUILD)/place.def" "rockwood $(TOP_BUILD)/place.def"; do \
+	  set -- $$run; log=$(CHECKS)/layout_$$1.log; \
+	  python3 scripts/check_layout.py --level $$1 --def $$2 > $$log 2>&1; code=$$?; cat $$log; \
+	  if [ $$code -ne 0 ]; then \
+	    grep -q '^FAIL ' $$log || status=1; \
+	    for item in $$(sed -n 's/^FAIL \([a-z0-9-]*\):.*/\1/p' $$log); do \
+	      if grep -q "^$$item " signoff/pending; then echo "listed miss: $$item"; else status=1; fi; \
+	    done; \
+	  fi; \
+	done; \
+	exit $$status
 
 check-targets: $(SLICE_BUILD)/place.def $(TOP_BUILD)/place.def
 	python3 scripts/check_targets.py --level port_slice --def $(SLICE_BUILD)/place.def

@@ -79,4 +79,8 @@ throughput goal of 1,800 Gb/s was met.
 The full run of the top was ended by the machine running out of memory
 after about 90 minutes, with the checks above done and routing, DRC, LVS,
 the clock, SDC and exception checks, power and IR drop not yet reported.
-Those were started again on their own from the clean checkout.
+Those were started again on their own from the clean checkout, and by
+the time of this record routing, LVS, clocks (16 of 16 items), SDC,
+constraints and exceptions had passed. DRC had not reported. The top's
+power passed with each slice counted at 90.87 mW, and IR drop had not
+reported.
