@@ -48,7 +48,7 @@
       "+test=burst",
       "+test=ppm",
       "+test=errors",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=registers"
     ],
     "timescale": "1ns/1ps",

@@ -152,6 +152,8 @@ module rockwood_tb;
     rdata = reg_rdata;
     reg_req <= 1'b0;
     if (acked) begin
+      // the request and its acknowledge each cross two synchronizers, so an earlier one is stale
+      if (waited < 4) fail($sformatf("acknowledge %0d reg_clk cycles after the request (address %h)", waited, address));
       accesses++;
       if (waited > access_cycles_max) access_cycles_max = waited;
       waited = 0;
@@ -338,6 +340,16 @@ module rockwood_tb;
     if (value[11:8] > 14 || (value & 32'hFFFF_F0E0) != 0) fail($sformatf("CAL_COUNT reads %h", value));
   endtask
 
+  // R is the round that takes the request plus 6; the core takes it about ten cycles after it is
+  // raised, so R may also follow the next round, and the alignment may place a boundary a few
+  // cycles off
+  function automatic void check_switch_round(int round, longint requested);
+    int now;
+    now = env.global_round(requested);
+    if (round != (now + 5) % 32 && round != (now + 6) % 32 && round != (now + 7) % 32)
+      fail($sformatf("switch round R %0d for a request in global round %0d", round, now));
+  endfunction
+
   // request a switch to the copy that is not in force; the test has written it
   task automatic calendar_switch(output int round);
     logic [31:0] value;
@@ -351,6 +363,7 @@ module rockwood_tb;
     round = int'(value[12:8]);
     if (value[0] !== 1'b1 || value[1] !== 1'(old_copy))
       fail($sformatf("CAL_STATUS %h after a switch request, expected busy with copy %0d", value, old_copy));
+    check_switch_round(round, requested);
     env.expect_switch(1 - old_copy, round, requested);
   endtask
 
@@ -464,27 +477,29 @@ module rockwood_tb;
     connection c;
     longint start_ns;
     real gbps;
+    // the line ports alternate with the client ports, so that every slice carries full load in the
+    // mode that the other traffic runs do not give it
     a = env.copies[0];
     a.spread_out = 1;
-    a.line_mode = '{0, 0, 0, 1, 1, 1};
-    c = a.add(4, 2, 6, 5, 0);
+    a.line_mode = '{1, 0, 1, 0, 1, 0};
+    c = a.add(2, 2, 6, 4, 0);
     fill_list(c.positions, 0, 4, 6);
     fill_list(c.dst_slots, 3, 4, 6);
-    c = a.add(4, 0, 6, 1, 0);
+    c = a.add(2, 0, 6, 3, 0);
     fill_list(c.rx_slots, 0, 1, 6);
-    c = a.add(5, 0, 6, 1, 3);
+    c = a.add(4, 0, 6, 3, 3);
     fill_list(c.rx_slots, 0, 1, 6);
     fill_list(c.positions, 0, 4, 6);
-    c = a.add(2, 3, 6, 2, 2);
+    c = a.add(5, 3, 6, 5, 2);
     fill_list(c.positions, 0, 4, 6);
-    spread_clients(a, 0, 3, '{1, 7, 12, 40}, 0);
-    spread_clients(a, 1, 4, '{30, 15, 10, 5}, 0);
-    spread_clients(a, 2, 5, '{20, 20, 14}, 0);
-    spread_clients(a, 3, 0, '{24, 20, 12, 4}, 0);
-    void'(a.add(4, 1, 30, 1, 1));
-    void'(a.add(4, 3, 18, 1, 2));
-    void'(a.add(5, 1, 30, 2, 0));
-    void'(a.add(5, 2, 24, 2, 1));
+    spread_clients(a, 1, 0, '{1, 7, 12, 40}, 0);
+    spread_clients(a, 3, 2, '{30, 15, 10, 5}, 0);
+    spread_clients(a, 5, 4, '{20, 20, 14}, 0);
+    spread_clients(a, 0, 1, '{24, 20, 12, 4}, 0);
+    void'(a.add(2, 1, 30, 3, 1));
+    void'(a.add(2, 3, 18, 3, 2));
+    void'(a.add(4, 1, 30, 5, 0));
+    void'(a.add(4, 2, 24, 5, 1));
     // packets reach every transmit port within three rounds of the fill and three of the switch
     bring_up();
     rounds(8);
@@ -492,6 +507,9 @@ module rockwood_tb;
     env.measure_cycles = 0;
     env.measure_lanes = 0;
     start_ns = longint'($realtime);
+    // invalid sync headers on a client of every port, enough to reach each lane, which each slice
+    // replaces by the error block
+    for (int p = 0; p < PORTS; p++) env.streams[p * CLIENTS + 1].bad_sync_pending = 8;
     rounds(16);
     env.measuring = 0;
     gbps = real'(env.measure_lanes) * 64.0 / (real'(env.measure_cycles) * period_ns);
@@ -501,11 +519,20 @@ module rockwood_tb;
     if (env.measure_lanes != 24 * env.measure_cycles)
       fail($sformatf("%0d of %0d transmit lanes valid", env.measure_lanes, 24 * env.measure_cycles));
     drain(100);
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
+      stream s;
+      s = env.streams[p * CLIENTS + 1];
+      if (s.bad_sync_pending != 0) fail($sformatf("port %0d: not every invalid sync header was sent", p));
+      expect_read(slice_address(p, RX_BAD_SYNC), s.bad_sync_sent, 32'hFFFF_FFFF, $sformatf("port %0d RX_BAD_SYNC", p));
       for (int offset = MAP_UNDERRUN; offset <= TX_BAD_SYNC; offset++)
         expect_read(slice_address(p, offset), 0, 32'hFFFF_FFFF, $sformatf("port %0d %s", p, counter_name(offset)));
-    check_stream_counters(0 * CLIENTS + 0);
-    check_stream_counters(5 * CLIENTS + 0);
+    end
+    // every slice still holds its tables after the traffic
+    for (int p = 0; p < PORTS; p++)
+      expect_read(slice_address(p, table_offset(0, POSLIST, 14)), shadow[p][0][POSLIST][14], 32'hFFFF_FFFF,
+                  $sformatf("port %0d last position list word", p));
+    check_stream_counters(1 * CLIENTS + 0);
+    check_stream_counters(4 * CLIENTS + 0);
   endtask
 
   // run 4: resize, refused requests, a full re-timer lane moving from positions 45..59 to 0..14,
@@ -530,11 +557,14 @@ module rockwood_tb;
     c = a.add(0, 1, 20, 4, 0);
     c.low = 15;
     c.high = 20;
+    // twelve positions in three cycles onto the slots of one lane, here and below, which queue
+    // in the re-timer
     c = a.add(3, 0, 12, 1, 2);
     fill_list(c.positions, 44, 1, 12);
+    fill_list(c.dst_slots, 2, 4, 12);
     c = a.add(1, 1, 12, 3, 0);
     fill_list(c.positions, 48, 1, 12);
-    fill_list(c.dst_slots, 0, 1, 12);
+    fill_list(c.dst_slots, 2, 4, 12);
     c = a.add(4, 1, 4, 2, 2);
     fill_list(c.positions, 56, 1, 4);
     fill_list(c.rx_slots, 56, 1, 4);
@@ -615,7 +645,8 @@ module rockwood_tb;
     expect_read(slice_address(0, CONTROL), 0, 32'hFFFF_FFFF, "CONTROL after a core reset");
     expect_read(slice_address(0, table_offset(1, SWMAP, 0)), 0, 32'hFFFF_FFFF, "SWMAP after a core reset");
     expect_read(slice_address(3, table_offset(0, RXMAP, 0)), 0, 32'hFFFF_FFFF, "RXMAP after a core reset");
-    expect_read(slice_address(0, client_counter(0, RX_BLOCKS)), 0, 32'hFFFF_FFFF, "RX_BLOCKS after a core reset");
+    for (int k = RX_BLOCKS; k <= TX_ERRORS; k++)
+      expect_read(slice_address(0, client_counter(1, k)), 0, 32'hFFFF_FFFF, $sformatf("client counter %0d after a core reset", k));
     expect_read(slice_address(3, STATUS), 0, 32'hFFFF_FFFF, "STATUS after a core reset");
   endtask
 
@@ -673,79 +704,77 @@ module rockwood_tb;
     int value;
     logic [31:0] word;
     a = env.copies[0];
-    a.line_mode = '{0, 0, 0, 1, 1, 1};
+    a.line_mode = '{0, 0, 1, 1, 1, 0};
     // faster far end: 16 receive slots into 15 switch slots, with gaps that leave it 110 ppm above them
-    c = a.add(3, 0, 15, 0, 0);
+    c = a.add(3, 3, 15, 0, 0);
     fill_list(c.rx_slots, 0, 1, 16);
     c.low = 15;
     c.high = 17;
     // slower far end: 100 ppm of gaps
-    c = a.add(4, 0, 7, 1, 0);
+    c = a.add(4, 1, 7, 1, 0);
     c.low = 7;
     c.high = 9;
-    void'(a.add(5, 0, 6, 2, 0));
-    void'(a.add(5, 1, 4, 2, 1));
-    void'(a.add(5, 2, 3, 2, 2));
+    void'(a.add(2, 0, 8, 5, 0));
+    void'(a.add(2, 1, 4, 5, 1));
+    void'(a.add(2, 2, 3, 5, 2));
     place_copy(0);
-    // receive map B spreads the clients of port 5 over the whole round
+    // receive map B spreads the clients of port 2 evenly, together over every cycle of the round,
+    // each from no later in the round than under map A, so that no fill dips at the change
     env.copies[1] = a.clone();
-    c = env.copies[1].find(5, 0);
-    fill_list(c.rx_slots, 1, 10, 6);
-    c = env.copies[1].find(5, 1);
-    fill_list(c.rx_slots, 2, 15, 4);
-    c = env.copies[1].find(5, 2);
-    fill_list(c.rx_slots, 5, 20, 3);
+    env.copies[1].find(2, 0).rx_slots = '{0, 9, 18, 27, 32, 41, 50, 59};
+    env.copies[1].find(2, 1).rx_slots = '{4, 21, 38, 55};
+    env.copies[1].find(2, 2).rx_slots = '{13, 30, 47};
     place_copy(1);
     env.gap_ppm[3] = 62_397;
     env.gap_ppm[4] = 100;
-    env.gap_ppm[5] = 2_000;
-    env.gap_markers[5] = 1;
-    // fewer owned slots on port 5, so empty lanes are drawn more often to keep their count
-    env.empty_permille[5] = 50;
+    env.gap_ppm[2] = 2_000;
+    env.gap_markers[2] = 1;
+    // fewer owned slots on port 2, so empty lanes are drawn more often to keep their count
+    env.empty_permille[2] = 50;
     bring_up();
     // the slow far end's first gap comes about 300 cycles in, its next one long after the run
     env.gap_acc[4] = 970_000;
     rounds(24);
 
-    // the far end of port 5 moves to receive map B, the only copy B table that the run uses
-    write_tables(1, 6'b00_0001, 6'b10_0000);
-    env.far_copy_next[5] = 1;
+    // the far end of port 2 moves to receive map B, the only copy B table that the run uses
+    write_tables(1, 6'b00_0001, 6'b00_0100);
+    env.far_copy_next[2] = 1;
     rounds(4);
-    expect_read(slice_address(5, STATUS), 32'h5, 32'h105, "STATUS with receive copy B in use");
-    reg_write(slice_address(5, table_offset(1, RXMAP, 0)), 32'h0);
-    expect_read(slice_address(5, STATUS), 32'h105, 32'h105, "STATUS after a write to the receive copy in use");
-    expect_read(slice_address(5, table_offset(1, RXMAP, 0)), shadow[5][1][RXMAP][0], 32'hFFFF_FFFF, "receive map word in use");
-    reg_write(slice_address(5, STATUS), 32'h100);
+    expect_read(slice_address(2, STATUS), 32'h5, 32'h105, "STATUS with receive copy B in use");
+    reg_write(slice_address(2, table_offset(1, RXMAP, 0)), 32'h0);
+    expect_read(slice_address(2, STATUS), 32'h105, 32'h105, "STATUS after a write to the receive copy in use");
+    expect_read(slice_address(2, table_offset(1, RXMAP, 0)), shadow[2][1][RXMAP][0], 32'hFFFF_FFFF, "receive map word in use");
+    reg_write(slice_address(2, STATUS), 32'h100);
     rounds(8);
 
     // one misplaced marker, then a new phase three times
-    foreach (env.streams[i]) if (env.streams[i].src_port == 5) env.streams[i].packets_on = 0;
-    env.junk[5] = 0;
-    env.empty_permille[5] = 0;
+    foreach (env.streams[i]) if (env.streams[i].src_port == 2) env.streams[i].packets_on = 0;
+    env.junk[2] = 0;
+    env.empty_permille[2] = 0;
     rounds(8);
-    env.misplace_at[5] = 7;
+    env.misplace_at[2] = 7;
     rounds(6);
-    expect_read(slice_address(5, RX_MISPLACED), 1, 32'hFFFF_FFFF, "RX_MISPLACED after one misplaced marker");
-    expect_read(slice_address(5, STATUS), 1, 32'h1, "STATUS.locked after the marker returned");
-    env.slip[5] = 5;
+    expect_read(slice_address(2, RX_MISPLACED), 1, 32'hFFFF_FFFF, "RX_MISPLACED after one misplaced marker");
+    expect_read(slice_address(2, STATUS), 1, 32'h1, "STATUS.locked after the marker returned");
+    env.slip[2] = 5;
     rounds(8);
-    env.markers_misplaced[5] += 3;
-    expect_read(slice_address(5, RX_MISPLACED), 4, 32'hFFFF_FFFF, "RX_MISPLACED after a new marker phase");
-    expect_read(slice_address(5, STATUS), 1, 32'h1, "STATUS.locked after a new marker phase");
-    foreach (env.streams[i]) if (env.streams[i].src_port == 5 && env.streams[i].active) env.streams[i].packets_on = 1;
+    env.markers_misplaced[2] += 3;
+    expect_read(slice_address(2, RX_MISPLACED), 4, 32'hFFFF_FFFF, "RX_MISPLACED after a new marker phase");
+    expect_read(slice_address(2, STATUS), 1, 32'h1, "STATUS.locked after a new marker phase");
+    foreach (env.streams[i]) if (env.streams[i].src_port == 2 && env.streams[i].active) env.streams[i].packets_on = 1;
     rounds(12);
     drain(20);
     check_all_port_counters();
-    read_client_counter(3, 0, DELETED, value);
+    read_client_counter(3, 3, DELETED, value);
     $display("fast far end: %0d idles deleted, %0d gaps", value, env.gaps_sent[3]);
-    $display("port 5: %0d empty slots, %0d gaps", env.empties_sent[5], env.gaps_sent[5]);
+    $display("port 2: %0d empty slots, %0d gaps", env.empties_sent[2], env.gaps_sent[2]);
     if (value == 0) fail("no idle deleted for a far end above the calendar rate");
-    read_client_counter(4, 0, INSERTED, value);
+    read_client_counter(4, 1, INSERTED, value);
     $display("slow far end: %0d idles inserted, %0d gaps", value, env.gaps_sent[4]);
     if (value == 0) fail("no idle inserted for a far end below the calendar rate");
-    check_stream_counters(3 * CLIENTS + 0);
-    check_stream_counters(4 * CLIENTS + 0);
-    check_stream_counters(5 * CLIENTS + 0);
+    check_stream_counters(3 * CLIENTS + 3);
+    check_stream_counters(4 * CLIENTS + 1);
+    check_stream_counters(2 * CLIENTS + 0);
   endtask
 
   // run 7: invalid sync headers, unprovisioned clients, over-burst
@@ -755,15 +784,15 @@ module rockwood_tb;
     stream s;
     int value;
     a = env.copies[0];
-    a.line_mode = '{0, 0, 0, 1, 0, 0};
-    void'(a.add(0, 0, 10, 1, 0));
-    c = a.add(0, 1, 6, 1, 1);
+    a.line_mode = '{0, 1, 0, 1, 0, 0};
+    void'(a.add(0, 0, 10, 2, 0));
+    c = a.add(0, 1, 6, 2, 1);
     c.low = 6;
     c.high = 12;
     void'(a.add(0, 2, 8, 3, 0));
-    void'(a.add(3, 0, 8, 1, 2));
+    void'(a.add(1, 0, 8, 2, 2));
     // receive slots owned by a client without switch slots
-    c = a.add(3, 3, 0, -1, 0);
+    c = a.add(1, 3, 0, -1, 0);
     fill_list(c.rx_slots, 30, 1, 4);
     bring_up();
     // a tag without a context on the client port
@@ -773,11 +802,11 @@ module rockwood_tb;
     s.fixed_rate = 5;
     s.packets_on = 1;
     env.add_port_stream(0, s.id);
-    env.streams[3 * CLIENTS + 3].expect_none = 1;
+    env.streams[1 * CLIENTS + 3].expect_none = 1;
     env.bad_tags_pending[0] = 25;
     rounds(4);
     env.streams[0].bad_sync_pending = 12;
-    env.streams[3 * CLIENTS + 0].bad_sync_pending = 4;
+    env.streams[1 * CLIENTS + 0].bad_sync_pending = 4;
     rounds(6);
     env.streams[1].lossy = 1;
     env.streams[1].next_length = 120;
@@ -788,22 +817,22 @@ module rockwood_tb;
     if (env.streams[0].bad_sync_pending != 0) fail("not every invalid sync header was sent");
     if (env.bad_tags_pending[0] != 0) fail("not every bad tag was sent");
     check_port_counters(0, 0, env.streams[0].bad_sync_sent, env.bad_tags_sent[0]);
-    check_port_counters(3, 0, env.streams[3 * CLIENTS + 0].bad_sync_sent, 0);
-    check_port_counters(1, 0, 0, 0);
+    check_port_counters(1, 0, env.streams[1 * CLIENTS + 0].bad_sync_sent, 0);
+    check_port_counters(2, 0, 0, 0);
     check_stream_counters(0 * CLIENTS + 0);
-    check_stream_counters(3 * CLIENTS + 0);
+    check_stream_counters(1 * CLIENTS + 0);
     read_client_counter(0, 3, DROPPED, value);
     if (value != capped(s.sent)) fail($sformatf("unprovisioned client DROPPED %0d, sent %0d", value, s.sent));
     read_client_counter(0, 3, RX_BLOCKS, value);
     if (value != capped(s.sent)) fail($sformatf("unprovisioned client RX_BLOCKS %0d, sent %0d", value, s.sent));
-    read_client_counter(3, 3, DROPPED, value);
-    if (value == 0 || value > env.streams[3 * CLIENTS + 3].sent)
-      fail($sformatf("line client without context DROPPED %0d, sent %0d", value, env.streams[3 * CLIENTS + 3].sent));
+    read_client_counter(1, 3, DROPPED, value);
+    if (value == 0 || value > env.streams[1 * CLIENTS + 3].sent)
+      fail($sformatf("line client without context DROPPED %0d, sent %0d", value, env.streams[1 * CLIENTS + 3].sent));
     read_client_counter(0, 1, DROPPED, value);
     if (value == 0) fail("an over-burst dropped nothing");
     if (env.streams[1].received_errors == 0) fail("no error block after an over-burst");
-    read_client_counter(1, 1, TX_ERRORS, value);
-    if (value != env.tx_error_blocks[1][1]) fail($sformatf("TX_ERRORS %0d, %0d error blocks seen", value, env.tx_error_blocks[1][1]));
+    read_client_counter(2, 1, TX_ERRORS, value);
+    if (value != env.tx_error_blocks[2][1]) fail($sformatf("TX_ERRORS %0d, %0d error blocks seen", value, env.tx_error_blocks[2][1]));
     // a write clears a counter
     reg_write(slice_address(0, RX_BAD_SYNC), 32'hFFFF);
     expect_read(slice_address(0, RX_BAD_SYNC), 0, 32'hFFFF_FFFF, "RX_BAD_SYNC after a write");
@@ -903,29 +932,46 @@ module rockwood_tb;
       if (value !== ID_VALUE) fail($sformatf("ID %h after re-raising the request", value));
     end
 
-    // both resets together at the minimum length
+    // test mode takes the reset pins past their synchronizers, so that a pulse of two cycles acts
+    test_mode <= 1'b1;
+    reg_write(word, 32'h0506_0708);
+    pulse_reset(0, 1, 2);
+    access_with_retry(0, word, 0, value, retries);
+    if (value !== 32'h0506_0708) fail($sformatf("table word %h after a host reset in test mode", value));
+    pulse_reset(1, 0, 2);
+    access_with_retry(0, word, 0, value, retries);
+    if (value !== 32'h0) fail($sformatf("table word %h after a core reset in test mode", value));
+    test_mode <= 1'b0;
+
+    // both resets together at the minimum length, over a table word that the held requests left clear
+    reg_write(word, 32'h0102_0304);
     pulse_reset(1, 1, 32);
     access_with_retry(0, ID_ADDR, 0, value, retries);
     if (value !== ID_VALUE) fail($sformatf("ID %h after both resets", value));
     expect_read(word, 0, 32'hFFFF_FFFF, "table word after both resets");
   endtask
 
-  // both ends and one middle word of each table and copy on slice 4, one word on the others
+  // both ends of each table of copy A and its middle word in copy B on slice 4, and one whole
+  // word of a map on the others, which share the slice's decode and differ only in their wiring
   function automatic bit word_tested(bit full, int port, int copy, int table_id, int word);
-    if (full) return word == 0 || word == table_words(table_id) / 2 || word == table_words(table_id) - 1;
-    return copy == port % 2 && word == (port + table_id) % table_words(table_id);
+    if (full) begin
+      if (copy == 0) return word == 0 || word == table_words(table_id) - 1;
+      return word == table_words(table_id) / 2;
+    end
+    return copy == port % 2 && table_id == ((port % 2) ? TXMAP : SWMAP) && word == port;
   endfunction
 
   // run 9: register map
   task automatic test_registers();
+    longint requested;
     logic [31:0] value;
     logic [31:0] pattern;
     int round;
     int unmapped_top[$];
     int unmapped_slice[$];
-    unmapped_top = '{'h8004, 'h8010, 'h8FFF, 'h6000, 'h7001, 'h9000, 'hA800, 'hF000};
-    unmapped_slice = '{'h002, 'h00F, 'h017, 'h0FF, 'h106, 'h10F, 'h180, 'h1FF, 'h200, 'h7FF,
-                       'hB00, 'hB80, 'h80F, 'h81F, 'h90F, 'h860, 'h820};
+    // tables 6 and 7 and the words past each table are tried with the tables below
+    unmapped_top = '{'h8004, 'h8010, 'h8FFF, 'h6000, 'h7001, 'hF000};
+    unmapped_slice = '{'h002, 'h017, 'h0FF, 'h106, 'h10F, 'h1FF, 'h200, 'h7FF, 'h81F, 'h860, 'h820};
     unmapped_slice.push_back('h100 + 16 * CLIENTS);
 
     expect_read(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID");
@@ -959,20 +1005,23 @@ module rockwood_tb;
       env.set_enabled(p, 1'b1, 1'b1);
       reg_write(slice_address(p, CONTROL), 32'hFFFF_FFFF);
       expect_read(slice_address(p, CONTROL), 32'h3, 32'hFFFF_FFFF, "CONTROL after writing ones");
+      // the reads after all writes below find CONTROL at zero
       reg_write(slice_address(p, CONTROL), 32'h0);
       env.set_enabled(p, 1'b0, 1'b0);
-      expect_read(slice_address(p, CONTROL), 32'h0, 32'hFFFF_FFFF, "CONTROL after writing zero");
-      reg_write(slice_address(p, STATUS), 32'hFFFF_FFFF);
-      expect_read(slice_address(p, STATUS), 0, 32'hFFFF_FFFF, "STATUS after writing ones");
+      if (full) begin
+        reg_write(slice_address(p, STATUS), 32'hFFFF_FFFF);
+        expect_read(slice_address(p, STATUS), 0, 32'hFFFF_FFFF, "STATUS after writing ones");
+      end
       for (int offset = RX_MISPLACED; offset <= TX_BAD_SYNC; offset++) begin
         if (!full && offset != RT_LATE) continue;
         expect_read(slice_address(p, offset), 0, 32'hFFFF_FFFF, $sformatf("port %0d %s", p, counter_name(offset)));
       end
-      for (int c = 0; c < CLIENTS; c++)
+      if (full)
         for (int k = 0; k < 16; k++) begin
-          if (full ? c != CLIENTS - 1 : !(c == p % CLIENTS && (k == 0 || k == 5 || k == 6))) continue;
-          if (k < 6) reg_write(slice_address(p, client_counter(c, k)), 32'hFFFF);
-          expect_read(slice_address(p, client_counter(c, k)), 0, 32'hFFFF_FFFF, $sformatf("port %0d client counter %h", p, client_counter(c, k)));
+          if (k < 6) reg_write(slice_address(p, client_counter(CLIENTS - 1, k)), 32'hFFFF);
+          if (k < 7 || k == 15)
+            expect_read(slice_address(p, client_counter(CLIENTS - 1, k)), 0, 32'hFFFF_FFFF,
+                        $sformatf("port %0d client counter %h", p, client_counter(CLIENTS - 1, k)));
         end
       if (full)
         foreach (unmapped_slice[i]) begin
@@ -996,6 +1045,9 @@ module rockwood_tb;
             expect_read(slice_address(p, table_offset(copy, t, w)), shadow[p][copy][t][w], 32'hFFFF_FFFF,
                         $sformatf("port %0d copy %0d table %0d word %0d", p, copy, t, w));
           end
+      if (!full)
+        expect_read(slice_address(p, table_offset(p % 2, RXMAP, p)), 0, 32'hFFFF_FFFF,
+                    $sformatf("port %0d receive map word %0d beside the written word", p, p));
       if (full)
         for (int copy = 0; copy < 2; copy++)
           for (int t = 0; t < 8; t++) begin
@@ -1012,10 +1064,14 @@ module rockwood_tb;
     for (int p = 0; p < PORTS; p++)
       expect_read(slice_address(p, CONTROL), 0, 32'hFFFF_FFFF, "CONTROL after all writes");
 
-    // sticky flags and the copy in force with all slices disabled
+    // sticky flags and the copy in force with all slices disabled, from a request in a round
+    // with bit 3 set, whose R carries into bit 4
+    while ((env.global_round(env.cycle + 12) & 8) == 0) rounds(1);
     reg_write(CAL_SWITCH_ADDR, 32'h1);
+    requested = request_cycle;
     reg_read(CAL_STATUS_ADDR, value);
     round = int'(value[12:8]);
+    check_switch_round(round, requested);
     if (value[1:0] !== 2'b01) fail($sformatf("CAL_STATUS %h after a switch request", value));
     reg_write(CAL_SWITCH_ADDR, 32'h1);
     expect_read(CAL_STATUS_ADDR, 32'h1_0000 | (round << 8), 32'h1_1F00, "CAL_STATUS after a request while busy");

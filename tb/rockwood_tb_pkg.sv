@@ -742,10 +742,13 @@ package rockwood_tb_pkg;
       end
     endfunction
 
-    // transmit checks on every enabled port from the next full round on
+    // transmit checks on every enabled port from a round that the monitor has taken whole
     function void start_checks(int rounds_later);
       for (int p = 0; p < PORTS; p++)
-        if (enabled[p]) check_from[p] = cycle + CYCLES * rounds_later;
+        if (enabled[p]) begin
+          check_from[p] = cycle + CYCLES * rounds_later;
+          if (check_from[p] < enable_cycle[p] + 80 + CYCLES) check_from[p] = enable_cycle[p] + 80 + CYCLES;
+        end
     endfunction
 
     function void start_streams();
@@ -810,6 +813,11 @@ package rockwood_tb_pkg;
       align_cycle = sampled - phase;
       align_round = round;
       aligned = 1;
+    endfunction
+
+    // global round of a cycle after the alignment
+    function int global_round(longint at);
+      return int'((longint'(align_round) + (at - align_cycle) / CYCLES) % 32);
     endfunction
 
     // first cycle of global round r after the given cycle
