@@ -30,6 +30,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# nets kept as written: a test-mode reset bypass stays a mux of its own, so that functional
+# mode's case analysis cuts the raw reset off from the registers behind it
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
+
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # port budgets count from the mean clock arrival at the registers, so ports and registers
