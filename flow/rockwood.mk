@@ -12,9 +12,12 @@ TOP_SLICE_VIEWS ?= $(SLICE_BUILD)/views
 TOP_SLICE_FILES = $(TOP_SLICE_VIEWS)/port_slice.lef \
   $(foreach corner,slow typical fast,$(TOP_SLICE_VIEWS)/port_slice_$(corner).lib)
 
-# the tree builder's own options (skew bound) are set with the tools, in PNR_CTS_OPTIONS
+# the tree builder's own options (skew bound) are set with the tools, in TOP_PNR_CTS_OPTIONS
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_FUNC_SDC) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-  TOP_CTS_OPTIONS='$(PNR_CTS_OPTIONS)'
+  TOP_CTS_OPTIONS='$(TOP_PNR_CTS_OPTIONS)'
+
+# the outputs of the test-mode reset bypasses, kept through synthesis
+TOP_KEEP_NETS := core_rst core_rst_at_reg reg_rst reg_rst_at_core
 TOP_SETTINGS = $(TOP_ENV) $(SLOW_LIBS) $(KIT_LEFS) $(PNR_RUN)
 TOP_SCRIPT_FILES = flow/common.tcl $(TOP_SCRIPTS)/views.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_FILES)
 
@@ -37,11 +40,11 @@ top-picture: $(TOP_BUILD)/place.png $(TOP_BUILD)/congestion.png $(TOP_BUILD)/glo
 
 # synthesis, the slices as black boxes from their slow view, which a clean build makes first
 $(TOP_BUILD)/synth.sum: $(TOP_SLICE_FILES) FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_SLICE_VIEWS)/port_slice_slow.lib tools/synth.tcl flow/common.tcl,$(SLOW_LIBS) $(KIT_LEFS) $(SYNTH_DONT_USE) $(SYNTH_RUN))
+	$(call stamp,$@,$(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_SLICE_VIEWS)/port_slice_slow.lib tools/synth.tcl flow/common.tcl,$(SLOW_LIBS) $(KIT_LEFS) $(SYNTH_DONT_USE) $(SYNTH_RUN) $(TOP_KEEP_NETS))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	@mkdir -p $(TOP_BUILD)/logs
-	SYNTH_TOP=rockwood SYNTH_RESET="rst_n reg_rst_n" SYNTH_FILES="$(TOP_RTL)" \
+	SYNTH_TOP=rockwood SYNTH_RESET="rst_n reg_rst_n" SYNTH_FILES="$(TOP_RTL)" SYNTH_KEEP_NETS="$(TOP_KEEP_NETS)" \
 	  SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	  SYNTH_LIBS="$(SLOW_LIBS) $(TOP_SLICE_VIEWS)/port_slice_slow.lib" SYNTH_LEFS="$(KIT_LEFS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT=$(TOP_BUILD) $(SYNTH_RUN) > $(TOP_BUILD)/logs/synth.log 2>&1 \

@@ -722,22 +722,23 @@ def check_halos(design, library, settings, script):
 
 
 def port_buffers(design, library, settings):
-    # buffer_ports names its buffers inputN and outputN; repair may resize them
+    # a port buffer is the one buffer at a port: the only cell on the port's net, whatever its name, since
+    # repair may resize or replace it; a second buffer between it and its load is not one
     if not re.search(r"^\s*buffer_ports\b", settings.text("flow/rockwood/place.tcl"), re.M):
         return set()
     port_nets = {port.net for port in design.ports.values()}
     found = set()
-    for component in design.components.values():
-        if not re.fullmatch(r"(input|output)\d+", component.name):
-            continue
-        if classify(library.macro(component.master)) != "buffer":
-            continue
-        found.add(component.name)
-    touching = set()
     for net, connections in design.nets.items():
-        if net in port_nets or any(instance == "PIN" for instance, _ in connections):
-            touching.update(instance for instance, _ in connections if instance in found)
-    return touching
+        if net not in port_nets and not any(instance == "PIN" for instance, _ in connections):
+            continue
+        cells = {instance for instance, _ in connections if instance != "PIN"}
+        if len(cells) != 1:
+            continue
+        (name,) = cells
+        component = design.components.get(name)
+        if component is not None and classify(library.macro(component.master)) == "buffer":
+            found.add(name)
+    return found
 
 
 def check_strips(design, library, settings):

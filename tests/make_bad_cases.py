@@ -192,6 +192,20 @@ def top_cases(source, out, library, design):
     case("top_strip_cell", "eco-strips", lambda lines: component_move(
         lines, stray, design.die[2] - 40 * 54, design.die[3] - 20 * 270, "N"))
 
+    # a hold buffer between a receive port's buffer and its slice pin, in the north strip
+    def chained(lines):
+        port_net = next(net for net, connections in design.nets.items()
+                        if net.startswith("rx4_data") and ("PIN", net) in connections)
+        (first,) = {instance for instance, _ in design.nets[port_net] if instance != "PIN"}
+        inner = next(net for net, connections in design.nets.items()
+                     if (first, "Y") in connections)
+        sink = next((instance, pin) for instance, pin in design.nets[inner] if instance != first)
+        component = design.components[first]
+        lines.append("COMPONENTS", f"    - bad_hold_buffer BUFx2_ASAP7_75t_R + PLACED ( {component.x} {component.y} ) N ;\n")
+        lines.replace("NETS", inner, f"( {sink[0]} {sink[1]} )", "( bad_hold_buffer A )")
+        lines.append("NETS", f"    - bad_hold_net ( bad_hold_buffer Y ) ( {sink[0]} {sink[1]} ) + USE SIGNAL ;\n")
+    case("top_strip_chain", "eco-strips", chained)
+
     case("top_pin_off_slice", "pins-north", lambda lines: pin_move(lines, "rx4_data[10]", dx=5000))
     case("top_pin_west", "pins-west", lambda lines: pin_move(lines, "reg_clk", x=design.die[2] // 2, y=12))
 

@@ -13,11 +13,14 @@ set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 # every PHY, register and test port gets its own buffer at the pin; the clock ports wait for the tree
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
-# the wires from the PHY port buffers to the slice pins run inside the strips kept for the ECO, so no
-# later repair may buffer them; the slices hold their receive pins themselves
+# the PHY wires, from the pins to their port buffers and on to the slice pins, run inside the strips
+# kept for the ECO, so no later repair may buffer or remove them; the slices hold their receive pins
+# themselves, and their transmit pins meet the ports' hold without help
 set phy_nets [get_nets -of_objects [get_pins {u_slice_*/rx_* u_slice_*/tx_*}]]
-puts "PHY nets kept from repair: [llength $phy_nets]"
+set phy_port_nets [get_nets -of_objects [get_ports {rx* tx*}]]
+puts "PHY nets kept from repair: [llength $phy_nets] at the slices, [llength $phy_port_nets] at the pins"
 set_dont_touch $phy_nets
+set_dont_touch $phy_port_nets
 
 # placement with the stitched chains and the buffers, then repair on the placed wires
 global_placement -timing_driven -density 0.35 -incremental
