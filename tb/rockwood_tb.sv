@@ -430,7 +430,7 @@ module rockwood_tb;
   endfunction
 
   // per-client counters of one stream at its source and its destination
-  task automatic check_stream_counters(input int id);
+  task automatic check_stream_counters(input int id, input bit twice = 0);
     stream s;
     int dst;
     int tag;
@@ -447,8 +447,10 @@ module rockwood_tb;
       expect_read(slice_address(s.src_port, client_counter(s.client, DROPPED)), 0, 32'hFFFF_FFFF,
                   $sformatf("stream %0d DROPPED", id));
     if (dst >= 0 && !env.line_mode[dst]) begin
-      expect_read(slice_address(dst, client_counter(tag, TX_BLOCKS)), capped(env.tx_nonidle[dst][tag]),
-                  32'hFFFF_FFFF, $sformatf("port %0d client %0d TX_BLOCKS", dst, tag));
+      // a second read finds a carry that still waits for its visit where the first left it
+      for (int k = 0; k < (twice ? 2 : 1); k++)
+        expect_read(slice_address(dst, client_counter(tag, TX_BLOCKS)), capped(env.tx_nonidle[dst][tag]),
+                    32'hFFFF_FFFF, $sformatf("port %0d client %0d TX_BLOCKS", dst, tag));
       expect_read(slice_address(dst, client_counter(tag, TX_ERRORS)), capped(env.tx_error_blocks[dst][tag]),
                   32'hFFFF_FFFF, $sformatf("port %0d client %0d TX_ERRORS", dst, tag));
     end
@@ -498,7 +500,9 @@ module rockwood_tb;
     spread_clients(a, 0, 1, '{24, 20, 12, 4}, 0);
     void'(a.add(2, 1, 30, 3, 1));
     void'(a.add(2, 3, 18, 3, 2));
-    void'(a.add(4, 1, 30, 5, 0));
+    // back-to-back packets, so that this client's transmit count carries into its high bits
+    void'(a.add(4, 1, 30, 5, 3));
+    env.streams[4 * CLIENTS + 1].max_gap = 1;
     void'(a.add(4, 2, 24, 5, 1));
     // packets reach every transmit port within three rounds of the fill and three of the switch
     bring_up();
@@ -533,6 +537,7 @@ module rockwood_tb;
                   $sformatf("port %0d last position list word", p));
     check_stream_counters(1 * CLIENTS + 0);
     check_stream_counters(4 * CLIENTS + 0);
+    check_stream_counters(4 * CLIENTS + 1, 1);
   endtask
 
   // run 4: resize, refused requests, a full re-timer lane moving from positions 45..59 to 0..14,
@@ -557,14 +562,14 @@ module rockwood_tb;
     c = a.add(0, 1, 20, 4, 0);
     c.low = 15;
     c.high = 20;
-    // twelve positions in three cycles onto the slots of one lane, here and below, which queue
-    // in the re-timer
+    // twelve positions in three cycles onto the slots of one lane, lane 2 here and lane 3 below,
+    // which queue in the re-timer
     c = a.add(3, 0, 12, 1, 2);
     fill_list(c.positions, 44, 1, 12);
     fill_list(c.dst_slots, 2, 4, 12);
     c = a.add(1, 1, 12, 3, 0);
     fill_list(c.positions, 48, 1, 12);
-    fill_list(c.dst_slots, 2, 4, 12);
+    fill_list(c.dst_slots, 3, 4, 12);
     c = a.add(4, 1, 4, 2, 2);
     fill_list(c.positions, 56, 1, 4);
     fill_list(c.rx_slots, 56, 1, 4);
@@ -650,51 +655,89 @@ module rockwood_tb;
     expect_read(slice_address(3, STATUS), 0, 32'hFFFF_FFFF, "STATUS after a core reset");
   endtask
 
-  // run 5: bursts into a bank that two clients fill
+  // run 5: bursts into a bank that two clients fill, on every bank and from every client: port b
+  // of ports 0 to 3 fills bank b from clients b and b + 1 and sends to the next of those ports
   task automatic test_burst();
     layout a;
     connection c;
     int dropped;
+    int bursting[$];
+    int steady[$];
     a = env.copies[0];
     a.line_mode = '{0, 0, 0, 0, 0, 0};
-    // bank 0 is fully used by clients 0 and 1
-    c = a.add(0, 0, 16, 1, 0);
-    c.low = 16;
-    c.high = 24;
-    fill_list(c.positions, 0, 4, 4);
-    c.positions = {c.positions, 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15};
-    c = a.add(0, 1, 14, 1, 1);
-    fill_list(c.positions, 16, 4, 11);
-    c.positions = {c.positions, 17, 18, 19};
+    for (int b = 0; b < LANES; b++) begin
+      c = a.add(b, b, 16, (b + 1) % LANES, b);
+      c.low = 16;
+      c.high = 24;
+      fill_list(c.positions, b, 1, 16);
+      bursting.push_back(b * CLIENTS + b);
+      c = a.add(b, (b + 1) % CLIENTS, 14, (b + 1) % LANES, (b + 1) % CLIENTS);
+      fill_list(c.positions, b + 16, 4, 11);
+      c.positions = {c.positions, b + 17, b + 18, b + 19};
+      steady.push_back(b * CLIENTS + (b + 1) % CLIENTS);
+    end
+    // ports 4 and 5 give each lane one client, so that a burst of 11 queues whole in its bank. The
+    // low mark leaves the writes of that backlog only a few cycles ahead of their reads, and the
+    // high mark deletes the backlog down again before the next burst.
+    for (int lane = 0; lane < LANES; lane++) begin
+      c = a.add(4 + lane % 2, lane / 2, 15, 5 - lane % 2, lane / 2);
+      c.low = 2;
+      c.high = 4;
+      fill_list(c.positions, lane, 4, 15);
+      bursting.push_back((4 + lane % 2) * CLIENTS + lane / 2);
+    end
     bring_up();
     rounds(2);
 
-    // two bursts of 16 blocks above the rate, each taken within five rounds of its packet's start
-    env.streams[0].next_length = 60;
-    env.streams[0].burst_on_start = 16;
+    // two bursts of 16 blocks above the rate on ports 0 to 3, each taken within five rounds of its
+    // packet's start
+    foreach (bursting[i]) begin
+      env.streams[bursting[i]].next_length = 60;
+      env.streams[bursting[i]].burst_on_start = (i < 4) ? 16 : 11;
+    end
     rounds(10);
-    if (env.streams[0].next_length >= 0) fail("the first burst never started");
-    env.streams[0].next_length = 40;
-    env.streams[0].burst_on_start = 16;
+    foreach (bursting[i]) begin
+      if (env.streams[bursting[i]].next_length >= 0) fail($sformatf("stream %0d: the first burst never started", bursting[i]));
+      env.streams[bursting[i]].next_length = 40;
+      env.streams[bursting[i]].burst_on_start = (i < 4) ? 16 : 11;
+    end
     rounds(10);
-    if (env.streams[0].next_length >= 0) fail("the second burst never started");
-    read_client_counter(0, 0, DROPPED, dropped);
-    if (dropped != 0) fail($sformatf("a burst of 16 blocks above the rate dropped %0d blocks", dropped));
-    expect_read(slice_address(0, MAP_LATE), 0, 32'hFFFF_FFFF, "MAP_LATE after a burst within the limit");
+    foreach (bursting[i]) begin
+      stream s;
+      s = env.streams[bursting[i]];
+      if (s.next_length >= 0) fail($sformatf("stream %0d: the second burst never started", s.id));
+      read_client_counter(s.src_port, s.client, DROPPED, dropped);
+      if (dropped != 0) fail($sformatf("stream %0d: a burst within its allowance dropped %0d blocks", s.id, dropped));
+    end
+    for (int p = 0; p < PORTS; p++)
+      expect_read(slice_address(p, MAP_LATE), 0, 32'hFFFF_FFFF, $sformatf("port %0d MAP_LATE after a burst within the limit", p));
 
-    // beyond the client's allowance of 3n - h = 24 but within the bank's 16: client 0 loses,
-    // client 1 must not
-    env.streams[0].lossy = 1;
-    env.streams[0].next_length = 100;
-    env.streams[0].burst_on_start = 48;
+    // beyond the client's allowance of 3n - h = 24 but within the bank's 16: the first client of
+    // each of ports 0 to 3 loses, the second must not
+    for (int b = 0; b < LANES; b++) begin
+      stream s;
+      s = env.streams[bursting[b]];
+      s.lossy = 1;
+      s.next_length = 100;
+      s.burst_on_start = 48;
+    end
     rounds(12);
     drain(20);
-    read_client_counter(0, 0, DROPPED, dropped);
-    if (dropped == 0) fail("an over-burst dropped nothing");
-    if (env.streams[0].drops == 0) fail("an over-burst lost no block at the destination");
-    expect_read(slice_address(0, MAP_LATE), 0, 32'hFFFF_FFFF, "MAP_LATE after an over-burst within the bank's bound");
-    check_port_counters(1, 0, 0, 0);
-    check_stream_counters(0 * CLIENTS + 1);
+    for (int b = 0; b < LANES; b++) begin
+      stream s;
+      s = env.streams[bursting[b]];
+      read_client_counter(b, s.client, DROPPED, dropped);
+      if (dropped == 0) fail($sformatf("port %0d: an over-burst dropped nothing", b));
+      if (s.drops == 0) fail($sformatf("port %0d: an over-burst lost no block at the destination", b));
+      expect_read(slice_address(b, MAP_LATE), 0, 32'hFFFF_FFFF, $sformatf("port %0d MAP_LATE after an over-burst within the bank's bound", b));
+      expect_read(slice_address(b, RT_LATE), 0, 32'hFFFF_FFFF, $sformatf("port %0d RT_LATE", b));
+      expect_read(slice_address(b, TX_BAD_SYNC), 0, 32'hFFFF_FFFF, $sformatf("port %0d TX_BAD_SYNC", b));
+      check_stream_counters(steady[b]);
+    end
+    for (int p = 4; p < PORTS; p++) begin
+      check_port_counters(p, 0, 0, 0);
+      for (int client = 0; client < 2; client++) check_stream_counters(p * CLIENTS + client);
+    end
   endtask
 
   // run 6: line receive with gaps, empty slots, markers and the far end's copy bit
@@ -775,6 +818,16 @@ module rockwood_tb;
     check_stream_counters(3 * CLIENTS + 3);
     check_stream_counters(4 * CLIENTS + 1);
     check_stream_counters(2 * CLIENTS + 0);
+
+    // disabling a line port clears its marker lock, and the next enable takes the phase afresh
+    env.set_enabled(2, 1'b0, 1'b1);
+    reg_write(slice_address(2, CONTROL), 32'h2);
+    expect_read(slice_address(2, STATUS), 0, 32'h1, "STATUS.locked of a disabled line port");
+    env.set_enabled(2, 1'b1, 1'b1);
+    reg_write(slice_address(2, CONTROL), 32'h3);
+    wait_lock(2);
+    expect_read(slice_address(2, RX_MISPLACED), env.markers_misplaced[2], 32'hFFFF_FFFF,
+                "RX_MISPLACED after the line port was enabled again");
   endtask
 
   // run 7: invalid sync headers, unprovisioned clients, over-burst
@@ -782,6 +835,8 @@ module rockwood_tb;
     layout a;
     connection c;
     stream s;
+    stream over;
+    stream full;
     int value;
     a = env.copies[0];
     a.line_mode = '{0, 1, 0, 1, 0, 0};
@@ -794,7 +849,22 @@ module rockwood_tb;
     // receive slots owned by a client without switch slots
     c = a.add(1, 3, 0, -1, 0);
     fill_list(c.rx_slots, 30, 1, 4);
+    // five receive slots on lane 2 for four positions, with packets back to back, so that a dropped
+    // terminate is often followed by a kept start
+    c = a.add(3, 1, 4, 2, 3);
+    fill_list(c.rx_slots, 2, 12, 5);
+    over = env.streams[3 * CLIENTS + 1];
+    over.lossy = 1;
+    over.min_length = 1;
+    over.max_length = 2;
+    over.max_gap = 1;
+    over.other_percent = 0;
+    // a client without a context on port 5 at the full rate, so that its counters carry twice
+    void'(a.add(5, 0, 0, -1, 0));
     bring_up();
+    full = env.streams[5 * CLIENTS];
+    full.expect_none = 1;
+    full.fixed_rate = 60;
     // a tag without a context on the client port
     s = env.streams[0 * CLIENTS + 3];
     s.active = 1;
@@ -813,6 +883,7 @@ module rockwood_tb;
     env.streams[1].burst_on_start = 80;
     rounds(12);
     s.active = 0;
+    full.active = 0;
     drain(20);
     if (env.streams[0].bad_sync_pending != 0) fail("not every invalid sync header was sent");
     if (env.bad_tags_pending[0] != 0) fail("not every bad tag was sent");
@@ -823,6 +894,15 @@ module rockwood_tb;
     check_stream_counters(1 * CLIENTS + 0);
     read_client_counter(0, 3, DROPPED, value);
     if (value != capped(s.sent)) fail($sformatf("unprovisioned client DROPPED %0d, sent %0d", value, s.sent));
+    // a read leaves the count as it was
+    for (int k = 0; k < 2; k++) begin
+      read_client_counter(5, 0, DROPPED, value);
+      if (value != capped(full.sent)) fail($sformatf("port 5 client 0 DROPPED %0d, sent %0d", value, full.sent));
+    end
+    read_client_counter(5, 0, RX_BLOCKS, value);
+    if (value != capped(full.sent)) fail($sformatf("port 5 client 0 RX_BLOCKS %0d, sent %0d", value, full.sent));
+    read_client_counter(3, 1, DROPPED, value);
+    if (value == 0 || over.drops == 0) fail($sformatf("a line client above its rate dropped %0d, lost %0d", value, over.drops));
     read_client_counter(0, 3, RX_BLOCKS, value);
     if (value != capped(s.sent)) fail($sformatf("unprovisioned client RX_BLOCKS %0d, sent %0d", value, s.sent));
     read_client_counter(1, 3, DROPPED, value);

@@ -557,6 +557,7 @@ package rockwood_tb_pkg;
     function string receive_lossy(block_t d);
       int found;
       int skipped;
+      bit start_lost;
       kind_t k;
       if (d === ERROR_BLOCK) begin
         pending_errors++;
@@ -576,6 +577,14 @@ package rockwood_tb_pkg;
       end
       if (skipped > pending_errors) tainted = 1;
       k = expect_kind[found];
+      // a start that did not arrive was dropped, which leaves no data or terminate block of its
+      // packet to be kept as it was
+      start_lost = 0;
+      if (k == K_DATA || k == K_TERM)
+        for (int i = found - 1; i >= 0 && !start_lost; i--) begin
+          if (expect_kind[i] == K_TERM || expect_kind[i] == K_OTHER) break;
+          start_lost = expect_kind[i] == K_START;
+        end
       if (found > pending_errors) drops += found - pending_errors;
       for (int i = 0; i <= found; i++) begin
         void'(expect_block.pop_front());
@@ -583,6 +592,8 @@ package rockwood_tb_pkg;
         void'(expect_idle_before.pop_front());
       end
       pending_errors = 0;
+      if (start_lost)
+        return $sformatf("%h kept, but the start of its packet never arrived", d);
       if (tainted && (k == K_DATA || k == K_TERM))
         return $sformatf("%h kept after a drop in its packet, where an error block was due", d);
       if (k == K_TERM) tainted = 0;
