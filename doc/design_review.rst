@@ -359,3 +359,28 @@ These were found by bench runs and by reading the adapter against them.
        moves its fill by far less than one block in three rounds.
      - ``test=resize``
 
+   * - R35
+     - minor
+     - Synthesis merges the core-side reset of the register hub (the core
+       reset OR the register reset as seen in the core domain) with the
+       test-mode bypass in front of it into one cover in which the raw
+       ``reg_rst_n`` pin reaches 84 of the hub's ``clk`` registers next to
+       the synchronized copy. The term is logically absorbed in functional
+       mode, but the structure no longer shows the pin behind its
+       synchronizer, and the sign-off's reset crossing check fails on it
+       (run 11).
+     - The outputs of the four test-mode reset bypasses are kept as nets
+       of their own through synthesis, so that each bypass stays a mux that
+       functional mode's case analysis cuts.
+     - Sign-off ``crossings`` of the top, run 12
+   * - R36
+     - minor
+     - The top's tree builder, allowed 30 ps of skew for timing, clocks
+       four slices 20 to 25 ps after the top's registers. At FF the
+       receive ports then miss the slices' hold budget, and repair puts 769
+       hold buffers and 3 repair buffers on the receive nets in the north
+       strip, which the ECO route of port 5 needs free (run 10).
+     - The top's tree is bounded to 10 ps of skew, and the PHY nets at the
+       pins are kept from repair as those at the slices are. The strips then
+       hold the port buffers alone.
+     - Layout check ``eco-strips``, flat timing, run 12

@@ -129,3 +129,13 @@ Each run's record is in this folder under its number.
      - 0 (slice)
      - 82,392
      - 16,843
+   * - 12
+     - rockwood
+     - routed GDS with kept reset bypasses, a 10 ps tree bound and PHY nets kept from repair; full sign-off
+     - top +25.1 (sign-off), flat +5.9
+     - 0
+     - top +8.7 (sign-off), flat +3.9
+     - 31 edges over the reserve, free tracks beside
+     - 0
+     - 11,266 synthesized / 29,571 placed
+     - 3,707 top
