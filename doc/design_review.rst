@@ -384,3 +384,26 @@ These were found by bench runs and by reading the adapter against them.
        pins are kept from repair as those at the slices are. The strips then
        hold the port buffers alone.
      - Layout check ``eco-strips``, flat timing, run 12
+   * - R37
+     - serious (open)
+     - A client whose 15 positions move from 45..59 in the old copy to
+       0..14 in the new one is read 30 times in 8 cycles across the switch
+       round R: its old positions of round R - 1 and its new ones of round
+       R. From R - 4 the adapter inserts no idle (rule of the switch round),
+       so the fill is frozen at the peak that the old copy's reads leave,
+       and where that peak is 22 or less the fill reaches 0, the client is
+       restarted vacant 15 positions ahead, and a round of error blocks
+       (``MAP_UNDERRUN``) goes out in round R + 1 while a packet is open.
+       The request itself is legal, and no block is lost in the re-timer
+       or the rebuilder. Whether the peak is 22 or 23 depends on the rounds
+       of insertion since the client's source restarted, so a few cycles'
+       shift of the request decides it.
+     - None yet. Both fixes change the specification and the frozen RTL:
+       let the adapter insert before R up to the fill that the new copy's
+       earlier positions need, or restart a vacant client at its next free
+       position instead of a full low mark ahead.
+     - Seen in ``test=resize`` built in Verilator with seed 1 at a clock of
+       0.882 ns (15 error blocks for port 0 client 2); the run passes at the
+       design's 0.853 ns and in the simulator at seeds 1 to 6 and clocks of
+       0.853 to 0.892 ns. No run of the bench fails on it at the design
+       clock, and it is listed as ``move-underrun`` in the pending list.
