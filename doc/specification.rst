@@ -217,6 +217,14 @@ rule 3 inside a packet. A source that slows down as its next position
 enters round R leaves the client about f/n rounds of its new rate at R, and
 insertion resumes there.
 
+This rule leaves one case open (design review R37). A client whose
+positions move from the end of the round in the old copy to its start in
+the new one is read twice in a few cycles across R, n times in round R - 1
+and n times in round R. Its fill, frozen since R - 4, must then hold about
+2n less the blocks that arrive meanwhile. With the low mark at n that can
+miss by a block, and the client goes vacant and sends a round of error
+blocks while a packet is open. The fix is not yet specified.
+
 A client with a slot count of 0 in the copy of its next position stays
 vacant, since rule 1 drops its blocks. A client that grows from 0 slots
 starts at the low mark of the new copy, counted from the first position of
