@@ -36,8 +36,9 @@ model-check:
 # project's own layout checks
 CI_OUT := build/ci
 
-# mutants join once every bench run passes, coverage at RTL freeze
-CI_BENCH_CHECKS := lock,design,bench,coverage
+# coverage since RTL freeze; mutants at the top, about 30 minutes with two jobs
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
+CI_BENCH_JOBS := 2
 
 .PHONY: ci ci-lock ci-bench ci-model ci-slice ci-equiv ci-early ci-checks
 ci: ci-lock ci-model ci-bench ci-slice ci-equiv ci-early ci-checks reset-state
@@ -49,7 +50,7 @@ ci-model: model-check
 
 # the top's sign-off settings include the bump plan that its power grid stage writes
 ci-bench: $(TOP_BUILD)/pdn.odb
-	signoff run signoff/rockwood.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench
+	signoff run signoff/rockwood.toml --only $(CI_BENCH_CHECKS) -j $(CI_BENCH_JOBS) --out $(CI_OUT)/bench
 
 ci-slice: slice-gate
 

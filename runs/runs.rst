@@ -139,3 +139,13 @@ Each run's record is in this folder under its number.
      - 0
      - 11,266 synthesized / 29,571 placed
      - 3,707 top
+   * - 13
+     - port_slice
+     - full sign-off on the sharpened testbench; top mutants
+     - slice +1.7
+     - 0
+     - slice +1.7
+     -
+     - 0
+     - 82,538 counted
+     - 16,843
