@@ -38,3 +38,25 @@ slice 5 bank 0), the fill compare of slice 5's client 2, slice 4's error
 block constant and terminate placement, and a counter reset of slice 0.
 The sharpened runs reach those features on other slices than the drawn
 ones.
+
+The bench was then sharpened at the top's survivors: exact error blocks
+from slice 4, a third client on another lane of ports 0 to 3 and a
+whole-lane client on port 5 bursting alone, all four clients of port 4
+lossy as a line port, ``DELETED`` at 0 for clients whose sources run at
+their rate, and every counter of port 0 at 0 after a closing core reset.
+Measured again with ``--only bench,coverage,mutants -j 4`` (top) and
+``--only mutants -j 2`` (slice), each in its own output folder:
+
+::
+
+   rockwood:   PASS bench (18.6 s of simulation), PASS coverage (100%, 100%)
+               OPEN mutants: all 80 % (at least 85), 24 of 30 caught; control 95 %, 19 of 20
+   port_slice: PASS mutants: all 93.333 %, 28 of 30; control 95 %, 19 of 20
+
+The top's survivors: the fill compare near the high mark of slice 5's
+client 2 (three mutants, which ``DELETED`` at 0 does not reach), write-queue
+grouping and ordering in slice 0's bank 3 and slice 3's bank 1 and one data
+bit of a queue entry (bursts that fill a queue to 16 entries would reach
+them, but a start block lost at the mapper then fails the stream check,
+which would have to allow it), and the clear of a counter of slice 0 on a
+core reset, whose port 0 counts no transmit errors in the workload.

@@ -141,7 +141,7 @@ Each run's record is in this folder under its number.
      - 3,707 top
    * - 13
      - port_slice
-     - full sign-off on the sharpened testbench; top mutants
+     - full sign-off on the sharpened testbench; top mutants 20, then 24 of 30
      - slice +1.7
      - 0
      - slice +1.7

@@ -472,6 +472,18 @@ module rockwood_tb;
     for (int i = 0; i < count; i++) list.push_back(first + i * step);
   endfunction
 
+  function automatic void free_positions(layout l, int port, int lane, ref int list[$]);
+    list.delete();
+    for (int s = lane; s < SLOTS; s += LANES) begin
+      bit taken;
+      taken = 0;
+      foreach (l.conns[i])
+        if (l.conns[i].src_port == port)
+          foreach (l.conns[i].positions[k]) if (l.conns[i].positions[k] == s) taken = 1;
+      if (!taken) list.push_back(s);
+    end
+  endfunction
+
   // run 1: every port at full load, with mixed slot counts, line to line on other lanes and two
   // line clients on the same receive slots into one client port
   task automatic test_workload();
@@ -479,6 +491,9 @@ module rockwood_tb;
     connection c;
     longint start_ns;
     real gbps;
+    logic [31:0] value;
+    int count;
+    int retries;
     // the line ports alternate with the client ports, so that every slice carries full load in the
     // mode that the other traffic runs do not give it
     a = env.copies[0];
@@ -487,6 +502,8 @@ module rockwood_tb;
     c = a.add(2, 2, 6, 4, 0);
     fill_list(c.positions, 0, 4, 6);
     fill_list(c.dst_slots, 3, 4, 6);
+    // the highest mark that the tables allow, so that no idle of this client is ever deleted
+    c.high = 18;
     c = a.add(2, 0, 6, 3, 0);
     fill_list(c.rx_slots, 0, 1, 6);
     c = a.add(4, 0, 6, 3, 3);
@@ -514,6 +531,8 @@ module rockwood_tb;
     // invalid sync headers on a client of every port, enough to reach each lane, which each slice
     // replaces by the error block
     for (int p = 0; p < PORTS; p++) env.streams[p * CLIENTS + 1].bad_sync_pending = 8;
+    // slice 4 replaces each on its own lane, so its client takes enough to reach every lane often
+    env.streams[4 * CLIENTS + 1].bad_sync_pending = 40;
     rounds(16);
     env.measuring = 0;
     gbps = real'(env.measure_lanes) * 64.0 / (real'(env.measure_cycles) * period_ns);
@@ -536,8 +555,27 @@ module rockwood_tb;
       expect_read(slice_address(p, table_offset(0, POSLIST, 14)), shadow[p][0][POSLIST][14], 32'hFFFF_FFFF,
                   $sformatf("port %0d last position list word", p));
     check_stream_counters(1 * CLIENTS + 0);
+    check_stream_counters(1 * CLIENTS + 1);
     check_stream_counters(4 * CLIENTS + 0);
     check_stream_counters(4 * CLIENTS + 1, 1);
+
+    // sources at their exact rates never reach the high mark of these two
+    read_client_counter(2, 2, DELETED, count);
+    if (count != 0) fail($sformatf("port 2 client 2 deleted %0d idles below its high mark", count));
+    read_client_counter(1, 3, DELETED, count);
+    if (count != 0) fail($sformatf("port 1 client 3 deleted %0d idles below its high mark", count));
+
+    // a core reset clears every counter of a port that has counted
+    pulse_reset(1, 0, 32);
+    rounds(2);
+    access_with_retry(0, slice_address(0, RX_MISPLACED), 0, value, retries);
+    if (value !== 32'h0) fail($sformatf("port 0 RX_MISPLACED %h after a core reset", value));
+    for (int offset = RX_BAD_SYNC; offset <= TX_BAD_SYNC; offset++)
+      expect_read(slice_address(0, offset), 0, 32'hFFFF_FFFF, $sformatf("port 0 %s after a core reset", counter_name(offset)));
+    for (int client = 0; client < CLIENTS; client++)
+      for (int k = RX_BLOCKS; k <= TX_ERRORS; k++)
+        expect_read(slice_address(0, client_counter(client, k)), 0, 32'hFFFF_FFFF,
+                    $sformatf("port 0 client %0d counter %0d after a core reset", client, k));
   endtask
 
   // run 4: resize, refused requests, a full re-timer lane moving from positions 45..59 to 0..14,
@@ -663,6 +701,8 @@ module rockwood_tb;
     int dropped;
     int bursting[$];
     int steady[$];
+    int filling[$];
+    int other_lane[LANES];
     a = env.copies[0];
     a.line_mode = '{0, 0, 0, 0, 0, 0};
     for (int b = 0; b < LANES; b++) begin
@@ -676,6 +716,17 @@ module rockwood_tb;
       c.positions = {c.positions, b + 17, b + 18, b + 19};
       steady.push_back(b * CLIENTS + (b + 1) % CLIENTS);
     end
+    // a third client of each of ports 0 to 3 takes the free positions of another lane, which it
+    // fills with the positions that the first two leave there
+    other_lane = '{3, 2, 0, 1};
+    for (int b = 0; b < LANES; b++) begin
+      c = a.add(b, (b + 2) % CLIENTS, 0, (b + 1) % LANES, (b + 2) % CLIENTS);
+      free_positions(a, b, other_lane[b], c.positions);
+      c.count = c.positions.size();
+      c.low = 2;
+      c.high = 4;
+      filling.push_back(b * CLIENTS + (b + 2) % CLIENTS);
+    end
     // ports 4 and 5 give each lane one client, so that a burst of 11 queues whole in its bank. The
     // low mark leaves the writes of that backlog only a few cycles ahead of their reads, and the
     // high mark deletes the backlog down again before the next burst.
@@ -686,6 +737,12 @@ module rockwood_tb;
       fill_list(c.positions, lane, 4, 15);
       bursting.push_back((4 + lane % 2) * CLIENTS + lane / 2);
     end
+    // lane 0 of port 5 goes whole to a third client, for a lane burst below
+    c = a.add(5, 2, 15, 4, 2);
+    c.low = 2;
+    c.high = 4;
+    fill_list(c.positions, 0, 4, 15);
+    filling.push_back(5 * CLIENTS + 2);
     bring_up();
     rounds(2);
 
@@ -708,6 +765,20 @@ module rockwood_tb;
       if (s.next_length >= 0) fail($sformatf("stream %0d: the second burst never started", s.id));
       read_client_counter(s.src_port, s.client, DROPPED, dropped);
       if (dropped != 0) fail($sformatf("stream %0d: a burst within its allowance dropped %0d blocks", s.id, dropped));
+    end
+
+    // a burst into each of those lanes alone, which queues almost whole in its bank
+    foreach (filling[i]) begin
+      env.streams[filling[i]].next_length = 40;
+      env.streams[filling[i]].burst_on_start = (i < 4) ? 12 : 11;
+    end
+    rounds(10);
+    foreach (filling[i]) begin
+      stream s;
+      s = env.streams[filling[i]];
+      if (s.next_length >= 0) fail($sformatf("stream %0d: the lane burst never started", s.id));
+      read_client_counter(s.src_port, s.client, DROPPED, dropped);
+      if (dropped != 0) fail($sformatf("stream %0d: a lane burst dropped %0d blocks", s.id, dropped));
     end
     for (int p = 0; p < PORTS; p++)
       expect_read(slice_address(p, MAP_LATE), 0, 32'hFFFF_FFFF, $sformatf("port %0d MAP_LATE after a burst within the limit", p));
@@ -734,6 +805,7 @@ module rockwood_tb;
       expect_read(slice_address(b, TX_BAD_SYNC), 0, 32'hFFFF_FFFF, $sformatf("port %0d TX_BAD_SYNC", b));
       check_stream_counters(steady[b]);
     end
+    foreach (filling[i]) check_stream_counters(filling[i]);
     for (int p = 4; p < PORTS; p++) begin
       check_port_counters(p, 0, 0, 0);
       for (int client = 0; client < 2; client++) check_stream_counters(p * CLIENTS + client);
@@ -839,7 +911,7 @@ module rockwood_tb;
     stream full;
     int value;
     a = env.copies[0];
-    a.line_mode = '{0, 1, 0, 1, 0, 0};
+    a.line_mode = '{0, 1, 0, 1, 1, 0};
     void'(a.add(0, 0, 10, 2, 0));
     c = a.add(0, 1, 6, 2, 1);
     c.low = 6;
@@ -859,6 +931,18 @@ module rockwood_tb;
     over.max_length = 2;
     over.max_gap = 1;
     over.other_percent = 0;
+    // every client of port 4 alike, three receive slots on lane 0 for two positions each
+    for (int client = 0; client < CLIENTS; client++) begin
+      stream lane_over;
+      c = a.add(4, client, 2, 5, client);
+      fill_list(c.rx_slots, 4 * client, 16, 3);
+      lane_over = env.streams[4 * CLIENTS + client];
+      lane_over.lossy = 1;
+      lane_over.min_length = 1;
+      lane_over.max_length = 2;
+      lane_over.max_gap = 1;
+      lane_over.other_percent = 0;
+    end
     // a client without a context on port 5 at the full rate, so that its counters carry twice
     void'(a.add(5, 0, 0, -1, 0));
     bring_up();
@@ -903,6 +987,12 @@ module rockwood_tb;
     if (value != capped(full.sent)) fail($sformatf("port 5 client 0 RX_BLOCKS %0d, sent %0d", value, full.sent));
     read_client_counter(3, 1, DROPPED, value);
     if (value == 0 || over.drops == 0) fail($sformatf("a line client above its rate dropped %0d, lost %0d", value, over.drops));
+    for (int client = 0; client < CLIENTS; client++) begin
+      read_client_counter(4, client, DROPPED, value);
+      if (value == 0 || env.streams[4 * CLIENTS + client].drops == 0)
+        fail($sformatf("port 4 line client %0d above its rate dropped %0d, lost %0d", client, value,
+                       env.streams[4 * CLIENTS + client].drops));
+    end
     read_client_counter(0, 3, RX_BLOCKS, value);
     if (value != capped(s.sent)) fail($sformatf("unprovisioned client RX_BLOCKS %0d, sent %0d", value, s.sent));
     read_client_counter(1, 3, DROPPED, value);
