@@ -1,5 +1,5 @@
 name,figure,value
-port_slice,bench_cycles,13369
+port_slice,bench_cycles,14540
 port_slice,bench_steady_end_ns,10079
 port_slice,bench_steady_start_ns,9874
 port_slice,bench_throughput_gbps,1800
@@ -15,7 +15,7 @@ port_slice,setup_slack_ns,0.001713
 port_slice,synth_cells,82626
 port_slice,timed_endpoints,125414
 port_slice,wire_length_um,732958
-rockwood,bench_cycles,13229
+rockwood,bench_cycles,14540
 rockwood,bench_steady_end_ns,10079
 rockwood,bench_steady_start_ns,9874
 rockwood,bench_throughput_gbps,1800
