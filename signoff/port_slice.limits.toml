@@ -2,9 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# estimated at 28,000 cells; size allows 1.5 times this figure, which is
-# twice the estimate
-cells = 37333
+# planned at about 83,000 cells with four client contexts, as first
+# synthesized (the earlier estimate of 28,000 left out the write and re-timer
+# queues); size allows 1.5 times this figure, which is twice the plan
+cells = 110667
 
 [limits]
 # the slice's share of the 2% static drop per rail; the top keeps 1.5%
@@ -33,3 +34,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "macro_area_um2"
 min = 1872
+
+# outline fixed at RTL freeze by 56% utilization: 213.246 x 148.77 um die
+[[goal]]
+figure = "die_area_um2"
+max = 31725

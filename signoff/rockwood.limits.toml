@@ -60,3 +60,9 @@ output_pct = [0, 45]
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 1800
+
+# outline from the slice outline, two channels under 10 um, the spine and the
+# strips kept for the revised floorplan: 684.072 x 427.95 um die
+[[goal]]
+figure = "die_area_um2"
+max = 292750
