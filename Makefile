@@ -36,9 +36,9 @@ model-check:
 # project's own layout checks
 CI_OUT := build/ci
 
-# coverage since RTL freeze; mutants at the top, about 30 minutes with two jobs
+# coverage since RTL freeze; mutants at the top with eight jobs
 CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_BENCH_JOBS := 2
+CI_BENCH_JOBS := 8
 
 .PHONY: ci ci-lock ci-bench ci-model ci-slice ci-equiv ci-early ci-checks
 ci: ci-lock ci-model ci-bench ci-slice ci-equiv ci-early ci-checks reset-state
@@ -127,10 +127,19 @@ doc/port_slice.png: $(SLICE_BUILD)/final.def flow/port_slice/picture.tcl
 	  openroad -no_init -no_splash -exit flow/port_slice/picture.tcl > $(SLICE_BUILD)/logs/doc_picture.log 2>&1
 
 # every level from a clean build to GDS, the full sign-off of each and the own checks
-.PHONY: signoff
+# the slice's run is done before the top's run reaches its levels check, which reads it
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS := 4
+
+.PHONY: signoff signoff-port_slice signoff-rockwood
 signoff:
 	$(MAKE) slice-finish slice-gds slice-abstract
-	signoff run signoff/port_slice.toml -j 4
-	$(MAKE) top-finish top-gds
-	signoff run signoff/rockwood.toml -j 4
+	$(MAKE) -j 2 signoff-port_slice signoff-rockwood
 	$(MAKE) flat-timing check-layout check-targets check-bad-cases reset-state scan-shift scan-shift-bad
+
+signoff-port_slice:
+	signoff run signoff/port_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-rockwood:
+	$(MAKE) top-finish top-gds
+	signoff run signoff/rockwood.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
