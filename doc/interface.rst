@@ -162,6 +162,19 @@ pauses between packets until its fill falls to f refills by insertion and
 adds (l - f) times its share in the same way. Blocks beyond either bound are dropped and counted, and the
 packet ends in error blocks.
 
+A calendar switch changes the cycles in which a client's positions are
+read, and its fill must carry it across. The client's switch burst is the
+largest number of its positions that the mapper reads in any run of
+consecutive cycles within rounds R - 1 (old copy) and R (new copy), less
+the blocks that its source sends in that run (n/15 a cycle, with the
+slot count of each round's copy), rounded up. A client that keeps or moves
+its positions evenly has a burst below n. One whose 15 positions move from
+45 to 59 to 0 to 14 is read 30 times in 8 cycles and has a burst of 22.
+The low mark of the copy in force before R must be above the switch burst
+of every client that has positions in both copies, so this client needs a
+low mark of at least 23 there. The slice does not check this rule, and
+with a lower mark the client can send a round of error blocks in round R.
+
 Line port
 ~~~~~~~~~
 

@@ -217,13 +217,20 @@ rule 3 inside a packet. A source that slows down as its next position
 enters round R leaves the client about f/n rounds of its new rate at R, and
 insertion resumes there.
 
-This rule leaves one case open (design review R37). A client whose
+The fill that a client carries into round R is therefore the fill that
+it had before R - 4 and the blocks that arrive since. A client whose
 positions move from the end of the round in the old copy to its start in
-the new one is read twice in a few cycles across R, n times in round R - 1
-and n times in round R. Its fill, frozen since R - 4, must then hold about
-2n less the blocks that arrive meanwhile. With the low mark at n that can
-miss by a block, and the client goes vacant and sends a round of error
-blocks while a packet is open. The fix is not yet specified.
+the new one is read n times at the end of round R - 1 and n times at the
+start of round R. Its fill before those reads must cover both, less the
+blocks that arrive meanwhile, or it goes vacant and sends a round of error
+blocks inside a packet (design review R37). No rule of insertion can
+provide this fill, since a source that sends packets back to back offers
+no idle block to insert at, and a vacant start leaves the fill at l + 1
+only at the phase of the round in which the client started. The low mark
+of the copy in force before R must therefore be above the client's switch
+burst, which the interface manual defines with the other bounds on the
+marks (client port). Every fill level of a client at or above its low
+mark then holds through the switch.
 
 A client with a slot count of 0 in the copy of its next position stays
 vacant, since rule 1 drops its blocks. A client that grows from 0 slots
@@ -522,7 +529,11 @@ slice 5 are kept free of top logic other than port buffers, for the ECO
 route of port 5, and a south strip of 5.4 um holds the port buffers of
 ports 0 to 2.
 
-The slice core is 211.086 x 146.61 um (30,947 um2), which is the synthesized
+The slice is planned at about 83,000 cells with four client contexts, as
+first synthesized. The write staging queues, the re-timer queues and the
+A/B tables that this specification requires take most of them and do not
+shrink with the client count; an early estimate of 28,000 left the queues
+out. The slice core is 211.086 x 146.61 um (30,947 um2), which is the synthesized
 cell area with four client contexts (15,458 um2) and the eight banks
 (1,873 um2) at 56% utilization. Its ratio of 1.44:1 is the one at which
 three slices and two channels across, plus the east strip, and two slices

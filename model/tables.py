@@ -1,4 +1,7 @@
 from dataclasses import dataclass
+from math import ceil
+
+from controller import CYCLES
 
 SLOTS = 60
 
@@ -71,4 +74,33 @@ class Tables:
         slots = [e.slot for e in self.sched[copy] if e is not None]
         if len(slots) != len(set(slots)):
             found.append("schedule names one destination slot twice")
+        return found
+
+    def switch_burst(self, client, before, after):
+        # most reads of the client in a run of cycles of rounds R - 1 and R, less the blocks that its
+        # source sends in that run at the rate of each round
+        old, new = self.ctx[before][client], self.ctx[after][client]
+        if not old.count or not new.count:
+            return 0
+        reads = [0] * (2 * CYCLES)
+        for position in self.poslist[before][old.base:old.base + old.count]:
+            reads[position // 4] += 1
+        for position in self.poslist[after][new.base:new.base + new.count]:
+            reads[CYCLES + position // 4] += 1
+        rates = [old.count] * CYCLES + [new.count] * CYCLES
+        burst = 0
+        for first in range(2 * CYCLES):
+            excess = 0
+            for cycle in range(first, 2 * CYCLES):
+                excess += reads[cycle] * CYCLES - rates[cycle]
+                burst = max(burst, excess)
+        return ceil(burst / CYCLES)
+
+    def switch_problems(self, before, after):
+        found = []
+        for client in range(self.clients):
+            burst = self.switch_burst(client, before, after)
+            low = self.ctx[before][client].low
+            if burst and low <= burst:
+                found.append(f"client {client}: low mark {low} of the copy in force is not above its switch burst {burst}")
         return found
