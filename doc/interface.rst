@@ -162,18 +162,59 @@ pauses between packets until its fill falls to f refills by insertion and
 adds (l - f) times its share in the same way. Blocks beyond either bound are dropped and counted, and the
 packet ends in error blocks.
 
+Calendar switch
+~~~~~~~~~~~~~~~
+
 A calendar switch changes the cycles in which a client's positions are
-read, and its fill must carry it across. The client's switch burst is the
-largest number of its positions that the mapper reads in any run of
-consecutive cycles within rounds R - 1 (old copy) and R (new copy), less
-the blocks that its source sends in that run (n/15 a cycle, with the
-slot count of each round's copy), rounded up. A client that keeps or moves
-its positions evenly has a burst below n. One whose 15 positions move from
-45 to 59 to 0 to 14 is read 30 times in 8 cycles and has a burst of 22.
-The low mark of the copy in force before R must be above the switch burst
-of every client that has positions in both copies, so this client needs a
-low mark of at least 23 there. The slice does not check this rule, and
-with a lower mark the client can send a round of error blocks in round R.
+read, and the client's fill must carry it across, because insertion stops
+once its next position lies in round R and no rule of insertion can raise
+the fill of a source that sends no idle blocks. The rules below keep a
+switch hitless. The slice checks none of them; a switch that breaks one
+can send a round of error blocks or drop blocks in round R.
+
+The switch burst of a client is the largest number of its positions that
+the mapper reads in any run of consecutive cycles over round R - 1 (old
+copy) and round R (new copy), less the blocks that its source sends in
+that run, rounded up. A client port's source is taken to send n/15
+blocks a cycle, with the old slot count in round R - 1 and the new one in
+round R. A line port's blocks arrive in the client's receive slots, at any
+phase of the far end's round, and the run then starts at the end of a
+cycle in which the client receives. A client that keeps its positions, or
+moves them evenly, has a burst below n. One whose 15 positions move from
+45 to 59 to 0 to 14 is read 30 times in 8 cycles and has a burst of 22
+on a client port, and of 30 on a line port that receives it in slots 45
+to 59.
+
+1. The low mark of the copy in force before R must be above the switch
+   burst of every client that has positions in both copies. The client
+   above needs a low mark of at least 23 there.
+2. A move that reads a client earlier in the round lowers its fill for
+   good, until insertion restores it. A client moved again before that
+   takes its burst over the whole chain of copies, one round of each, and
+   the low mark under which its fill was last set must be above it
+   (45..59 to 16..30 to 0..14 gives 22, where each move alone gives 18
+   and 15).
+3. From the request until R, the source of a client with positions in
+   both copies sends at its rate without pauses, since a pause lowers the
+   fill and nothing refills it before R.
+4. A shrinking client's source slows down at R, not before, since the
+   old positions are read at the old rate until then. Its fill then
+   carries into the new copy, which holds three rounds of the new count,
+   so l + n of the copy in force stays within three times the new slot
+   count. A larger shrink is made in steps. A client removed at R has a
+   source that stops when its next position enters round R.
+5. On every lane whose 15 positions are all owned in the new copy, the sum
+   of h times the share of each new owner, less the sum of l times the
+   share of each old owner on that lane, stays within 16, the depth of the
+   bank's write queue.
+
+The tables of the copy in force cannot be written, so a client whose low
+mark there is too low for a planned move is moved in two switches: first
+to a copy with the same positions and the raised low mark, then, once its
+fill has risen to that mark by insertion, to the new positions. Insertion
+needs idle blocks between packets, so a source that sends its packets back
+to back keeps the fill that its start gave it, and must be started under a
+low mark that already covers the moves planned for it.
 
 Line port
 ~~~~~~~~~

@@ -208,14 +208,12 @@ its old positions drain, reaches a fill of 0 just as it enters its new
 positions, and underruns inside the next packet.
 
 A client whose next position is in round R or later inserts no idle until
-the read point reaches round R. A shrinking client's source may keep its
+the read point reaches round R. A shrinking client's source keeps its
 old rate until R (see "Resize"), and the blocks that it sends meanwhile
 carry the old fill into the new positions, so that the fill keeps growing
 until R. Compared with the new low mark before then, the fill looks low,
 and idles inserted on top of it take the client to the four-round limit of
-rule 3 inside a packet. A source that slows down as its next position
-enters round R leaves the client about f/n rounds of its new rate at R, and
-insertion resumes there.
+rule 3 inside a packet.
 
 The fill that a client carries into round R is therefore the fill that
 it had before R - 4 and the blocks that arrive since. A client whose
@@ -228,9 +226,9 @@ provide this fill, since a source that sends packets back to back offers
 no idle block to insert at, and a vacant start leaves the fill at l + 1
 only at the phase of the round in which the client started. The low mark
 of the copy in force before R must therefore be above the client's switch
-burst, which the interface manual defines with the other bounds on the
-marks (client port). Every fill level of a client at or above its low
-mark then holds through the switch.
+burst. The interface manual (calendar switch) defines the burst and the
+other rules that keep a switch hitless: moves in a chain, pauses of the
+source before R, shrinks and the write queues of fully owned lanes.
 
 A client with a slot count of 0 in the copy of its next position stays
 vacant, since rule 1 drops its blocks. A client that grows from 0 slots
@@ -303,7 +301,8 @@ later are assigned while the older, slower fill is still being read, so
 its source must reach the new rate by the time its next position enters
 round R, which is about f/n rounds before R; a source that changes only at
 R leaves a few positions of round R empty, and inside a packet these are
-sent as error blocks. A shrinking client's source may slow down at R.
+sent as error blocks. A shrinking client's source slows down at R,
+within the bound of the interface manual (calendar switch).
 
 A dropped terminate block ends the client's packet state without an error
 block in its place; the downstream receiver then sees the packet cut off

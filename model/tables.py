@@ -76,31 +76,75 @@ class Tables:
             found.append("schedule names one destination slot twice")
         return found
 
+    def positions(self, copy, client):
+        ctx = self.ctx[copy][client]
+        return self.poslist[copy][ctx.base:ctx.base + ctx.count]
+
+    def receive_slots(self, copy, client):
+        return [slot for slot in range(SLOTS) if self.rxmap[copy][slot] == client]
+
     def switch_burst(self, client, before, after):
-        # most reads of the client in a run of cycles of rounds R - 1 and R, less the blocks that its
-        # source sends in that run at the rate of each round
-        old, new = self.ctx[before][client], self.ctx[after][client]
-        if not old.count or not new.count:
-            return 0
-        reads = [0] * (2 * CYCLES)
-        for position in self.poslist[before][old.base:old.base + old.count]:
-            reads[position // 4] += 1
-        for position in self.poslist[after][new.base:new.base + new.count]:
-            reads[CYCLES + position // 4] += 1
-        rates = [old.count] * CYCLES + [new.count] * CYCLES
-        burst = 0
-        for first in range(2 * CYCLES):
-            excess = 0
-            for cycle in range(first, 2 * CYCLES):
-                excess += reads[cycle] * CYCLES - rates[cycle]
-                burst = max(burst, excess)
-        return ceil(burst / CYCLES)
+        receive = self.receive_slots(before, client) or None
+        return read_burst([self.positions(before, client), self.positions(after, client)], receive)
 
     def switch_problems(self, before, after):
         found = []
         for client in range(self.clients):
+            old, new = self.ctx[before][client], self.ctx[after][client]
             burst = self.switch_burst(client, before, after)
-            low = self.ctx[before][client].low
-            if burst and low <= burst:
-                found.append(f"client {client}: low mark {low} of the copy in force is not above its switch burst {burst}")
+            if burst and old.low <= burst:
+                found.append(f"client {client}: low mark {old.low} of the copy in force is not above its switch "
+                             f"burst {burst}")
+            if new.count and new.count < old.count and old.low + old.count > 3 * new.count:
+                found.append(f"client {client}: shrinks from {old.count} to {new.count} slots with a low mark of "
+                             f"{old.low}, and {old.low} + {old.count} exceeds three rounds of the new count")
+        for lane in range(4):
+            lane_positions = range(lane, SLOTS, 4)
+            if any(self.swmap[after][p] is None for p in lane_positions):
+                continue
+            excess = 0
+            for copy, sign, mark in ((after, 1, "high"), (before, -1, "low")):
+                for client in range(self.clients):
+                    ctx = self.ctx[copy][client]
+                    share = sum(self.swmap[copy][p] == client for p in lane_positions)
+                    if share:
+                        excess += sign * getattr(ctx, mark) * share / ctx.count
+            if excess > 16:
+                found.append(f"lane {lane}: fully owned after the switch, and its new owners' high marks exceed the "
+                             f"old owners' low marks by {excess:.1f} entries of its write queue (at most 16)")
         return found
+
+
+def read_burst(rounds, receive=None):
+    # most reads of a client in a run of consecutive cycles over one round of each copy in turn, less
+    # the blocks that its source sends in that run: n/15 a cycle at each round's slot count from a
+    # client port, or in its receive slots at any phase of the far end from a line port, counted
+    # from the end of a receive cycle
+    counts = [len(positions) for positions in rounds]
+    if not all(counts):
+        return 0
+    reads = []
+    for positions in rounds:
+        cycles = [0] * CYCLES
+        for position in positions:
+            cycles[position // 4] += CYCLES
+        reads += cycles
+    if receive is None:
+        patterns = [[count for count in counts for _ in range(CYCLES)]]
+    else:
+        patterns = []
+        for phase in range(CYCLES):
+            cycles = [0] * CYCLES
+            for slot in receive:
+                cycles[(slot // 4 + phase) % CYCLES] += CYCLES
+            patterns.append(cycles * len(rounds))
+    burst = 0
+    for arrivals in patterns:
+        for first in range(len(reads)):
+            if receive is not None and not arrivals[first - 1]:
+                continue
+            excess = 0
+            for cycle in range(first, len(reads)):
+                excess += reads[cycle] - arrivals[cycle]
+                burst = max(burst, excess)
+    return ceil(burst / CYCLES)

@@ -9,6 +9,7 @@ from blocks import ERROR_BLOCK, TERMINATE, classify, data_block
 from controller import CYCLES, CalendarController
 from options import Options
 from rockwood import Rockwood
+from tables import Tables
 from traffic import ClientPortSource, ClientStream, LineFarEnd, Sink
 
 
@@ -868,6 +869,195 @@ def test_window_edge():
             f"they are counted from the read round, {by_read}")
 
 
+# a client moved across the switch round
+
+MOVE_TIMING = dict(WINDOW_TIMING, window_cycles=59)
+MOVE_START = 90
+MOVE_DELAYS = range(0, 60, 4)
+
+
+def marks_by_rule(before, after, receive=None):
+    # the low mark of the copy in force above the client's switch burst, the high mark the largest up
+    # to a slot count above it that the table check of the switch accepts
+    copies = (before, after)
+    tables = Tables(4)
+    for copy, owned in enumerate(copies):
+        tables.provision(copy, owned, {client: (0, 1) for client in owned})
+        if receive:
+            tables.map_slots("rxmap", copy, receive)
+    lows = [{client: max(len(positions), tables.switch_burst(client, 0, 1) + 1) for client, positions in before.items()},
+            {client: len(positions) for client, positions in after.items()}]
+    for spare in range(15, 0, -1):
+        marks = [{client: (low, min(3 * len(owned[client]), low + min(spare, len(owned[client]))))
+                  for client, low in lows[copy].items()} for copy, owned in enumerate(copies)]
+        if any(low >= high for chosen in marks for low, high in chosen.values()):
+            break
+        for copy, owned in enumerate(copies):
+            tables.provision(copy, owned, marks[copy])
+        if not tables.switch_problems(0, 1):
+            return marks
+    raise AssertionError(f"no marks by the rule for {before} then {after}")
+
+
+def lane_excess(owned, marks):
+    # sum over a lane's clients of (h - l) times the client's share of its positions there
+    excess = [0] * 4
+    for client, positions in owned.items():
+        low, high = marks[client]
+        for position in positions:
+            excess[position % 4] += (high - low) / len(positions)
+    return max(excess)
+
+
+def run_move(before, after, marks, first, delay, receive=None, far_phase=0, seed=3):
+    rockwood = Rockwood(Options(clients=4, **MOVE_TIMING))
+    source = rockwood.configure(0, line_mode=receive is not None)
+    destination = rockwood.configure(3)
+    for copy, owned in enumerate((before, after)):
+        source.provision(copy, owned, marks[copy])
+        slots = {p: c for c, positions in owned.items() for p in positions}
+        route(destination, copy, {p: (0, p) for p in slots}, slots)
+        assert not source.problems(copy), source.problems(copy)
+
+    # client 0 is vacant until cycle first and then sends packets of two to four rounds back to back
+    count = len(before[0])
+    streams = {0: ClientStream(180, seed, 20, (2 * count, 4 * count), start=first - 20),
+               1: ClientStream(181, seed + 50, 40)}
+    events = {first + delay: rockwood.request_switch, first + delay + 200: quiet(streams)}
+    if receive is None:
+        port = ClientPortSource(streams, {0: 0, 1: len(before[1])})
+
+        # a growing source speeds up as its next position enters round R, a shrinking one slows down at R
+        def follow():
+            if rockwood.cycle < first:
+                return
+            controller = rockwood.controller
+            state = rockwood.slices[0].adapter.states[0]
+            copies = {controller.select_copy(controller.current, state.next_round),
+                      controller.select_copy(controller.current, controller.current.round)}
+            port.rates[0] = max(source.ctx[copy][0].count for copy in copies)
+    else:
+        # the receive owner map gives the client its slots only at cycle first
+        port = LineFarEnd({0: receive}, streams, start=first)
+        port.count = far_phase
+        source.map_slots("rxmap", 0, {slot: c for slot, c in receive.items() if c != 0})
+
+        def follow():
+            if rockwood.cycle == first:
+                source.map_slots("rxmap", 0, receive)
+
+    sink = Sink()
+    simulate(rockwood, first + delay + 450, {0: port}, {3: sink}, events, follow)
+    assert rockwood.controller.accepted and rockwood.controller.current.copy == 1
+    return rockwood, streams, sink
+
+
+def move_faults(rockwood, streams, sink):
+    found = dict(model_faults(rockwood))
+    found.update(losses(rockwood))
+    found.update({f"client {c} (sent, received)": pair for c, pair in mismatches(streams, sink).items()})
+    return found
+
+
+def test_move_underrun():
+    before = {0: list(range(45, 60)), 1: list(range(20, 30))}
+    after = {0: list(range(15)), 1: list(range(20, 30))}
+    rule = marks_by_rule(before, after)
+    old = [{**rule[0], 0: (15, 30)}, rule[1]]
+    failing = {}
+    errors = set()
+    for offset in range(CYCLES):
+        for delay in MOVE_DELAYS:
+            rockwood, streams, sink = run_move(before, after, old, MOVE_START + offset, delay)
+            tables = rockwood.slices[0].tables
+            burst = tables.switch_burst(0, 0, 1)
+            flagged = tables.switch_problems(0, 1)
+            assert len(flagged) == 1 and flagged[0].startswith("client 0:"), flagged
+            underrun = rockwood.slices[0].counters.slice["MAP_UNDERRUN"]
+            assert not model_faults(rockwood), model_faults(rockwood)
+            assert losses(rockwood) == ({"slice 0 MAP_UNDERRUN": underrun} if underrun else {})
+            received = sink.flows[0]
+            assert received.count(ERROR_BLOCK) == underrun
+            assert [block for block in received if block != ERROR_BLOCK] == streams[0].sent
+            assert sink.flows[1] == streams[1].sent
+            if underrun:
+                failing[offset, delay] = underrun
+                errors.add(underrun)
+
+            rockwood, streams, sink = run_move(before, after, rule, MOVE_START + offset, delay)
+            assert rule[0][0][0] == burst + 1 and not rockwood.slices[0].tables.switch_problems(0, 1)
+            found = move_faults(rockwood, streams, sink)
+            assert not found, (offset, delay, found)
+    assert failing and burst == 22
+    runs = CYCLES * len(MOVE_DELAYS)
+    phases = sorted({offset for offset, _ in failing})
+    requests = sorted({(offset + delay) % CYCLES for offset, delay in failing})
+    return (f"15-slot client from 45-59 to 0-14, source back to back from a vacant start, its first block and the "
+            f"request each at every cycle of the round ({runs} runs a mark): low mark 15 underruns in {len(failing)} "
+            f"runs, first block in cycles {phases}, requests in {len(requests)} of 15 cycles, {min(errors)} to "
+            f"{max(errors)} error blocks inside a packet (MAP_UNDERRUN), every block still delivered in order; "
+            f"switch burst {burst}, low mark {burst + 1}: all whole; the table check flags low 15 and passes "
+            f"{burst + 1}")
+
+
+def move_sweep(before, after, receive=None):
+    marks = marks_by_rule(before, after, receive)
+    for copy, owned in enumerate((before, after)):
+        assert lane_excess(owned, marks[copy]) <= 16, (copy, marks[copy])
+    failing = {}
+    runs = 0
+    for offset in range(CYCLES):
+        for step, delay in enumerate(MOVE_DELAYS):
+            far_phase = (offset + 4 * step) % CYCLES if receive else 0
+            rockwood, streams, sink = run_move(before, after, marks, MOVE_START + offset, delay, receive, far_phase)
+            tables = rockwood.slices[0].tables
+            assert not tables.problems(0) and not tables.problems(1)
+            assert not tables.switch_problems(0, 1), tables.switch_problems(0, 1)
+            found = move_faults(rockwood, streams, sink)
+            if found:
+                failing[offset, delay, far_phase] = found
+            runs += 1
+    return marks, runs, failing
+
+
+def test_moves_by_rule():
+    spread = list(range(20, 30))
+    lane = [4 * k for k in range(15)]
+    moves = {
+        "end to start": ({0: list(range(45, 60)), 1: spread}, {0: list(range(15)), 1: spread}, None),
+        "start to end": ({0: list(range(15)), 1: spread}, {0: list(range(45, 60)), 1: spread}, None),
+        "2 slots end to start": ({0: [56, 57], 1: spread}, {0: [0, 1], 1: spread}, None),
+        "lane 0 to lane 2": ({0: lane, 1: [p + 1 for p in lane[:10]]},
+                             {0: [p + 2 for p in lane], 1: [p + 1 for p in lane[:10]]}, None),
+        "lane 3 late to lane 1 early": ({0: [p + 3 for p in lane[7:]], 1: [p + 2 for p in lane[:10]]},
+                                        {0: [p + 1 for p in lane[:8]], 1: [p + 2 for p in lane[:10]]}, None),
+        "grow 50-59 to 0-19": ({0: list(range(50, 60)), 1: spread}, {0: list(range(20)), 1: spread}, None),
+        "shrink 40-59 to 40-54": ({0: list(range(40, 60)), 1: spread}, {0: list(range(40, 55)), 1: spread}, None),
+        "shrink 40-59 to 30-44": ({0: list(range(40, 60)), 1: [p - 10 for p in spread]},
+                                  {0: list(range(30, 45)), 1: [p - 10 for p in spread]}, None),
+        "line port end to start, receive slots 0, 4 to 56": (
+            {0: list(range(45, 60)), 1: spread}, {0: list(range(15)), 1: spread},
+            {**{p: 0 for p in lane}, **{p + 1: 1 for p in lane[:10]}}),
+        "line port end to start, receive slots 45 to 59": (
+            {0: list(range(45, 60)), 1: spread}, {0: list(range(15)), 1: spread},
+            {**{slot: 0 for slot in range(45, 60)}, **{slot: 1 for slot in spread}}),
+    }
+    summary = []
+    failed = []
+    for name, (before, after, receive) in moves.items():
+        marks, runs, failing = move_sweep(before, after, receive)
+        for (offset, delay, far_phase), found in failing.items():
+            far = f", far end {far_phase} cycles into its round at cycle 0" if receive else ""
+            failed.append(f"{name}: source from cycle {MOVE_START + offset}, request {delay} cycles later{far}: "
+                          f"{found}")
+        summary.append(f"{name} {marks[0][0][0]}-{marks[0][0][1]} then {marks[1][0][0]}-{marks[1][0][1]} "
+                       f"({runs - len(failing)} of {runs} whole)")
+    outcome = (f"moved client 0 beside a fixed 10-slot client, marks by the switch rules, source back to back from a "
+               f"vacant start, first block and request at every cycle of the round: {'; '.join(summary)}")
+    assert not failed, f"{outcome}; failing runs: {'; '.join(failed)}"
+    return outcome
+
+
 CASES = [
     ("steering to other lanes", test_steering),
     ("positions 48 to 59 across a switch", test_last_cycle_positions),
@@ -886,6 +1076,8 @@ CASES = [
     ("switch control and refusals", test_switch_control),
     ("burst bound of small clients", test_small_client_burst),
     ("over-burst at the edge of the window", test_window_edge),
+    ("move from the end of the round to its start", test_move_underrun),
+    ("every kind of move with marks by the switch rules", test_moves_by_rule),
 ]
 
 
