@@ -194,14 +194,18 @@ to 59.
    the low mark under which its fill was last set must be above it
    (45..59 to 16..30 to 0..14 gives 22, where each move alone gives 18
    and 15).
-3. From the request until R, the source of a client with positions in
-   both copies sends at its rate without pauses, since a pause lowers the
-   fill and nothing refills it before R.
+3. From the request until the client's positions of round R have been
+   read, the source of a client with positions in both copies sends at
+   its rate without pauses, since a pause lowers the fill and nothing
+   refills it before then.
 4. A shrinking client's source slows down at R, not before, since the
    old positions are read at the old rate until then. Its fill then
-   carries into the new copy, which holds three rounds of the new count,
-   so l + n of the copy in force stays within three times the new slot
-   count. A larger shrink is made in steps. A client removed at R has a
+   carries into the new copy, which holds three rounds of the new slot
+   count m, so both l + n and h of the copy in force stay below 3m. A
+   source without idle blocks keeps the fill that its start gave it, so
+   for such a source the l and n of the copy under which it started
+   count instead, through every later shrink. A larger shrink is made in
+   steps, each of which must keep this rule. A client removed at R has a
    source that stops when its next position enters round R.
 5. On every lane whose 15 positions are all owned in the new copy, the sum
    of h times the share of each new owner, less the sum of l times the

@@ -95,9 +95,9 @@ class Tables:
             if burst and old.low <= burst:
                 found.append(f"client {client}: low mark {old.low} of the copy in force is not above its switch "
                              f"burst {burst}")
-            if new.count and new.count < old.count and old.low + old.count > 3 * new.count:
-                found.append(f"client {client}: shrinks from {old.count} to {new.count} slots with a low mark of "
-                             f"{old.low}, and {old.low} + {old.count} exceeds three rounds of the new count")
+            if new.count and new.count < old.count and max(old.low + old.count, old.high) >= 3 * new.count:
+                found.append(f"client {client}: shrinks from {old.count} to {new.count} slots with marks "
+                             f"{old.low} and {old.high}, not both below three rounds of the new count")
         for lane in range(4):
             lane_positions = range(lane, SLOTS, 4)
             if any(self.swmap[after][p] is None for p in lane_positions):
