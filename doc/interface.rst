@@ -201,7 +201,8 @@ to 59.
 4. A shrinking client's source slows down at R, not before, since the
    old positions are read at the old rate until then. Its fill then
    carries into the new copy, which holds three rounds of the new slot
-   count m, so both l + n and h of the copy in force stay below 3m. A
+   count m, so both l + n and h + 1 of the copy in force stay below 3m
+   (an idle block is deleted only above h, so the fill can reach h + 1). A
    source without idle blocks keeps the fill that its start gave it, so
    for such a source the l and n of the copy under which it started
    count instead, through every later shrink. A larger shrink is made in

@@ -95,7 +95,7 @@ class Tables:
             if burst and old.low <= burst:
                 found.append(f"client {client}: low mark {old.low} of the copy in force is not above its switch "
                              f"burst {burst}")
-            if new.count and new.count < old.count and max(old.low + old.count, old.high) >= 3 * new.count:
+            if new.count and new.count < old.count and max(old.low + old.count, old.high + 1) >= 3 * new.count:
                 found.append(f"client {client}: shrinks from {old.count} to {new.count} slots with marks "
                              f"{old.low} and {old.high}, not both below three rounds of the new count")
         for lane in range(4):

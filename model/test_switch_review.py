@@ -1,0 +1,487 @@
+import argparse
+import os
+import re
+import sys
+import time
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from controller import CYCLES, CalendarController
+from options import Options
+from rockwood import Rockwood
+from tables import Tables, read_burst
+from test_model import WINDOW_TIMING, assert_clean, move_faults, quiet, route, simulate
+from traffic import ClientPortSource, ClientStream, Sink
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DESIGN = dict(WINDOW_TIMING, window_cycles=59)
+LEAD = CalendarController().lead
+STARTS = range(300, 300 + CYCLES)
+
+END = list(range(45, 60))
+MIDDLE = list(range(16, 31))
+START = list(range(15))
+NEIGHBOUR = list(range(32, 42))
+LANE_0 = list(range(0, 60, 4))
+LANE_1 = list(range(1, 60, 4))
+
+
+def run_moves(copies, first, gaps, source_change="next", lengths=(30, 60), period=20, pause=None):
+    # each later copy is written to the copy not in force and requested gaps[k] cycles after the previous
+    # request, the first gap counted from the start of client 0's source
+    rockwood = Rockwood(Options(clients=4, **DESIGN))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+
+    def provision(copy, positions, marks):
+        owned = {1: NEIGHBOUR}
+        if positions:
+            owned[0] = positions
+        source.provision(copy, owned, {0: marks, 1: (10, 20)})
+        slots = {p: c for c, taken in owned.items() for p in taken}
+        route(destination, copy, {p: (0, p) for p in slots}, slots)
+
+    provision(0, *copies[0])
+    streams = {0: ClientStream(200, 3, period, lengths, start=first - period), 1: ClientStream(201, 53, 40)}
+    source_port = ClientPortSource(streams, {0: 0, 1: len(NEIGHBOUR)})
+    sink = Sink()
+    simulate(rockwood, first, {0: source_port}, {3: sink})
+
+    # "next" follows the copy of the adapter's next position, "round" the copy of the global round
+    def upstream_rate():
+        controller, adapter = rockwood.controller, rockwood.slices[0].adapter
+        if source_change == "next":
+            copy = controller.select_copy(controller.current, adapter.states[0].next_round)
+        else:
+            copy = controller.select_copy(controller.current, controller.current.round)
+        rate = source.ctx[copy][0].count
+        if pause and pause[0] <= rockwood.cycle < pause[1] and not streams[0].packet:
+            rate = 0
+        source_port.rates[0] = rate
+
+    cycle = first
+    switch_rounds = []
+    for (positions, marks), gap in zip(copies[1:], gaps):
+        cycle += gap
+        simulate(rockwood, cycle, {0: source_port}, {3: sink}, every=upstream_rate)
+        provision(rockwood.controller.current.copy ^ 1, positions, marks)
+        assert rockwood.request_switch()
+        switch_rounds.append(rockwood.controller.accepted[-1][1])
+    end = cycle + 600
+    simulate(rockwood, end + 300, {0: source_port}, {3: sink}, {end: quiet(streams)}, upstream_rate)
+    return rockwood, streams, sink, switch_rounds
+
+
+def failures(copies, starts, gaps, **settings):
+    found = []
+    for first in starts:
+        for gap in gaps:
+            rockwood, streams, sink, rounds = run_moves(copies, first, gap, **settings)
+            faults = move_faults(rockwood, streams, sink)
+            if faults:
+                found.append((first % CYCLES, gap[0], rounds, faults))
+    return found
+
+
+def counters(found):
+    return sorted({name.split()[-1] for *_, faults in found for name in faults if name.startswith("slice")})
+
+
+def switch_bursts(copies):
+    tables = Tables(4)
+    found = []
+    for (before, marks_before), (after, marks_after) in zip(copies, copies[1:]):
+        tables.provision(0, {0: before}, {0: marks_before})
+        tables.provision(1, {0: after} if after else {}, {0: marks_after})
+        assert not tables.problems(0) and not tables.problems(1)
+        found.append((tables.switch_burst(0, 0, 1), tables.switch_problems(0, 1)))
+    return found
+
+
+def rule_kept(copies):
+    return all(not problems for _, problems in switch_bursts(copies))
+
+
+def chain_burst(copies):
+    return read_burst([positions for positions, _ in copies])
+
+
+def in_place(counts, marks):
+    copies = [(list(range(count)), pair) for count, pair in zip(counts, marks)]
+    return copies + [(list(range(counts[-1])), (counts[-1], 2 * counts[-1]))]
+
+
+def lowest_lows(counts):
+    # each low mark just above its switch burst, the first also above the chain's
+    lists = [list(range(count)) for count in counts]
+    lows = [read_burst(lists[index:index + 2]) + 1 for index in range(len(counts) - 1)]
+    lows[0] = max(lows[0], read_burst(lists) + 1)
+    return lows
+
+
+def started_within(copies):
+    # a source without idle blocks keeps the fill of its start through every later shrink
+    positions, (low, _) = copies[0]
+    return low + len(positions) < 3 * min(len(later) for later, _ in copies[1:])
+
+
+def chain_failures(counts, marks, first_gaps=(0,), **traffic):
+    copies = in_place(counts, marks)
+    gaps = [(gap,) + (170,) * (len(copies) - 2) for gap in first_gaps]
+    return copies, failures(copies, STARTS, gaps, source_change="round", **traffic)
+
+
+def plan(counts, marks):
+    steps = " to ".join(str(count) for count in counts)
+    return f"{steps} ({', '.join(f'{low}/{high}' for low, high in marks)})"
+
+
+def outcome(found, runs):
+    if not found:
+        return "whole"
+    return f"{len(found)} of {runs} {counters(found)}, first phase {found[0][0]} {found[0][3]}"
+
+
+# the switch burst rule at its edge
+
+def test_burst_edge():
+    bursts = {low: switch_bursts([(END, (low, 30)), (START, (low, 30))])[0] for low in (22, 23)}
+    assert bursts[22][0] == 22 and bursts[22][1] and not bursts[23][1]
+
+    gaps = [(gap,) for gap in (0, 20, 40)]
+    at_burst = failures([(END, (22, 30)), (START, (22, 30))], STARTS, gaps)
+    above = failures([(END, (23, 30)), (START, (23, 30))], STARTS, gaps)
+    assert at_burst and not above, above
+    return (f"45-59 to 0-14, burst 22, back-to-back packets, source started at each phase and the request 0, 20 "
+            f"and 40 cycles later: low 22 (flagged by the check) fails {len(at_burst)} of 45, low 23 none")
+
+
+# two moves in a chain (rule 2)
+
+def test_chain_of_moves():
+    by_pairs = [(END, (19, 30)), (MIDDLE, (16, 30)), (START, (16, 30))]
+    by_chain = [(END, (23, 30)), (MIDDLE, (16, 30)), (START, (16, 30))]
+    bursts = [burst for burst, _ in switch_bursts(by_pairs)]
+    chain = chain_burst(by_pairs)
+    assert bursts == [18, 15] and rule_kept(by_pairs) and rule_kept(by_chain)
+    assert chain == 22 and by_pairs[0][1][0] <= chain < by_chain[0][1][0]
+
+    gaps = [(0, 170), (30, 170)]
+    low = failures(by_pairs, STARTS, gaps)
+    high = failures(by_chain, STARTS, gaps)
+    assert low and counters(low) == ["MAP_UNDERRUN"], low[:2]
+    assert not high, f"45-59 to 16-30 to 0-14 with a first low mark of 23: {len(high)} of 30 fail, {high[:2]}"
+    return (f"45-59 to 16-30 to 0-14, bursts {bursts} a move and {chain} over the chain, second request 170 cycles "
+            f"after the first, each start phase with the first request 0 and 30 cycles after it: low marks 19 and "
+            f"16 (each move by rule 1) underrun in {len(low)} of 30; first low mark 23: whole")
+
+
+# a pause of the source between packets (rule 3)
+
+PAUSED = [(END, (23, 30)), (START, (23, 30))]
+
+
+def pause_failures(gap, anchor, offsets, starts, length=15):
+    found = []
+    for offset in offsets:
+        for first in starts:
+            request = first + gap
+            switch_round = request // CYCLES + LEAD
+            begin = {"start": first, "request": request, "R": CYCLES * switch_round}[anchor] + offset
+            rockwood, streams, sink, rounds = run_moves(PAUSED, first, (gap,), lengths=(6, 20), period=30,
+                                                        pause=(begin, begin + length))
+            assert rounds == [switch_round]
+            faults = move_faults(rockwood, streams, sink)
+            if faults:
+                found.append((first % CYCLES, offset, faults))
+    return found
+
+
+def test_pause_after_request():
+    assert rule_kept(PAUSED)
+    found = pause_failures(30, "request", (40, 50, 60, 70, 80), range(300, 300 + CYCLES, 2))
+    assert found and counters(found) == ["MAP_UNDERRUN"], found
+    return (f"45-59 to 0-14 with low mark 23, packets with idles, the source pausing 15 cycles between packets "
+            f"40 to 80 cycles after the request (before R): {len(found)} of 40 underrun")
+
+
+def test_pause_rule():
+    # positions 0 to 14 are read in cycles 0 to 3 of round R
+    early = pause_failures(30, "R", (0, 1), STARTS)
+    late = pause_failures(30, "R", (4, 8, 15), STARTS)
+    before = pause_failures(120, "start", (40, 60, 80), STARTS)
+    assert early and counters(early) == ["MAP_UNDERRUN"], early[:2]
+    assert not late and not before, (
+        f"45-59 to 0-14 with low mark 23, a pause of 15 cycles: starting 4, 8 or 15 cycles into round R, "
+        f"{len(late)} of 45 fail {late[:2]}; ending 25 to 65 cycles before the request, {len(before)} of 45 fail "
+        f"{before[:2]}")
+    return (f"45-59 to 0-14 with low mark 23, the source pausing 15 cycles between packets: starting in cycle 0 or 1 "
+            f"of round R, before the new positions 0 to 14 are read, {len(early)} of 30 underrun "
+            f"({sorted({faults['slice 0 MAP_UNDERRUN'] for *_, faults in early})} error blocks); starting in cycle "
+            f"4, 8 or 15 of R, or ending 25 to 65 cycles before the request, whole at every start phase")
+
+
+# a pause soon after a vacant start, with no switch
+
+def test_pause_after_start():
+    # the adapter takes a client whose fill runs out inside a packet for a vacant one and restarts it at its
+    # low mark, so the positions passed over are read empty within the packet
+    found = []
+    for offset in (15, 20):
+        for first in STARTS:
+            rockwood, streams, sink, _ = run_moves([(END, (23, 30))], first, (), lengths=(6, 20), period=30,
+                                                   pause=(first + offset, first + offset + 15))
+            faults = move_faults(rockwood, streams, sink)
+            if faults:
+                found.append((offset, first % CYCLES, faults))
+    errors = sorted({faults.get("slice 0 MAP_UNDERRUN", 0) for *_, faults in found})
+    assert not found, (f"client on 45-59 with marks 23 and 30 and no switch, its source pausing 15 cycles between "
+                       f"packets 15 or 20 cycles after its vacant start: {len(found)} of 30 runs send {errors} error "
+                       f"blocks (MAP_UNDERRUN), first {found[0]}")
+    return ("client on 45-59 with marks 23 and 30 and no switch, a pause of 15 cycles 15 or 20 cycles after its "
+            "vacant start: whole at every start phase")
+
+
+# shrinks and the time at which the source slows down (rules 1, 2 and 4)
+
+def test_shrink_in_one_switch():
+    copies = [(START, (12, 16)), (START[:5], (2, 8))]
+    (burst, problems), = switch_bursts(copies)
+    assert burst == 11 and len(problems) == 1 and "shrinks from 15 to 5 slots" in problems[0], problems
+    at_round = failures(copies, STARTS, [(0,)], source_change="round")
+    at_next = failures(copies, STARTS, [(0,)], source_change="next")
+    assert at_round and counters(at_round) == ["DROPPED"], at_round[:2]
+    assert at_next and "MAP_UNDERRUN" in counters(at_next), at_next[:2]
+    return (f"0-14 to 0-4 with marks 12 and 16, flagged (12 + 15 above 15): source slowing at R drops blocks at "
+            f"{len(at_round)} of 15 start phases, slowing as its next position enters R underruns at "
+            f"{len(at_next)}")
+
+
+def test_shrink_back_to_back():
+    # packets of 30 to 60 blocks every 10 to 30 cycles leave the source no idle blocks
+    lines = []
+    failed = []
+    for counts in ((15, 9, 8), (20, 12, 10), (15, 9, 6, 5)):
+        marks = [(low, min(3 * count, low + count)) for low, count in zip(lowest_lows(counts), counts)]
+        copies, found = chain_failures(counts, marks)
+        assert not started_within(copies)
+        flagged = "flagged" if not rule_kept(copies) else "passed by the check of each switch"
+        lines.append(f"{plan(counts, marks)} {flagged}: {outcome(found, 15)}")
+        if not found:
+            failed.append(f"{plan(counts, marks)} breaks the rule and is whole")
+    for counts in ((15, 12, 10), (20, 14, 12)):
+        marks = [(low, min(3 * count, low + count)) for low, count in zip(lowest_lows(counts), counts)]
+        copies, found = chain_failures(counts, marks)
+        assert rule_kept(copies) and started_within(copies)
+        lines.append(f"{plan(counts, marks)} kept: {outcome(found, 15)}")
+        if found:
+            failed.append(f"{plan(counts, marks)} keeps the rule and fails {outcome(found, 15)}")
+
+    # no low mark keeps rules 1, 2 and 4 here, since the least that rules 1 and 2 allow gives l + n = 3m
+    for counts in ((15, 10, 9), (15, 11, 9)):
+        marks = [(low, min(3 * count, low + count)) for low, count in zip(lowest_lows(counts), counts)]
+        copies, found = chain_failures(counts, marks)
+        assert marks[0][0] + counts[0] == 3 * counts[-1]
+        lines.append(f"{plan(counts, marks)} at l + n = 3m: {outcome(found, 15)}")
+    summary = f"in-place shrinks of a source without idle blocks slowing at R, every start phase: {'; '.join(lines)}"
+    assert not failed, f"{summary}; against the rule: {'; '.join(failed)}"
+    return summary
+
+
+def test_shrink_with_idles():
+    # packets of 6 to 20 blocks every 60 to 180 cycles leave idle blocks even at 4 slots
+    traffic = dict(lengths=(6, 20), period=120)
+    lines = []
+    failed = []
+    for counts in ((15, 10, 7, 6, 5), (10, 7, 6, 5, 4)):
+        lows = lowest_lows(counts)
+        marks = [(low, min(3 * count, 3 * after - 2)) for low, count, after in zip(lows, counts, counts[1:])]
+        copies, found = chain_failures(counts, marks, **traffic)
+        assert rule_kept(copies)
+        higher = [(low, high + 1) for low, high in marks]
+        higher_copies, found_higher = chain_failures(counts, higher, **traffic)
+        assert not rule_kept(higher_copies) and found_higher, plan(counts, higher)
+        lines.append(f"{plan(counts, marks)} with each high mark at 3m - 2: {outcome(found, 15)}, at 3m - 1 "
+                     f"(flagged): {outcome(found_higher, 15)}")
+        if found:
+            failed.append(plan(counts, marks))
+    for counts, marks in (((15, 9, 6, 5), [(12, 27), (9, 18), (7, 13)]), ((10, 7, 5, 4), [(9, 19), (8, 15), (6, 11)])):
+        copies, found = chain_failures(counts, marks, **traffic)
+        problems = [problem for _, problems in switch_bursts(copies) for problem in problems]
+        assert problems and all("not both below three rounds" in problem for problem in problems), problems
+        assert found, plan(counts, marks)
+        lines.append(f"{plan(counts, marks)} flagged at {len(problems)} of {len(counts) - 1} switches: "
+                     f"{outcome(found, 15)}")
+    summary = (f"in-place shrinks of a source with idle blocks slowing at R, low marks by rules 1 and 2, every "
+               f"start phase: {'; '.join(lines)}")
+    assert not failed, f"{summary}; failing though every switch keeps the rules: {', '.join(failed)}"
+    return summary
+
+
+def test_shrink_edge():
+    # a first switch from 7 slots to 6 or 5 has a burst of 7, and l + 7 must stay below 15
+    burst = min(read_burst([START[:7], START[:after]]) for after in (5, 6))
+    allowed = [low for low in range(1, 22) if burst < low and low + 7 < 15]
+    copies = [(START[:7], (8, 15)), (START[:5], (5, 10))]
+    (_, problems), = switch_bursts(copies)
+    found = failures(copies, STARTS, [(0,), (20,), (40,)], source_change="round")
+    assert burst == 7 and not allowed
+    assert len(problems) == 1 and "not both below three rounds" in problems[0], problems
+    assert found and counters(found) == ["DROPPED"], found[:2]
+
+    # the source with idle blocks takes two switches
+    counts, marks = (7, 6, 5), [(8, 15), (7, 13)]
+    steps, in_steps = chain_failures(counts, marks, lengths=(6, 20), period=120)
+    assert rule_kept(steps)
+    assert not in_steps, f"{plan(counts, marks)} with idle blocks: {outcome(in_steps, 15)}"
+    return (f"0-6 to 0-4, burst {burst}: low 8 (l + n = 15 = 3m) flagged, source without idle blocks slowing at R "
+            f"drops blocks at {len(found)} of 45 (request 0, 20 and 40 cycles after the start); no low mark keeps "
+            f"rules 1 and 4 in one switch, nor from a start without idle blocks in any steps; a source with idle "
+            f"blocks by {plan(counts, marks)}: whole")
+
+
+def test_removed_at_switch():
+    copies = [(END, (23, 30)), ([], (0, 0))]
+    at_round = failures(copies, STARTS, [(0,)], source_change="round")
+    at_next = failures(copies, STARTS, [(0,)], source_change="next")
+    assert at_round and counters(at_round) == ["DROPPED"], at_round[:2]
+    assert not at_next, at_next[:2]
+    return (f"client on 45-59 removed at R: source stopping at R drops blocks at {len(at_round)} of 15 start "
+            f"phases, stopping as its next position enters R whole at every phase")
+
+
+# a move onto a lane that another client leaves (rule 5)
+
+def run_lane_swap(marks_moving, marks_other):
+    rockwood = Rockwood(Options(clients=4, **DESIGN))
+    source = rockwood.configure(0)
+    destination = rockwood.configure(3)
+    for copy, owned in enumerate(({0: LANE_1, 1: LANE_0}, {0: LANE_0, 1: LANE_1})):
+        source.provision(copy, owned, {0: marks_moving, 1: marks_other})
+        slots = {p: c for c, taken in owned.items() for p in taken}
+        route(destination, copy, {p: (0, p) for p in slots}, slots)
+    streams = {c: ClientStream(210 + c, 7 + c, 20, (30, 60), start=280) for c in (0, 1)}
+    source_port = ClientPortSource(streams, {0: 15, 1: 15})
+    sink = Sink()
+    simulate(rockwood, 330, {0: source_port}, {3: sink})
+    problems = source.switch_problems(0, 1)
+    assert rockwood.request_switch()
+    simulate(rockwood, 1030, {0: source_port}, {3: sink}, {730: quiet(streams)})
+    return rockwood, streams, sink, problems
+
+
+def test_lane_swap_queue():
+    # each client owns a whole lane, so lane 0's excess is the mover's high mark less the leaver's low mark
+    rockwood, streams, sink, problems = run_lane_swap((23, 30), (8, 16))
+    faults = move_faults(rockwood, streams, sink)
+    peaks = [queue.peak for queue in rockwood.slices[0].map_queues]
+    assert len(problems) == 1 and problems[0].startswith("lane 0:") and "by 22.0 entries" in problems[0]
+    assert "slice 0 MAP_LATE" in faults, faults
+
+    rockwood, streams, sink, problems = run_lane_swap((14, 20), (8, 16))
+    assert not problems, problems
+    assert_clean(rockwood, streams, sink)
+    kept_peaks = [queue.peak for queue in rockwood.slices[0].map_queues]
+    return (f"client 0 from lane 1 to lane 0 and client 1 (marks 8, 16) the other way, both lanes fully owned: "
+            f"client 0 at 23, 30 flagged (excess 22), {faults['slice 0 MAP_LATE']} entries lost to a full queue, "
+            f"queue peaks {peaks}; at 14, 20 (excess 12) whole, peaks {kept_peaks}")
+
+
+# what held
+
+def test_back_and_forth():
+    copies = [(END, (23, 30)), (START, (12, 30)), (END, (23, 30))]
+    bursts = [burst for burst, _ in switch_bursts(copies)]
+    assert rule_kept(copies)
+    found = failures(copies, range(300, 300 + CYCLES, 2), [(0, 166), (30, 166)])
+    assert not found, found
+    return (f"45-59 to 0-14 and back at the first request accepted after busy clears, bursts {bursts}, low marks 23 "
+            f"and 12: whole at 8 start phases, each with the first request 0 and 30 cycles after the start")
+
+
+def test_grow_from_zero():
+    summary = []
+    for positions in (START, END):
+        found = failures([([], (0, 0)), (positions, (23, 30))], range(300, 300 + CYCLES, 3), [(0,), (40,)],
+                         source_change="round")
+        assert not found, found
+        summary.append(positions[0])
+    return f"a client grown from 0 onto {summary[0]}-{summary[0] + 14} and {summary[1]}-{summary[1] + 14}, source from R: whole"
+
+
+def test_request_timing():
+    rockwood = Rockwood(Options(clients=4, **DESIGN))
+    controller = rockwood.controller
+    simulate(rockwood, 20 * CYCLES - 1)
+    assert rockwood.request_switch()
+    switch_round = controller.accepted[-1][1]
+    assert switch_round == 25
+
+    # refused up to the last cycle of pending, R unchanged
+    clear = CYCLES * (switch_round + 5)
+    simulate(rockwood, clear - 1)
+    assert not rockwood.request_switch() and controller.current.switch_round == switch_round % 32
+    simulate(rockwood, clear)
+    assert not controller.current.pending and controller.current.copy == 1
+    assert rockwood.request_switch() and controller.accepted[-1][1] == switch_round + 11
+    return (f"request in the last cycle of round 19 gives R = {switch_round}; refused through the last cycle of "
+            f"pending with R unchanged; accepted in the first cycle of round {switch_round + 5}, giving R + 11")
+
+
+CASES = [
+    ("burst-edge", "switch burst at its edge", test_burst_edge),
+    ("move-chain", "two moves in a chain", test_chain_of_moves),
+    ("pause-after-request", "a pause between packets after the request", test_pause_after_request),
+    ("pause-rule", "a pause around round R", test_pause_rule),
+    ("pause-after-start", "a pause soon after a vacant start", test_pause_after_start),
+    ("shrink-one-switch", "shrink from 15 to 5 in one switch", test_shrink_in_one_switch),
+    ("shrink-back-to-back", "shrinks of a source without idle blocks", test_shrink_back_to_back),
+    ("shrink-with-idles", "shrinks of a source with idle blocks", test_shrink_with_idles),
+    ("shrink-edge", "shrink from 7 to 5 at the rule's edge", test_shrink_edge),
+    ("removed-at-switch", "client removed at R", test_removed_at_switch),
+    ("lane-swap", "lane swap and the write queue", test_lane_swap_queue),
+    ("back-and-forth", "there and back again", test_back_and_forth),
+    ("grow-from-zero", "growth from 0 slots", test_grow_from_zero),
+    ("request-timing", "request timing", test_request_timing),
+]
+
+
+def listed_misses(path):
+    if not os.path.exists(path):
+        return set()
+    with open(path) as rows:
+        return {match.group(1) for match in map(re.compile(r"^(\S+)\s").match, rows) if match}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("words", nargs="*", help="run only the cases whose key or function holds one of these")
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
+                        help="list of known misses, one key at the start of each row")
+    arguments = parser.parse_args()
+    listed = listed_misses(arguments.pending)
+
+    failed = misses = 0
+    begin = time.time()
+    for key, name, case in CASES:
+        if arguments.words and not any(word in key or word in case.__name__ for word in arguments.words):
+            continue
+        start = time.time()
+        try:
+            result = case()
+            print(f"pass  {name} ({time.time() - start:.1f} s): {result}")
+        except Exception as error:
+            note = ""
+            if key in listed:
+                misses += 1
+                note = " (listed miss)"
+            else:
+                failed += 1
+            print(f"FAIL  {name} ({time.time() - start:.1f} s): {type(error).__name__} {error}{note}")
+    print(f"{failed} failed, {misses} listed, {time.time() - begin:.1f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
