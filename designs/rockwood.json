@@ -57,6 +57,8 @@
     "plusargs": [
       "+test=workload",
       "+test=resize",
+      "+test=move",
+      "+test=overflow",
       "+test=burst",
       "+test=ppm",
       "+test=errors",

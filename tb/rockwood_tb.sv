@@ -351,12 +351,12 @@ module rockwood_tb;
   endfunction
 
   // request a switch to the copy that is not in force; the test has written it
-  task automatic calendar_switch(output int round);
+  task automatic calendar_switch(output int round, input bit realign = 1);
     logic [31:0] value;
     longint requested;
     int old_copy;
     old_copy = env.in_force;
-    align_global();
+    if (realign) align_global();
     reg_write(CAL_SWITCH_ADDR, 32'h1);
     requested = request_cycle;
     reg_read(CAL_STATUS_ADDR, value);
@@ -589,9 +589,12 @@ module rockwood_tb;
     int retries;
     a = env.copies[0];
     a.line_mode = '{0, 0, 0, 1, 1, 1};
+    // this client is read 30 times in 8 cycles across the switch to copy B, 22 more than its source
+    // sends then, so its low mark in copy A must be 23 or more to keep it from going vacant
     c = a.add(0, 2, 15, 5, 0);
     fill_list(c.positions, 45, 1, 15);
     fill_list(c.dst_slots, 0, 4, 15);
+    c.low = 23;
     // the fill carries over the switch in positions, so the marks of both copies hold it
     // within three rounds of the smaller count with room for a burst
     c = a.add(0, 0, 10, 3, 0);
@@ -691,6 +694,311 @@ module rockwood_tb;
     for (int k = RX_BLOCKS; k <= TX_ERRORS; k++)
       expect_read(slice_address(0, client_counter(1, k)), 0, 32'hFFFF_FFFF, $sformatf("client counter %0d after a core reset", k));
     expect_read(slice_address(3, STATUS), 0, 32'hFFFF_FFFF, "STATUS after a core reset");
+  endtask
+
+  // run 10: a client moved from the end of the round to its start is read 30 times in 8 cycles
+  // across the switch round. A source that sends packets back to back gives the adapter no idle to
+  // insert, so the fill before those reads is set by the cycle of the round at which the client
+  // restarted from vacant. Ports 1 and 2 make the move from copy A to B and ports 4 and 5 from B to
+  // A, so every switch restarts two clients, and the request follows after a delay swept over four
+  // rounds. With the low mark of the copy in force at 15 some phases go vacant inside a packet and
+  // send a round of error blocks; at 23 every phase passes whole.
+  task automatic test_move();
+    localparam int TRIALS = 16;
+    layout a;
+    layout b;
+    connection c;
+    int movers[4];
+    int round;
+    int copy;
+    int low_of[4][2];
+    int last_trial[4];
+    int errors_at[4];
+    int trial_port[$];
+    int trial_phase[$];
+    int trial_delay[$];
+    int trial_low[$];
+    int trial_errors[$];
+    int failing[2];
+    int inserted[2];
+    int inserted_before[2];
+    longint start;
+    string list;
+
+    movers = '{1 * CLIENTS + 3, 2 * CLIENTS + 2, 4 * CLIENTS + 3, 5 * CLIENTS + 3};
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 0, 0, 0};
+    foreach (movers[i]) begin
+      stream s;
+      s = env.streams[movers[i]];
+      c = a.add(s.src_port, s.client, 15, s.src_port, s.client);
+      fill_list(c.positions, (i < 2) ? 45 : 0, 1, 15);
+      c.dst_slots = c.positions;
+      c.low = 15;
+      // the highest mark that the tables allow, so that no idle is ever deleted
+      c.high = 45;
+      s.min_length = 20;
+      s.max_length = 40;
+      s.min_gap = 1;
+      s.max_gap = 1;
+      s.other_percent = 0;
+      s.lossy = 1;
+      low_of[i] = '{15, 15};
+      last_trial[i] = -1;
+    end
+    place_copy(0);
+    b = a.clone();
+    foreach (movers[i]) begin
+      c = b.find(env.streams[movers[i]].src_port, env.streams[movers[i]].client);
+      fill_list(c.positions, (i < 2) ? 0 : 45, 1, 15);
+      c.dst_slots = c.positions;
+    end
+    env.copies[1] = b;
+    place_copy(1);
+    bring_up();
+    write_tables(1, 6'b11_1110);
+    align_global();
+
+    // the pair that moves first drains to vacant
+    for (int i = 0; i < 2; i++) env.streams[movers[i]].pause();
+    rounds(4);
+
+    copy = 0;
+    round = -1;
+    for (int t = 0; t < TRIALS; t++) begin
+      int delay;
+      longint base;
+      delay = (13 * t) % 60;
+
+      // low marks by the rule from trial 8 on, written into the copy out of force once the
+      // controller is idle
+      if (t == TRIALS / 2 - 1 || t == TRIALS / 2) begin
+        base = env.round_start_cycle((round + 5) % 32, env.cycle);
+        while (env.cycle < base + 4) @(posedge clk);
+        for (int i = 2 * (1 - copy); i < 2 * (1 - copy) + 2; i++) begin
+          stream s;
+          s = env.streams[movers[i]];
+          env.copies[1 - copy].find(s.src_port, s.client).low = 23;
+          low_of[i][1 - copy] = 23;
+        end
+        place_copy(1 - copy);
+        write_tables(1 - copy, 6'b00_1000);
+      end
+
+      // each client restarts at its phase in a round after the last switch round, timed so that
+      // the request comes as the controller frees, five rounds after that switch round
+      if (round < 0) base = env.cycle;
+      else base = env.round_start_cycle((round + 4 - delay / CYCLES) % 32, env.cycle);
+      while (base <= env.cycle + 2) base += CYCLES;
+      for (int i = 2 * copy; i < 2 * copy + 2; i++) begin
+        stream s;
+        s = env.streams[movers[i]];
+        if (last_trial[i] >= 0) trial_errors[last_trial[i]] = s.received_errors - errors_at[i];
+        errors_at[i] = s.received_errors;
+        last_trial[i] = trial_port.size();
+        s.lossy = low_of[i][copy] < 23;
+        // a first packet long enough to be open whenever the client runs dry at the switch
+        s.next_length = 250;
+        s.resume_cycle = base + (2 * t + i % 2) % CYCLES;
+        trial_port.push_back(s.src_port);
+        trial_phase.push_back((2 * t + i % 2) % CYCLES);
+        trial_low.push_back(low_of[i][copy]);
+        trial_errors.push_back(0);
+      end
+
+      while (env.cycle < base + CYCLES + delay) @(posedge clk);
+      if (env.switch_pending) fail("a switch request before the transmit ports showed the last one");
+      calendar_switch(round, 0);
+      for (int q = 0; q < 2; q++)
+        trial_delay.push_back(int'(request_cycle - base) - trial_phase[trial_phase.size() - 2 + q]);
+      copy = 1 - copy;
+
+      // the pair that moves next drains while this switch passes
+      if (t < TRIALS - 1)
+        for (int i = 2 * copy; i < 2 * copy + 2; i++) env.streams[movers[i]].pause();
+    end
+    wait_switch();
+    rounds(4);
+    drain(100);
+
+    foreach (movers[i]) begin
+      stream s;
+      s = env.streams[movers[i]];
+      trial_errors[last_trial[i]] = s.received_errors - errors_at[i];
+      if (s.drops != 0) fail($sformatf("port %0d client %0d: %0d blocks lost", s.src_port, s.client, s.drops));
+      expect_read(slice_address(s.src_port, MAP_UNDERRUN), s.received_errors, 32'hFFFF_FFFF,
+                  $sformatf("port %0d MAP_UNDERRUN", s.src_port));
+      for (int offset = MAP_LATE; offset <= TX_BAD_SYNC; offset++)
+        expect_read(slice_address(s.src_port, offset), 0, 32'hFFFF_FFFF, $sformatf("port %0d %s", s.src_port, counter_name(offset)));
+      s.lossy = 0;
+      check_stream_counters(movers[i]);
+    end
+
+    failing = '{0, 0};
+    list = "";
+    foreach (trial_port[i]) begin
+      $display("move %0d: port %0d restarted at phase %2d, request %2d cycles later, low mark %0d, %0d error blocks",
+               i / 2, trial_port[i], trial_phase[i], trial_delay[i], trial_low[i], trial_errors[i]);
+      if (trial_low[i] >= 23 && trial_errors[i] != 0)
+        fail($sformatf("port %0d: %0d error blocks with the low mark at %0d", trial_port[i], trial_errors[i], trial_low[i]));
+      if (trial_low[i] < 23 && trial_errors[i] != 0) begin
+        failing[trial_port[i] / 3]++;
+        list = {list, $sformatf(" %0d", trial_phase[i])};
+        // the vacant client restarts a low mark ahead, after a round of error blocks
+        if (trial_errors[i] < CYCLES || trial_errors[i] > 2 * CYCLES)
+          fail($sformatf("port %0d: %0d error blocks where a vacant client leaves a round of them", trial_port[i], trial_errors[i]));
+      end
+    end
+    $display("move: with the low mark at 15, %0d of %0d restarts sent error blocks, at phases%s",
+             failing[0] + failing[1], TRIALS, list);
+    if (failing[0] == 0 || failing[1] == 0)
+      fail($sformatf("with the low mark at 15, %0d moves to copy B and %0d to copy A went vacant", failing[0], failing[1]));
+
+    // The vacant clients restart on idles alone, three in the first cycle, stop for a round and
+    // come back with a burst of eight, at five phases of the round, so that the fill crosses the
+    // low mark with several blocks a cycle. None may pass its high mark, and ports 4 and 5, which
+    // see the same blocks in the same cycles, must insert alike.
+    for (int i = 0; i < 2; i++) read_client_counter(4 + i, 3, INSERTED, inserted_before[i]);
+    foreach (movers[i]) begin
+      env.streams[movers[i]].active = 1;
+      env.streams[movers[i]].paused = 1;
+    end
+    for (int k = 0; k < 5; k++) begin
+      start = env.align_cycle + CYCLES * ((env.cycle - env.align_cycle) / CYCLES + 2) + 3 * k;
+      foreach (movers[i]) begin
+        env.streams[movers[i]].resume_cycle = start;
+        env.streams[movers[i]].burst = 2;
+      end
+      while (env.cycle < start + 2 * CYCLES) @(posedge clk);
+      foreach (movers[i]) begin
+        env.streams[movers[i]].paused = 1;
+        env.streams[movers[i]].resume_cycle = start + 3 * CYCLES;
+        env.streams[movers[i]].burst = 8;
+      end
+      while (env.cycle < start + 5 * CYCLES) @(posedge clk);
+      foreach (movers[i]) env.streams[movers[i]].paused = 1;
+      rounds(3);
+    end
+    foreach (movers[i]) begin
+      stream s;
+      s = env.streams[movers[i]];
+      s.active = 0;
+      expect_read(slice_address(s.src_port, client_counter(s.client, DELETED)), 0, 32'hFFFF_FFFF,
+                  $sformatf("port %0d client %0d DELETED", s.src_port, s.client));
+    end
+    for (int i = 0; i < 2; i++) begin
+      read_client_counter(4 + i, 3, INSERTED, inserted[i]);
+      inserted[i] -= inserted_before[i];
+    end
+    $display("refill: ports 4 and 5 inserted %0d and %0d", inserted[0], inserted[1]);
+    if (inserted[0] == 0 || inserted[0] != inserted[1])
+      fail($sformatf("ports 4 and 5 inserted %0d and %0d idles on the same refill", inserted[0], inserted[1]));
+  endtask
+
+  // run 11: bursts past the 16 entries of a write queue. Clients that own a whole lane fill banks 0
+  // and 3 of port 0 and bank 1 of port 3 with packets back to back, so every entry that finds its
+  // queue full holds a start, data or terminate block. Each loss counts once in MAP_LATE, an open
+  // packet sends the error block in its place, and every block kept arrives unchanged.
+  task automatic test_overflow();
+    layout a;
+    connection c;
+    int ports[3];
+    int clients[3];
+    int lanes[3];
+    int ids[3];
+    int lost;
+    int errors;
+    logic [31:0] value;
+    int retries;
+    ports = '{0, 0, 3};
+    clients = '{0, 1, 0};
+    lanes = '{0, 3, 1};
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 0, 0, 0};
+    for (int i = 0; i < 3; i++) begin
+      stream s;
+      c = a.add(ports[i], clients[i], 15, 0, i + 1);
+      fill_list(c.positions, lanes[i], 4, 15);
+      c.dst_slots = c.positions;
+      c.low = 2;
+      c.high = 4;
+      s = env.streams[ports[i] * CLIENTS + clients[i]];
+      s.min_length = 20;
+      s.max_length = 40;
+      s.min_gap = 1;
+      s.max_gap = 1;
+      s.other_percent = 0;
+      s.lossy = 1;
+      s.mapper_losses = 1;
+      // sequence numbers with bits 20 to 23 set, so that the upper payload bits carry ones
+      s.seq = 'h00F0_0000;
+      ids[i] = s.id;
+    end
+    bring_up();
+    rounds(2);
+
+    // Bursts of 30 above the rate start together inside long packets. The two clients of port 0
+    // share its lanes, so each of their banks takes two requests a cycle, and their queues stay
+    // full for longer than a round. Port 3's client takes four a cycle from a queue that a short
+    // burst before has left k entries deeper. Idles between the bursts let the fill fall back to
+    // the high mark, since packets back to back give no idle to delete.
+    env.packets(0);
+    rounds(3);
+    for (int k = 0; k < 4; k++) begin
+      foreach (ids[i]) env.streams[ids[i]].next_length = 120;
+      env.packets(1);
+      rounds(1);
+      env.streams[ids[2]].burst = k;
+      rounds(1);
+      foreach (ids[i]) env.streams[ids[i]].burst = 30;
+      rounds(4);
+      env.packets(0);
+      rounds(3);
+    end
+
+    // lossy streams count as drained at once, so wait for their blocks in flight
+    for (int k = 0; k < 20; k++) begin
+      bit empty;
+      empty = 1;
+      foreach (ids[i]) if (env.streams[ids[i]].expect_block.size() > 0) empty = 0;
+      if (empty) break;
+      rounds(1);
+    end
+    drain(20);
+
+    for (int p = 0; p < PORTS; p += 3) begin
+      lost = 0;
+      errors = 0;
+      for (int i = 0; i < 3; i++)
+        if (ports[i] == p) begin
+          lost += env.streams[ids[i]].lost;
+          errors += env.streams[ids[i]].received_errors;
+        end
+      expect_read(slice_address(p, MAP_LATE), lost, 32'hFFFF_FFFF, $sformatf("port %0d MAP_LATE", p));
+      expect_read(slice_address(p, MAP_UNDERRUN), errors, 32'hFFFF_FFFF, $sformatf("port %0d MAP_UNDERRUN", p));
+    end
+    expect_read(slice_address(0, RT_LATE), 0, 32'hFFFF_FFFF, "port 0 RT_LATE");
+    for (int i = 0; i < 3; i++) begin
+      stream s;
+      s = env.streams[ids[i]];
+      if (s.lost == 0) fail($sformatf("stream %0d: no block lost, so its write queue never overflowed", s.id));
+      if (s.next_length >= 0) fail($sformatf("stream %0d: the last burst never started", s.id));
+      expect_read(slice_address(s.src_port, client_counter(s.client, DROPPED)), 0, 32'hFFFF_FFFF,
+                  $sformatf("stream %0d DROPPED", s.id));
+      check_stream_counters(ids[i]);
+    end
+
+    // a core reset clears the counters of port 0 that counted
+    if (env.tx_error_blocks[0][1] == 0) fail("port 0 sent no error block for client 1");
+    pulse_reset(1, 0, 32);
+    rounds(2);
+    access_with_retry(0, slice_address(0, MAP_LATE), 0, value, retries);
+    if (value !== 32'h0) fail($sformatf("port 0 MAP_LATE %h after a core reset", value));
+    expect_read(slice_address(0, MAP_UNDERRUN), 0, 32'hFFFF_FFFF, "port 0 MAP_UNDERRUN after a core reset");
+    for (int client = 1; client < CLIENTS; client++)
+      for (int k = TX_BLOCKS; k <= TX_ERRORS; k++)
+        expect_read(slice_address(0, client_counter(client, k)), 0, 32'hFFFF_FFFF,
+                    $sformatf("port 0 client %0d counter %0d after a core reset", client, k));
   endtask
 
   // run 5: bursts into a bank that two clients fill, on every bank and from every client: port b
@@ -1311,6 +1619,8 @@ module rockwood_tb;
     case (test)
       "workload": test_workload();
       "resize": test_resize();
+      "move": test_move();
+      "overflow": test_overflow();
       "burst": test_burst();
       "ppm": test_ppm();
       "errors": test_errors();

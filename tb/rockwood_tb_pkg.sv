@@ -355,6 +355,8 @@ package rockwood_tb_pkg;
     bit active;
     bit packets_on;
     bit lossy;
+    // losses only where a write queue overflows, which leaves the rest of the packet as it was
+    bit mapper_losses;
     bit expect_none;
     int min_length;
     int max_length;
@@ -370,6 +372,10 @@ package rockwood_tb_pkg;
     int fixed_rate;
     longint credit;
     int burst;
+
+    // a paused source ends its open packet and then sends nothing until the resume cycle
+    bit paused;
+    longint resume_cycle;
 
     bit in_packet;
     int remaining;
@@ -391,6 +397,7 @@ package rockwood_tb_pkg;
     int received;
     int received_errors;
     int drops;
+    int lost;
     int underruns;
 
     function new(int id, bit [63:0] seed);
@@ -412,6 +419,7 @@ package rockwood_tb_pkg;
       active = 0;
       packets_on = 0;
       lossy = 0;
+      mapper_losses = 0;
       expect_none = 0;
       in_packet = 0;
       remaining = 0;
@@ -422,6 +430,8 @@ package rockwood_tb_pkg;
       next_length = -1;
       burst_on_start = 0;
       fixed_rate = -1;
+      paused = 0;
+      resume_cycle = -1;
       idle_since = 1;
       expect_block.delete();
       expect_kind.delete();
@@ -435,7 +445,18 @@ package rockwood_tb_pkg;
       received = 0;
       received_errors = 0;
       drops = 0;
+      lost = 0;
       underruns = 0;
+    endfunction
+
+    function void pause();
+      paused = 1;
+      resume_cycle = -1;
+      remaining = 0;
+    endfunction
+
+    function bit sending();
+      return active && !(paused && !in_packet);
     endfunction
 
     function block_t control_block(logic [7:0] block_type);
@@ -586,12 +607,14 @@ package rockwood_tb_pkg;
           start_lost = expect_kind[i] == K_START;
         end
       if (found > pending_errors) drops += found - pending_errors;
+      lost += found;
       for (int i = 0; i <= found; i++) begin
         void'(expect_block.pop_front());
         void'(expect_kind.pop_front());
         void'(expect_idle_before.pop_front());
       end
       pending_errors = 0;
+      if (mapper_losses) return "";
       if (start_lost)
         return $sformatf("%h kept, but the start of its packet never arrived", d);
       if (tainted && (k == K_DATA || k == K_TERM))
@@ -807,6 +830,7 @@ package rockwood_tb_pkg;
         if (!s.active || s.expect_none) continue;
         if (s.lossy) begin
           s.drops += s.expect_block.size();
+          s.lost += s.expect_block.size();
           s.expect_block.delete();
           s.expect_kind.delete();
           s.expect_idle_before.delete();
@@ -882,7 +906,12 @@ package rockwood_tb_pkg;
         int r;
         s = streams[port_streams[port][k]];
         r = (s.fixed_rate >= 0) ? s.fixed_rate : s.rate;
-        if (s.active) s.credit += longint'(r) * 1_000_000;
+        if (s.paused && s.resume_cycle >= 0 && cycle >= s.resume_cycle) begin
+          s.paused = 0;
+          s.resume_cycle = -1;
+          s.credit = 0;
+        end
+        if (s.sending()) s.credit += longint'(r) * 1_000_000;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         int chosen;
@@ -892,7 +921,7 @@ package rockwood_tb_pkg;
           stream s;
           index = (round_robin[port] + k) % n;
           s = streams[port_streams[port][index]];
-          if (s.active && (s.burst > 0 || s.credit >= 15_000_000)) begin
+          if (s.sending() && (s.burst > 0 || s.credit >= 15_000_000)) begin
             chosen = index;
             break;
           end
