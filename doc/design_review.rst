@@ -385,25 +385,100 @@ These were found by bench runs and by reading the adapter against them.
        hold the port buffers alone.
      - Layout check ``eco-strips``, flat timing, run 12
    * - R37
-     - serious (open)
+     - serious
      - A client whose 15 positions move from 45..59 in the old copy to
        0..14 in the new one is read 30 times in 8 cycles across the switch
        round R: its old positions of round R - 1 and its new ones of round
        R. From R - 4 the adapter inserts no idle (rule of the switch round),
-       so the fill is frozen at the peak that the old copy's reads leave,
-       and where that peak is 22 or less the fill reaches 0, the client is
-       restarted vacant 15 positions ahead, and a round of error blocks
-       (``MAP_UNDERRUN``) goes out in round R + 1 while a packet is open.
-       The request itself is legal, and no block is lost in the re-timer
-       or the rebuilder. Whether the peak is 22 or 23 depends on the rounds
-       of insertion since the client's source restarted, so a few cycles'
-       shift of the request decides it.
-     - None yet. Both fixes change the specification and the frozen RTL:
-       let the adapter insert before R up to the fill that the new copy's
-       earlier positions need, or restart a vacant client at its next free
-       position instead of a full low mark ahead.
-     - Seen in ``test=resize`` built in Verilator with seed 1 at a clock of
-       0.882 ns (15 error blocks for port 0 client 2); the run passes at the
-       design's 0.853 ns and in the simulator at seeds 1 to 6 and clocks of
-       0.853 to 0.892 ns. No run of the bench fails on it at the design
-       clock, and it is listed as ``move-underrun`` in the pending list.
+       and a source that sends its packets back to back offers no idle to
+       insert at in any case, so the fill before the double read is the
+       one that the client's vacant start left at that phase of the round.
+       Where it is 22 or less the fill reaches 0, the client is restarted
+       vacant 15 positions ahead, and a round of error blocks
+       (``MAP_UNDERRUN``) goes out while a packet is open. With the low mark
+       at 15, 146 of 225 pairs of start cycle and request cycle fail.
+     - No rule of insertion can raise the fill of a source without idle
+       blocks, so the fix is a rule on the marks: the low mark of the copy
+       in force must be above the client's switch burst (interface manual,
+       calendar switch), 23 for this move. The RTL is unchanged.
+     - Model cases ``test_move_underrun`` (fails at low mark 15, whole at
+       23 at every phase) and ``test_moves_by_rule`` (ten kinds of move,
+       every phase, whole); ``test=move``; run 14
+
+Review of the calendar switch rules
+-----------------------------------
+
+The rules that answer R37 were reviewed by a reviewer who had no part in
+them and was given the requirements and the changed rules. Each finding
+keeps every rule as it then stood. The model cases named here are the
+functions of the switch review's own script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R38
+     - serious
+     - A 15-slot client moves 45..59 to 16..30 (burst 18, low mark 19) and
+       then 16..30 to 0..14 (burst 15, low mark 16), with packets back to
+       back. A move that reads the client earlier lowers its fill for good,
+       and nothing refills it, so the second switch underruns in 10 of 30
+       runs although each move keeps the burst rule.
+     - Rule 2: a client moved again before insertion has restored its fill
+       takes its burst over the whole chain of copies (22 here).
+     - ``test_chain_of_moves``
+   * - R39
+     - moderate
+     - The move of R37 with low mark 23 and packets with idles. A source
+       that pauses for 15 cycles between packets after the request, or in
+       cycle 0 or 1 of round R, underruns in 12 of 40 and 4 of 30 runs,
+       since insertion is held until R and the new positions are read in
+       cycles 0 to 3.
+     - Rule 3: no pause of the source from the request until the client's
+       positions of round R have been read.
+     - ``test_pause_after_request``, ``test_pause_rule``
+   * - R40
+     - serious
+     - An in-place shrink 0..14 to 0..4 with marks 12 and 16. A source that
+       slows down at R carries its fill into the four rounds of the new
+       copy and drops blocks at every start phase; one that slows as its
+       next position enters R underruns at 5 of 15. Chains of shrinks that
+       keep a pairwise bound still drop blocks, since a source without idle
+       blocks keeps the fill that its start gave it, and a source with idle
+       blocks carries h + 1.
+     - Rule 4: the source slows down at R, and l + n and h + 1 of the copy
+       in force stay below three rounds of the new count, counted from the
+       copy under which a source without idle blocks started. A client
+       removed at R has a source that stops when its next position enters
+       round R.
+     - ``test_shrink_in_one_switch``, ``test_shrink_back_to_back``,
+       ``test_shrink_with_idles``, ``test_shrink_edge``,
+       ``test_removed_at_switch``
+   * - R41
+     - serious
+     - Client 0 (marks 23 and 30) moves from all of lane 1 to all of lane
+       0, and client 1 (8 and 16) the other way. A fully owned lane writes
+       ahead only as far as its old owner's low mark, and the new owner
+       arrives with its whole fill: four entries are lost to a full write
+       queue and both clients send error blocks.
+     - Rule 5: on a lane fully owned in the new copy, the new owners' h
+       times share less the old owners' l times share stays within 16.
+     - ``test_lane_swap_queue``
+   * - R42
+     - moderate (open)
+     - With no switch at all, a client on 45..59 (marks 23 and 30) whose
+       source pauses 15 cycles between packets soon after its vacant start
+       sends 23 or 24 error blocks at 4 of 30 start phases. The fill runs
+       out just after the next packet's start block is written, and the
+       adapter restarts the client at its low mark as if vacant, so the
+       positions passed over are read empty inside the packet.
+     - None yet. A restart that finds the client's packet open would need
+       to resume at the read point rather than a low mark ahead, which
+       changes the specification and the frozen RTL. Listed as
+       ``pause-after-start`` in the pending list.
+     - ``test_pause_after_start`` (fails, listed)
