@@ -10,7 +10,7 @@ port_slice,excepted_endpoints,0
 port_slice,exceptions,1
 port_slice,hold_slack_ns,0.001708
 port_slice,period_ns,0.853333
-port_slice,power_mw,92.1201
+port_slice,power_mw,91.871
 port_slice,setup_slack_ns,0.001713
 port_slice,synth_cells,82626
 port_slice,timed_endpoints,125414
