@@ -548,6 +548,15 @@ to its lane logic. The timing-driven placer keeps the receive, transmit and
 switch registers within a few microns of their pins, so no register bands
 are drawn.
 
+In the ECO revision the 562 pins of port 5 (``rx5_`` then ``tx5_``, in
+the lane-major order of the north edge) stand on the upper half of the
+east edge on M4, 0.192 um apart, from ``rx5_data[0]`` at y = 426.972 um
+down to ``tx5_boundary`` at y = 319.260 um, so that the order runs on
+round the north-east corner. Each pin has a port buffer beside it and each
+route longer than 120 um has evenly spaced repeaters, all in the north
+and east strips. The integration notes give the full pin map of both
+revisions.
+
 Unit offsets
 ------------
 

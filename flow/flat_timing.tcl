@@ -70,12 +70,25 @@ foreach kind {clock data} {
 foreach slice $slices {
   lappend lines [summary inside_$slice -from $register_pins($slice,clock) -to $register_pins($slice,data)]
 }
+
+# paths of the ports that a revision moves, from a receive bus and to a transmit bus, given by prefix (rx5 tx5)
+if {[info exists ::env(FLAT_PORTS)]} {
+  foreach prefix $::env(FLAT_PORTS) {
+    set ports [get_ports ${prefix}_*]
+    if {[string match rx* $prefix]} {
+      lappend lines [summary from_$prefix -from $ports]
+    } else {
+      lappend lines [summary to_$prefix -to $ports]
+    }
+  }
+}
 if {$check eq "hold"} {
   lappend lines [summary into_macros -to $macro_inputs]
 }
 
 set report [open $::env(FLAT_REPORT) w]
-puts $report "Flat timing of rockwood, $mode mode, $role corner"
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? " ($::env(FLAT_REVISION) revision)" : ""}]
+puts $report "Flat timing of rockwood$revision, $mode mode, $role corner"
 puts $report "top: $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
 puts $report "slices: $::env(FLAT_SLICE_NETLIST), $::env(FLAT_SLICE_SPEF)"
 puts $report "constraints: $::env(FLAT_SDC)"

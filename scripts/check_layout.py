@@ -17,6 +17,8 @@ DIE_RATIO_TARGET = 1.6
 DIE_RATIO_TOLERANCE = 0.10
 SLICES = 6
 LANES = 4
+# the ECO revision moves this port's buses to the upper half of the east edge
+ECO_PORT = 5
 
 PHYSICAL_CLASSES = {"WELLTAP", "SPACER", "ANTENNACELL"}
 
@@ -741,7 +743,33 @@ def port_buffers(design, library, settings):
     return found
 
 
-def check_strips(design, library, settings):
+def port_chains(design, library, port):
+    # buffers between a port's pins and its slice's pins, as the ECO revision strings them
+    cell_nets = defaultdict(list)
+    for net, connections in design.nets.items():
+        for instance, _ in connections:
+            cell_nets[instance].append(net)
+    found = set()
+    stack = [design.ports[name].net for name in design.ports
+             if re.match(rf"(rx|tx){port}_", name) and design.ports[name].net]
+    seen = set(stack)
+    while stack:
+        net = stack.pop()
+        for instance, _ in design.nets.get(net, []):
+            component = design.components.get(instance)
+            if component is None or instance in found:
+                continue
+            if classify(library.macro(component.master)) != "buffer":
+                continue
+            found.add(instance)
+            for following in cell_nets[instance]:
+                if following not in seen:
+                    seen.add(following)
+                    stack.append(following)
+    return found
+
+
+def check_strips(design, library, settings, revision="base"):
     design.need("COMPONENTS", "NETS", "PINS")
     script = "flow/rockwood/floorplan.tcl"
     north = settings.tcl_number(script, "north_strip")
@@ -750,8 +778,10 @@ def check_strips(design, library, settings):
     north_edge = design.die[3] - round(north * dbu)
     east_edge = design.die[2] - round(east * dbu)
     buffers = port_buffers(design, library, settings)
+    chains = port_chains(design, library, ECO_PORT) if revision == "eco" else set()
     strays = []
     kept = 0
+    repeaters = 0
     for component in design.components.values():
         box = box_of(library, component)
         if box is None:
@@ -764,8 +794,13 @@ def check_strips(design, library, settings):
         if component.name in buffers:
             kept += 1
             continue
+        if component.name in chains:
+            repeaters += 1
+            continue
         strays.append(component.name)
     figure = f"north {north:g} um and east {east:g} um strips hold {kept:,} port buffers"
+    if revision == "eco":
+        figure += f" and {repeaters:,} other buffers on port {ECO_PORT}'s paths"
     if strays:
         return [("eco-strips", False, f"{plural(len(strays), 'other cell')} in the strips ({example(strays)}); {figure}")]
     return [("eco-strips", True, f"{figure} and no other cell")]
@@ -918,13 +953,42 @@ def slice_pin_span(design, library, component, pin):
     return min(box[0] for box in boxes), max(box[2] for box in boxes)
 
 
-def check_top_pins(design, library, settings):
+def port_names(port):
+    names = []
+    for prefix in ("rx", "tx"):
+        local = lane_major(prefix, "data", "tag", "valid") + [f"{prefix}_boundary"]
+        names += [name.replace(prefix, f"{prefix}{port}", 1) for name in local]
+    return names
+
+
+def check_east_pins(design, places):
+    # the moved port keeps its lane-major order round the north-east corner: from north to south
+    dbu = design.dbu
+    names = port_names(ECO_PORT)
+    problems = [f"port {ECO_PORT}: {text}" for text in edge_problems(places, names, "east")]
+    middle = (design.die[1] + design.die[3]) / 2
+    low = [name for name in names if name in places and places[name].y < middle]
+    if low:
+        problems.append(f"{plural(len(low), 'pin')} in the lower half ({example(low)})")
+    order = order_problem(places, list(reversed(names)), "y")
+    if order:
+        problems.append(f"port {ECO_PORT}: {order}")
+    ys = [places[name].y for name in names if name in places]
+    figure = (f"{len(names)} pins of port {ECO_PORT}, y {um(max(ys), dbu):.2f} down to {um(min(ys), dbu):.2f} um"
+              if ys else f"no pins of port {ECO_PORT}")
+    if not problems:
+        figure += ", on the east edge, lane-major from north to south"
+    return ("pins-east", not problems, "; ".join(problems + [figure]) if problems else figure), set(names)
+
+
+def check_top_pins(design, library, settings, revision="base"):
     design.need("COMPONENTS")
     places, unplaced = pin_places(design)
     dbu = design.dbu
     results = []
     phy = set()
-    for item, edge, ports in (("pins-south", "south", range(0, 3)), ("pins-north", "north", range(3, 6))):
+    north = range(3, 6) if revision == "base" else range(3, ECO_PORT)
+    for item, edge, ports in (("pins-south", "south", range(0, 3)), ("pins-north", "north", north)):
         problems = []
         off_slice = []
         count = 0
@@ -954,6 +1018,10 @@ def check_top_pins(design, library, settings):
             problems.append(f"{plural(len(off_slice), 'pin')} not over the matching slice pin ({example(off_slice)})")
         figure = f"{count} pins of ports {ports[0]} to {ports[-1]} on the {edge} edge, each over its slice pin"
         results.append((item, not problems, "; ".join(problems) if problems else figure))
+    if revision == "eco":
+        result, names = check_east_pins(design, places)
+        results.append(result)
+        phy.update(names)
 
     west = [name for name in places if name not in phy]
     expected = [name for name in west if re.match(r"(reg_|clk$|rst_n$|test_mode$|scan_)", name)]
@@ -1334,6 +1402,8 @@ def main():
     parser.add_argument("--slice-lef", help="slice abstract for the top (default: the one the top flow reads)")
     parser.add_argument("--root", default=str(ROOT), help="project root whose flow settings are read")
     parser.add_argument("--max-utilization", type=float, default=SLICE_UTILIZATION_MAX)
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="pin sides and strip contents of the base or of the ECO revision (top only)")
     args = parser.parse_args()
 
     settings = FlowSettings(args.root)
@@ -1357,8 +1427,9 @@ def main():
     else:
         report.run("slice-view", check_slice_view, design, library, settings)
         report.run("halo", check_halos, design, library, settings, "flow/rockwood/floorplan.tcl")
-        report.run("eco-strips", check_strips, design, library, settings)
-        report.run("pins-south pins-north pins-west", check_top_pins, design, library, settings)
+        report.run("eco-strips", check_strips, design, library, settings, args.revision)
+        pin_items = "pins-south pins-north pins-west" + (" pins-east" if args.revision == "eco" else "")
+        report.run(pin_items, check_top_pins, design, library, settings, args.revision)
         report.run("slices channels die-ratio", check_slices, design, library, settings)
     report.run("scan-chains scan-coverage scan-domains scan-synchronizers", check_scan, design, library,
                settings, args.level)

@@ -237,6 +237,31 @@ def top_cases(source, out, library, design):
     return cases
 
 
+def eco_cases(source, out, library, design):
+    cases = []
+
+    def case(name, item, edit):
+        lines = Lines(source)
+        edit(lines)
+        path = out / f"{name}.def"
+        lines.write(path)
+        cases.append(f"check_layout.py rockwood {item} --revision eco --def {path}")
+
+    def swap(lines):
+        _, y = pin_move(lines, "rx5_data[0]", y=0)
+        _, other = pin_move(lines, "rx5_data[1]", y=y)
+        pin_move(lines, "rx5_data[0]", y=other)
+    case("eco_pin_order", "pins-east", swap)
+
+    case("eco_pin_low", "pins-east", lambda lines: pin_move(lines, "tx5_boundary", y=design.die[3] // 4))
+
+    stray = next(name for name, component in design.components.items()
+                 if component.x is not None and layout.classify(library.macro(component.master)) == "logic")
+    case("eco_strip_cell", "eco-strips", lambda lines: component_move(
+        lines, stray, design.die[2] - 40 * 54, design.die[3] // 2 + 40 * 270, "N"))
+    return cases
+
+
 def netlist_cases(source, out):
     path = out / "top_slvt.v"
     text = Path(source).read_text()
@@ -269,12 +294,21 @@ def main():
     parser.add_argument("--top-def", default="build/rockwood/place.def")
     parser.add_argument("--top-netlist", default="build/rockwood/synth.v")
     parser.add_argument("--out", default="build/checks/bad")
+    parser.add_argument("--eco-def", help="routed DEF of the ECO revision; only its cases are then written")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     settings = layout.FlowSettings(ROOT)
     lefs = layout.kit_lefs(ROOT)
+
+    if args.eco_def:
+        design = layout.read_def(args.eco_def)
+        library = layout.read_lefs(lefs + [layout.slice_view_lef(settings)], design.dbu)
+        cases = eco_cases(args.eco_def, out, library, design)
+        (out / "cases.txt").write_text("".join(f"{line}\n" for line in cases))
+        print(f"{len(cases)} bad cases in {out}/cases.txt")
+        return
 
     design = layout.read_def(args.slice_def)
     library = layout.read_lefs(lefs, design.dbu)
@@ -288,6 +322,8 @@ def main():
 
     cases.append(f"check_layout.py rockwood slice-view --def {args.top_def} "
                  f"--slice-lef tests/cases/port_slice_stub.lef")
+    # the base layout, whose port 5 is still on the north edge, taken for the ECO revision
+    cases.append(f"check_layout.py rockwood pins-east --revision eco --def {args.top_def}")
     for name in ("switch_one_stage", "switch_extra_stage"):
         cases.append(f"check_targets.py rockwood switch-latency --netlist tests/cases/{name}.v "
                      f"--slice-lef tests/cases/port_slice_stub.lef")
