@@ -4,17 +4,148 @@ Rockwood-XC integration notes
 ``rockwood`` is delivered as one hard block with six placed copies of the
 ``port_slice`` partition. These notes give what chip integration needs
 beyond the interface manual: the views, the pin plan, clocks and resets,
-test access and power.
+the port budgets, test access and power.
+
+Two revisions are delivered. The base revision is the routed top of the
+sign-off record. The ECO revision is a patch of a copy of the routed base
+that moves the PHY buses of port 5 to the east edge and widens the PHY
+budgets. Both hold the same slice.
 
 Views
 -----
 
-``make handoff`` builds, for each level and revision, the GDS, the LEF
-abstract, a Liberty view for each corner (slow, typical and fast), the
-final netlist, the extracted SPEF and the SDC of each mode, under
-``build/handoff/``. The slice's timing views are written from an SDC
-without driving cells, one corner a session, so that the fast view keeps
-the fast clock-to-output.
+``make handoff`` builds the views of every revision whose routed top
+exists into ``build/handoff/REVISION/`` (``base``, and ``eco`` once the
+ECO's database has been built). It reads only the routed databases and
+never rebuilds a level, so a missing input stops it with the make target
+that builds it. ``make handoff-base`` and ``make handoff-eco`` build one
+revision, and the second fails if the ECO has not been built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``gds/rockwood.gds``
+     - Top layout with the six slices' own layouts merged
+     - The top's stream step, checked for six full slice copies
+   * - ``lef/rockwood.lef``
+     - Abstract of the top
+     - The router's abstract writer, from the routed database
+   * - ``lib/rockwood_CORNER.lib``
+     - Timing model of the top at slow, typical and fast
+     - The timer's model writer, one corner a session, from the
+       functional hand-off SDC without its driving cells
+   * - ``lef/port_slice.lef``, ``lib/port_slice_CORNER.lib``
+     - Abstract and timing models of the slice
+     - The slice's abstract step (``make slice-abstract``)
+   * - ``netlist/rockwood.v``, ``netlist/port_slice.v``
+     - Routed netlists of each level, without taps and fill
+     - The finish step of each level
+   * - ``spef/rockwood_CORNER.spef``, ``spef/port_slice_CORNER.spef``
+     - Extracted parasitics of each level
+     - OpenRCX on the final DEF, as the sign-off extracts them
+   * - ``sdc/rockwood_MODE.sdc``
+     - Stand-alone constraints of the functional and the scan shift mode
+     - ``scripts/handoff_sdc.tcl`` from the working SDC
+   * - ``sdc/budgets_MODE.txt``
+     - Port budgets of the mode in ps and as a share of the period
+     - The same script
+   * - ``readback/summary.txt``
+     - Read-back of the hand-off SDC against the working SDC
+     - ``make handoff-readback``
+   * - ``records/``
+     - The ECO revision's sign-off report, which counts the changed cells,
+       and the clock arrival at every sink before and after the patch
+     - Copied from the ECO's build, where present
+   * - ``SHA256SUMS``
+     - Checksum of every file above
+     - ``make handoff``
+
+Each timing model is written in a session that loads its own corner
+alone. With several corners loaded, every model would take the slow
+clock-to-output. The SDC for the models has no ``set_driving_cell``,
+because the model writer would count the driver's delay into every arc.
+
+The ASAP7 kit has one set of extraction rules, so the three SPEF files of
+a level are the same extraction under three names. Via resistances are
+taken from the kit's RC settings, because its technology LEF gives the
+cuts none. The router's own extraction, which the flow's ``final.spef``
+holds, reads the base top's setup slack at SS about 11 ps longer than
+this one and the sign-off, and is not delivered.
+
+The register file macro (``fakeregfile_64x64``) has no layout in the kit.
+Its 48 instances stand in the GDS as empty cells of that name, to be
+replaced by the memory's own layout.
+
+Constraints
+-----------
+
+The working SDCs of the flow take their port budgets from a helper of the
+sign-off tools, which measures the mean clock arrival at the registers on
+the routed tree. The hand-off SDC stands alone. It is generated from the
+working SDC on the routed netlist and parasitics with all three corners
+loaded, and its first line names the generator and its source. Every
+expression is written as its value, in ps and fF. Each budget counts from
+the clock pin of one register, named by ``-reference_pin``, whose arrival
+lies nearest the mean of its clock's registers at every corner. The clocks
+are propagated.
+
+The mean is taken over the registers of the top's own logic. The slices'
+and the register files' clock pins are left out, since the LEF views mark
+them as macros. A timing session that reads the netlist without the LEF
+views counts the six slice clock pins as registers and picks another
+reference register, which moved the base's setup slack at SS by 0.34 ps.
+
+``make handoff-readback`` reads each hand-off SDC once at every corner in
+a plain OpenROAD timing session with the hand-off netlist, the LEF views,
+the slice's timing model and the hand-off SPEF, and reads the working SDC
+the same way in a session of its own. It fails on any warning in the
+hand-off session, and on any difference of more than 0.5 ps from the
+working SDC in the worst setup or hold slack of all paths, of the paths
+from inputs, of the paths to outputs, or through any one data port.
+``make handoff-readback-bad`` reads two broken copies of the base's
+functional SDC at SS and passes only if both fail: a misspelled port
+(``reg_akc``) fails on its warning and on the port left unconstrained, and
+a receive budget 20 ps longer fails on the slack of the 1,686 receive
+ports.
+
+Read-back of the base revision, worst slack of all paths in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Hand-off SDC
+     - Working SDC
+     - Sign-off, run 12
+   * - Setup at SS, functional
+     - +24.921
+     - +25.084
+     - +25.084
+   * - Hold at SS, functional
+     - +27.435
+     - +27.541
+     - +27.541
+   * - Hold at FF, functional
+     - +8.818
+     - +8.715
+     - +8.715
+   * - Setup at SS, scan shift
+     - +5,035.862
+     - +5,035.707
+     - +5,035.707
+
+The working SDC on the hand-off netlist and SPEF gives the sign-off's
+figures exactly. The hand-off SDC differs from it by 0.16 ps at most, at
+every corner and at each of the 3,511 data ports, because its reference
+register serves all three corners.
+
+On the ECO revision, whose wider PHY budgets leave less inside the block,
+the functional setup slack at SS reads +6.68 ps with the hand-off SDC and
++6.84 ps with the working SDC. Its hold and scan shift figures read as the
+base's, within the same 0.16 ps.
 
 Pin plan
 --------
@@ -29,11 +160,79 @@ row mirrored about the x axis, so both rows keep the same west-to-east
 order. The register port, both clocks, both resets and the test pins are on
 the west edge.
 
+The die is 684.072 x 427.95 um. Pin centres in the base revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - ``rx0_``, ``tx0_``, ``rx3_``, ``tx3_``
+     - south (port 0), north (port 3)
+     - M5
+     - x 1.980 to 104.604, 108.636 to 211.260
+     - 0.384
+   * - ``rx1_``, ``tx1_``, ``rx4_``, ``tx4_``
+     - south (port 1), north (port 4)
+     - M5
+     - x 224.892 to 327.516, 331.548 to 434.172
+     - 0.384
+   * - ``rx2_``, ``tx2_``, ``rx5_``, ``tx5_``
+     - south (port 2), north (port 5)
+     - M5
+     - x 447.804 to 550.428, 554.460 to 657.084
+     - 0.384
+   * - ``scan_out[0:25]``, ``scan_in[0:25]``
+     - west
+     - M4
+     - y 157.068 to 173.868, 174.540 to 191.340
+     - 0.672
+   * - ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``reg_rst_n``,
+       ``reg_clk``, ``reg_req``, ``reg_we``
+     - west
+     - M4
+     - y 192.012 to 196.716, in this order from south to north
+     - 0.672
+   * - ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - west
+     - M4
+     - y 197.388 to 207.468, 208.140 to 228.972, 229.644, 230.316 to
+       251.148
+     - 0.672
+
+On the west edge, bit 0 of each bus is its northmost pin.
+
 In the ECO revision the receive and transmit buses of port 5 move to the
-upper half of the east edge, in the same order from south to north. A
-north strip above the north row and an east strip beside slice 5, each
+upper half of the east edge. The base's west-to-east order runs there from
+north to south, so ``rx5_data[0]`` is the northmost pin and
+``tx5_boundary`` the southmost. The other pins keep their base positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - ``rx5_``
+     - east
+     - M4
+     - y 426.972 down to 373.212
+     - 0.192
+   * - ``tx5_``
+     - east
+     - M4
+     - y 373.020 down to 319.260
+     - 0.192
+
+A north strip above the north row and an east strip beside slice 5, each
 about 25 um wide, are kept free of top logic in the base revision for that
-route.
+route, and hold its port buffers in the ECO revision.
 
 Clocks and resets
 -----------------
@@ -55,13 +254,76 @@ Clocks and resets
      - register side of the register hub
 
 The clocks are asynchronous to each other. Each reset must be held for at
-least 128 ns with both clocks running; the interface manual gives what a
+least 128 ns with both clocks running. The interface manual gives what a
 reset of one domain alone does. In test mode (``test_mode`` high) the
 reset pins reach the flops directly.
+
+Both clocks carry 25 ps of setup and 8 ps of hold uncertainty, and every
+cell and net a 5% derate early and late. The resets are bounded to one
+period of the mode from their pins and have no hold check. Paths between
+the two clocks are bounded to one period of ``clk`` in the mode, with
+their clock latency ignored, and have no hold check either, because the register crossing
+holds its values stable for two cycles of the destination clock.
 
 A register access to a slice takes about 6 ``reg_clk`` cycles from the
 rising edge of ``reg_req`` to that of ``reg_ack``, and an access to the
 top's own registers about 5.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, from the reference register's
+clock arrival to an input pin, or from an output pin to the capture at the
+reference register's arrival. Every budget has a minimum of 0. Each input
+is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Base, functional
+     - ECO, functional
+     - Scan shift (both)
+   * - ``rx*`` (input)
+     - ``clk``
+     - 358.400 ps (42%)
+     - 443.733 ps (52%)
+     - 4,200 ps (42%)
+   * - ``tx*`` (output)
+     - ``clk``
+     - 358.400 ps (42%)
+     - 426.666 ps (50%)
+     - 4,200 ps (42%)
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (input)
+     - ``reg_clk``
+     - 1,800 ps (45%)
+     - 1,800 ps (45%)
+     - 4,500 ps (45%)
+   * - ``reg_ack``, ``reg_rdata`` (output)
+     - ``reg_clk``
+     - 1,800 ps (45%)
+     - 1,800 ps (45%)
+     - 4,500 ps (45%)
+   * - ``scan_en`` (input)
+     - ``clk``
+     - 170.667 ps (20%)
+     - 170.667 ps (20%)
+     - held high
+   * - ``scan_in[0:24]``, ``scan_out[0:24]``
+     - ``clk``
+     - 85.333 ps (10%)
+     - 85.333 ps (10%)
+     - 4,200 ps (42%)
+   * - ``scan_in[25]``, ``scan_out[25]``
+     - ``reg_clk``
+     - 400 ps (10%)
+     - 400 ps (10%)
+     - 4,500 ps (45%)
+
+``test_mode`` is held low in the functional mode and high in scan shift.
+In the functional mode the scan budgets only keep the long wires to the
+west edge buffered, since scan data moves in shift alone.
 
 Test
 ----
@@ -69,5 +331,68 @@ Test
 Every flop is a scan flop except the first stages of the synchronizers.
 There are 26 chains: chains 4p to 4p + 3 run through slice p, chain 24
 through the top's ``clk`` flops and chain 25 through its ``reg_clk`` flops.
-In shift both clocks run at 10 ns with ``scan_en`` high; ``scan_en`` is
+In shift both clocks run at 10 ns with ``scan_en`` high. ``scan_en`` is
 also the test enable of every clock gate.
+
+Power
+-----
+
+The core supply is 0.7 V on one domain (``VDD``, ``VSS``). The top's grid
+runs M1 and M2 rails under its rows, straps on M5 and M6 at a 10.8 um
+pitch over its own cells, and a mesh over the whole die: M7 at 5.4 um,
+and M8 and M9 at 10 um. M7 crosses each
+slice's M6 supply pins and joins them. The bumps land on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+     - Bumps
+   * - ``VDD``
+     - x = 22 + 50i (i = 0 to 13), y = 25 + 50j (j = 0 to 7)
+     - 112
+   * - ``VSS``
+     - x = 47 + 50i (i = 0 to 12), y = 50 + 50j (j = 0 to 7)
+     - 104
+
+Each bump has a 16 um pad centred between two M9 straps of its rail, 5 um
+to either side, and feeds each strap at three points 6 um apart. The
+power grid stage writes these points into ``power_sources.toml`` of the
+top's build, which the sign-off's IR drop analysis reads. With them the
+top's static drop was 0.77% on ``VDD`` and 0.70% on ``VSS`` (run 12),
+against 1.5%, and the slice's 0.42% and 0.40% from its own M6 pins (run
+13), against 0.5%.
+
+Estimates
+---------
+
+The register file macro has a typical timing view only. At the slow and
+fast corners its arcs are the typical ones derated by 10%, early and
+late, in every SDC, so each figure below that passes through a register
+file is an estimate:
+
+* slack of the slice's paths into and out of its register files at SS and
+  FF
+* hold into the register files at FF in flat timing, +13.6 ps (run 12)
+* power of each register file, counted at 1.5 mW, in the slice's 92.1 mW
+  at TT (run 13)
+
+Not signed off
+--------------
+
+The design is not signed off. The slice's sign-off (run 13) is open on its
+size, 82,538 cells against a limit of 56,000, and the top's (run 12) on
+its mutants, 24 of 30 caught against a bar of 26, and on its ``levels``
+check, which follows the slice's size. Design review R37, a client moved
+from the end of the round to its start that can underrun at the switch
+round, is open.
+
+The sign-off does not judge flat timing across the levels, the slice's
+timing models against its layout, or whether the two levels' budgets
+match. The project's own flat timing gave +5.9 ps setup at SS and +3.9 ps
+hold at FF on the base (run 12). The top's LEF and timing models in the
+hand-off are checked by no sign-off run, and the hand-off SDC only by the
+read-back above.
+
+No full sign-off of the ECO revision is recorded.
