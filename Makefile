@@ -19,16 +19,21 @@ FORCE:
 help:
 	@echo "slice:  make slice-synth | slice-floorplan | slice-pdn | slice-scan | slice-global-place | slice-place | slice-cts | slice-route | slice-finish | slice-gds | slice-abstract"
 	@echo "top:    make top-synth ... top-finish | top-gds"
+	@echo "eco:    make eco-patch | eco-route | eco-finish | eco-gds | eco-checks | eco-signoff (port 5 on the east edge)"
+	@echo "handoff: make handoff | handoff-base | handoff-eco | handoff-readback | handoff-readback-bad"
 	@echo "checks: make model-check | reset-state | flat-timing | scan-shift | scan-shift-bad | check-layout | check-targets | check-bad-cases | ci | signoff"
 
 include flow/port_slice.mk
 -include flow/rockwood.mk
 include flow/scan_shift.mk
+include eco/eco.mk
+-include flow/handoff.mk
 
 # reference model
 .PHONY: model-check
 model-check:
 	python3 model/test_model.py
+	python3 model/test_switch_review.py
 
 # continuous integration
 # the bench and its mutants on RTL, the slice flow through global placement with its gate,
@@ -126,20 +131,26 @@ doc/port_slice.png: $(SLICE_BUILD)/final.def flow/port_slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.35 \
 	  openroad -no_init -no_splash -exit flow/port_slice/picture.tcl > $(SLICE_BUILD)/logs/doc_picture.log 2>&1
 
-# every level from a clean build to GDS, the full sign-off of each and the own checks
-# the slice's run is done before the top's run reaches its levels check, which reads it
+# every level and the ECO revision from a clean build to GDS, the full sign-off of each and the own checks
+# The slice's run comes first: the top's runs read its verdict (levels) and its power, which the top's IR
+# drop check adds at each slice copy. The base top and the revision then run side by side, about 15 GB each.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS := 4
 
-.PHONY: signoff signoff-port_slice signoff-rockwood
+.PHONY: signoff signoff-port_slice signoff-rockwood signoff-rockwood_eco
 signoff:
 	$(MAKE) slice-finish slice-gds slice-abstract
-	$(MAKE) -j 2 signoff-port_slice signoff-rockwood
-	$(MAKE) flat-timing check-layout check-targets check-bad-cases reset-state scan-shift scan-shift-bad
+	$(MAKE) top-finish top-gds
+	$(MAKE) eco-finish eco-gds
+	$(MAKE) signoff-port_slice
+	$(MAKE) -j 2 signoff-rockwood signoff-rockwood_eco
+	$(MAKE) flat-timing check-layout check-targets check-bad-cases reset-state scan-shift scan-shift-bad eco-checks
 
 signoff-port_slice:
 	signoff run signoff/port_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-rockwood:
-	$(MAKE) top-finish top-gds
 	signoff run signoff/rockwood.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-rockwood_eco:
+	signoff run signoff/rockwood_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
