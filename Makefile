@@ -126,6 +126,12 @@ doc/layout.png: $(TOP_BUILD)/final.def flow/rockwood/picture.tcl
 	  PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=1.2 \
 	  openroad -no_init -no_splash -exit flow/rockwood/picture.tcl > $(TOP_BUILD)/logs/doc_picture.log 2>&1
 
+# the ECO revision's routed top, drawn as the base's
+doc/layout_eco.png: build/rockwood_eco/final.def flow/rockwood/picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	  PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=1.2 \
+	  openroad -no_init -no_splash -exit flow/rockwood/picture.tcl > build/rockwood_eco/logs/doc_picture.log 2>&1
+
 # the slice's routed layout for the documents, at 0.35 um a pixel
 doc/port_slice.png: $(SLICE_BUILD)/final.def flow/port_slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.35 \
