@@ -360,9 +360,13 @@ Each bump has a 16 um pad centred between two M9 straps of its rail, 5 um
 to either side, and feeds each strap at three points 6 um apart. The
 power grid stage writes these points into ``power_sources.toml`` of the
 top's build, which the sign-off's IR drop analysis reads. With them the
-top's static drop was 0.77% on ``VDD`` and 0.70% on ``VSS`` (run 12),
-against 1.5%, and the slice's 0.42% and 0.40% from its own M6 pins (run
-13), against 0.5%.
+slice's drop is 0.42% on ``VDD`` and 0.40% on ``VSS`` from its own M6
+pins (run 15), against 0.5%. The top's is 3.67% and 3.28% against 1.5%
+once each slice copy draws its own run's 92.1 mW (run 17, on the grid
+that both revisions share). The sign-off feeds each copy's current in at
+one node at its centre, and the top's M7, M8 and M9 mesh drops 25.7 mV to
+it. Earlier top runs read 0.77% and 0.70% because the slices then counted
+no power. This drop is not closed.
 
 Estimates
 ---------
@@ -381,18 +385,18 @@ file is an estimate:
 Not signed off
 --------------
 
-The design is not signed off. The slice's sign-off (run 13) is open on its
-size, 82,538 cells against a limit of 56,000, and the top's (run 12) on
-its mutants, 24 of 30 caught against a bar of 26, and on its ``levels``
-check, which follows the slice's size. Design review R37, a client moved
-from the end of the round to its start that can underrun at the switch
-round, is open.
+The design is not signed off. The slice signs off (run 15). The top's
+static IR drop with the slices at their own power is 3.67% against 1.5%
+at both revisions, and the ECO revision has no full sign-off run of its
+own: its checks were run in groups (run 17). Design review R42, a pause of
+a client's source soon after its vacant start that sends a round of error
+blocks, is open. A calendar switch is hitless only within the rules of
+the interface manual (calendar switch), which the slice does not check.
 
 The sign-off does not judge flat timing across the levels, the slice's
 timing models against its layout, or whether the two levels' budgets
 match. The project's own flat timing gave +5.9 ps setup at SS and +3.9 ps
-hold at FF on the base (run 12). The top's LEF and timing models in the
+hold at FF on the base and on the ECO revision (runs 16 and 17). The top's LEF and timing models in the
 hand-off are checked by no sign-off run, and the hand-off SDC only by the
 read-back above.
 
-No full sign-off of the ECO revision is recorded.

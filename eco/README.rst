@@ -156,11 +156,12 @@ the flow's report.
 Sign-off
 --------
 
-``signoff run signoff/rockwood_eco.toml -j 4`` was started four times on
-this layout or its first version and ended each time by the machine's
-out-of-memory killer, at most 50 minutes in, while other sign-off runs
-shared the machine. Its checks were therefore also run in groups with
-``--only``. The revision is **not signed off**.
+The revision's full run (``make eco-signoff``, about two hours) was ended
+by the machine's out-of-memory killer each time that it shared the
+machine with other top-level runs, so its checks were run in groups with
+``--only``, each with its own output folder (run 17). ``make signoff`` now
+runs it after the slice's run, beside the base top's only. The revision
+is **not signed off**.
 
 .. list-table::
    :header-rows: 1
@@ -173,19 +174,14 @@ shared the machine. Its checks were therefore also run in groups with
        coverage, gatesim, lvs
      - pass
    * - goals
-     - ``eco_top_cells_changed`` 1,070 of at most 1,500; the base's two
-       goals (throughput and die area) were not judged in that run
+     - ``eco_top_cells_changed`` 1,070 of at most 1,500
    * - ir
      - fail: 3.67% on VDD at ``u_slice_2`` and 3.28% on VSS at
-       ``u_slice_1``, against 1.5%
-   * - drc, mutants, levels, faults, record
-     - not completed
-
-The drop fails in the south row, far from the patch, because the check now
-counts each slice copy with the 92.1 mW of the slice's own sign-off run.
-The base revision's recorded run gave the slices no power and read 0.77%,
-so the base grid can be expected to fail the same way on a new run, which
-was not made here. The mutants and levels
-checks are expected to fail as the base's do (its pending rows name
-``rockwood`` only), and record has no row of ``rockwood_eco`` in
-``runs/signoff.csv``.
+       ``u_slice_1``, against 1.5%, the base grid's drop with each slice
+       copy at its own run's 92.1 mW (listed as ``rockwood_eco:ir``)
+   * - drc, levels
+     - ECO_FINAL_DRC
+   * - mutants, faults, record
+     - not run on the revision; its bench and RTL are the base's, whose
+       top run catches 30 of 30 and 20 of 20; record is listed as
+       ``rockwood_eco:record``
