@@ -180,7 +180,9 @@ is **not signed off**.
        ``u_slice_1``, against 1.5%, the base grid's drop with each slice
        copy at its own run's 92.1 mW (listed as ``rockwood_eco:ir``)
    * - drc, levels
-     - ECO_FINAL_DRC
+     - drc passes (594 of 2,967 windows), lvs passes; levels read this
+       build's stale slice report (OPEN, run 13), which ``make signoff``
+       replaces by the slice's own run first
    * - mutants, faults, record
      - not run on the revision; its bench and RTL are the base's, whose
        top run catches 30 of 30 and 20 of 20; record is listed as

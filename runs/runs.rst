@@ -149,3 +149,53 @@ Each run's record is in this folder under its number.
      - 0
      - 82,538 counted
      - 16,843
+   * - 14
+     - model
+     - move underrun at the design clock, swept over every phase; switch rules and their review
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 15
+     - both
+     - clean checkout to GDS (same DEFs); slice SIGNOFF PASS; top stopped (out of memory, then superseded)
+     - slice +1.7
+     - 0
+     - slice +1.7
+     -
+     - 0
+     - 82,538 counted
+     - 16,843
+   * - 16
+     - both
+     - clean checkout, release bars on each level; slice PASS, top 29 passed, IR 3.66% once the slice's run is read
+     - slice +1.7, top +25.1, flat +5.9
+     - 0
+     - slice +1.7, top +8.7, flat +3.9
+     -
+     - 0
+     - 82,538 / 29,571
+     - 16,843 / 3,707
+   * - 17
+     - rockwood (ECO)
+     - port 5 on the east edge at 52% and 50%, routed; checks in groups
+     - top +6.8 (sign-off), flat +5.9
+     - 0
+     - top +8.7, flat +3.9
+     -
+     - 0 (router)
+     - 30,360 placed (1,070 changed)
+     -
+   * - 18
+     - rockwood
+     - IR drop with the slices powered: 3.67%; M8 and M9 at 2 um every 5 um on a copy: 2.13%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
