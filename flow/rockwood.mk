@@ -22,7 +22,7 @@ TOP_SETTINGS = $(TOP_ENV) $(SLOW_LIBS) $(KIT_LEFS) $(PNR_RUN)
 TOP_SCRIPT_FILES = flow/common.tcl $(TOP_SCRIPTS)/views.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_FILES)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place top-route-trial \
-  top-cts top-global-route top-route top-finish top-gds top-clock-report top-picture top-early
+  top-cts top-global-route top-route top-finish top-gds top-clock-report top-picture top-early top-ir-estimate
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -80,6 +80,24 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def $(TOP_SCRIPTS)/picture.tcl
 	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # constraints and taps of the placed top, before routing
+# static drop of the grid stage's grid with each slice at its own power, both rails, in OpenROAD's
+# solver, whose model of a block's current the sign-off shares; the slice's power is its sign-off run's
+TOP_IR_RUN := openroad -no_init -no_splash -threads 2 -exit
+TOP_IR_SLICE_MW ?= 91.871
+top-ir-estimate: $(TOP_BUILD)/reports/ir_estimate.txt
+$(TOP_BUILD)/reports/ir_estimate.txt: $(TOP_BUILD)/pdn.def $(TOP_SCRIPTS)/ir_estimate.tcl $(TOP_SLICE_FILES)
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	for net in VDD VSS; do \
+	  TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) IR_FROM=$< IR_SOURCES=$(TOP_BUILD)/power_sources.toml IR_NET=$$net \
+	    IR_SLICE_MW=$(TOP_IR_SLICE_MW) IR_OUT=$(TOP_BUILD)/reports/ir_$$net \
+	    $(TOP_IR_RUN) $(TOP_SCRIPTS)/ir_estimate.tcl > $(TOP_BUILD)/logs/ir_$$net.log 2>&1 & \
+	done; wait
+	{ for net in VDD VSS; do \
+	    grep -q 'Percentage drop' $(TOP_BUILD)/logs/ir_$$net.log || { echo "no drop for $$net"; exit 1; }; \
+	    echo "$$net: $$(grep -h 'Worstcase IR drop\|Percentage drop' $(TOP_BUILD)/logs/ir_$$net.log | tr -s ' ' | paste -sd ';')"; \
+	    grep '^u_slice_[0-9],' $(TOP_BUILD)/reports/ir_$$net.voltage.csv; \
+	  done; } > $@.new && mv $@.new $@ && cat $@
+
 top-early: $(TOP_BUILD)/place.def
 	signoff run signoff/rockwood.toml --early $<
 
