@@ -339,34 +339,36 @@ Power
 
 The core supply is 0.7 V on one domain (``VDD``, ``VSS``). The top's grid
 runs M1 and M2 rails under its rows, straps on M5 and M6 at a 10.8 um
-pitch over its own cells, and a mesh over the whole die: M7 at 5.4 um,
-and M8 and M9 at 10 um. M7 crosses each
-slice's M6 supply pins and joins them. The bumps land on M9.
+pitch over its own cells, and a mesh over the whole die: M7 at 5.4 um
+outside the slices and 1.35 um over them (0.544 um straps), and M8 and M9
+at 6 um (1.9 um straps, 1.1 um apart). M7 crosses each slice's M6 supply
+pins and joins them to M8. The bumps land on M9.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Bump centres (um)
-     - Bumps
    * - ``VDD``
-     - x = 22 + 50i (i = 0 to 13), y = 25 + 50j (j = 0 to 7)
-     - 112
+     - x = 50.895 + 44.5824i, y = 17.285 + 50j, within the die
    * - ``VSS``
-     - x = 47 + 50i (i = 0 to 12), y = 50 + 50j (j = 0 to 7)
-     - 104
+     - x = 28.604 + 44.5824i, y = 42.285 + 50j, within the die
 
-Each bump has a 16 um pad centred between two M9 straps of its rail, 5 um
-to either side, and feeds each strap at three points 6 um apart. The
-power grid stage writes these points into ``power_sources.toml`` of the
-top's build, which the sign-off's IR drop analysis reads. With them the
-slice's drop is 0.42% on ``VDD`` and 0.40% on ``VSS`` from its own M6
-pins (run 15), against 0.5%. The top's is 3.67% and 3.28% against 1.5%
-once each slice copy draws its own run's 92.1 mW (run 17, on the grid
-that both revisions share). The sign-off feeds each copy's current in at
-one node at its centre, and the top's M7, M8 and M9 mesh drops 25.7 mV to
-it. Earlier top runs read 0.77% and 0.70% because the slices then counted
-no power. This drop is not closed.
+The pitch in x is a fifth of the slice column pitch, so that each slice's
+centre column lies midway between a VDD and a VSS bump column, and the
+lower slices' centre row midway between a VDD and a VSS row. Each bump has
+a 16 um pad, lies wholly on the die, and feeds each M9 strap of its rail
+under it at five points 3.5 um apart. The power grid stage computes the
+centres from the slices' places and writes the points into
+``power_sources.toml`` of the top's build, which the sign-off's IR drop
+analysis reads. The slice's drop is 0.42% on ``VDD`` and 0.40% on ``VSS``
+from its own M6 pins (run 15), against 0.5%. The sign-off feeds each slice
+copy's current in at the copy's centre column; on the grid of release 1.0
+the top's drop was 3.67% and 3.28% against 1.5% (run 17). The grid above
+was chosen at the power grid stage by an estimate that feeds the slices so
+(run 19: 1.06% and 1.32%), and the sign-off reads 1.07% and 1.31% on the
+rebuilt base (run 19, IR drop alone); the revision, on the same grid, has
+not been run.
 
 Estimates
 ---------

@@ -199,3 +199,13 @@ Each run's record is in this folder under its number.
      -
      -
      -
+   * - 19
+     - rockwood
+     - new top grid and bump plan; base and revision rebuilt to GDS; sign-off IR drop 1.07% and 1.31%
+     - top +39.5 (flow)
+     - 0
+     - top +10.4 (flow)
+     -
+     - 0 (router)
+     -
+     -
