@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 
 # mesh over the whole die
 # M7 crosses every slice strap at 2.7 um per rail outside the slices (the spine's M7 tracks stay free);
-# M8 and M9 carry the bumps' current at 3 um per rail, the widest straps that keep the deck's 1 um
+# M8 and M9 carry the bumps' current, a strap every 3 um (6 um a rail), the widest straps that keep the deck's 1 um
 # spacing between long M8 and M9 wires
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0
