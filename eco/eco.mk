@@ -142,4 +142,4 @@ eco-checks: eco-flat-timing eco-scan-shift eco-check-layout eco-bad-cases eco-cl
 
 # the revision's sign-off; the top's takes about two hours
 eco-signoff: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
-	signoff run signoff/rockwood_eco.toml -j 4 --out build/so_eco
+	signoff run signoff/rockwood_eco.toml -j 4

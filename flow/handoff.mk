@@ -29,12 +29,12 @@ HANDOFF_base_TARGETS := top-finish top-gds
 HANDOFF_eco_BUILD ?= build/rockwood_eco
 HANDOFF_eco_func_SDC ?= constraints/rockwood_eco_func.sdc
 HANDOFF_eco_shift_SDC ?= constraints/rockwood_eco_shift.sdc
-HANDOFF_eco_SIGNOFF ?= build/so_eco/report.json
+HANDOFF_eco_SIGNOFF ?= build/signoff/rockwood_eco/report.json rockwood_eco=runs/signoff.csv
 HANDOFF_eco_TARGETS := eco-finish eco-gds
 
 # the ECO's own records: its sign-off report, which counts the changed cells, and the clock arrivals at every
 # sink before and after the patch
-HANDOFF_eco_CELL_RECORD ?= build/so_eco/report.json
+HANDOFF_eco_CELL_RECORD ?= build/signoff/rockwood_eco/report.json
 HANDOFF_eco_CLOCK_RECORDS ?= $(HANDOFF_eco_BUILD)/clock/base_*.tsv $(HANDOFF_eco_BUILD)/clock/eco_*.tsv
 HANDOFF_eco_RECORDS = $(wildcard $(HANDOFF_eco_CELL_RECORD) $(HANDOFF_eco_CLOCK_RECORDS))
 

@@ -51,6 +51,8 @@ for source in arguments.signoff:
             if match:
                 side = "max" if match.group(1) == "setup" else "min"
                 figures[(match.group(2), match.group(3), side)] = 1000 * value
+    if not figures:
+        print(f"note: no sign-off slack read from {source}; that column stays empty for it")
     signoff.append((source, figures))
 
 failed = False
