@@ -46,11 +46,13 @@ revision, and the second fails if the ECO has not been built.
    * - ``spef/rockwood_CORNER.spef``, ``spef/port_slice_CORNER.spef``
      - Extracted parasitics of each level
      - OpenRCX on the final DEF, as the sign-off extracts them
-   * - ``sdc/rockwood_MODE.sdc``
-     - Stand-alone constraints of the functional and the scan shift mode
+   * - ``sdc/rockwood_MODE_CORNER.sdc``
+     - Stand-alone constraints of the functional and the scan shift mode,
+       one file for each corner
      - ``scripts/handoff_sdc.tcl`` from the working SDC
-   * - ``sdc/budgets_MODE.txt``
-     - Port budgets of the mode in ps and as a share of the period
+   * - ``sdc/budgets_MODE_CORNER.txt``
+     - Port budgets of the mode in ps and as a share of the period, and
+       the reference pin of each clock at the corner
      - The same script
    * - ``readback/summary.txt``
      - Read-back of the hand-off SDC against the working SDC
@@ -85,12 +87,18 @@ Constraints
 The working SDCs of the flow take their port budgets from a helper of the
 sign-off tools, which measures the mean clock arrival at the registers on
 the routed tree. The hand-off SDC stands alone. It is generated from the
-working SDC on the routed netlist and parasitics with all three corners
-loaded, and its first line names the generator and its source. Every
-expression is written as its value, in ps and fF. Each budget counts from
-the clock pin of one register, named by ``-reference_pin``, whose arrival
-lies nearest the mean of its clock's registers at every corner. The clocks
-are propagated.
+working SDC on the routed netlist and parasitics with one corner loaded,
+as the sign-off reads each corner, so each mode has one file for each
+corner; its first line names the generator, its source and the corner.
+Every expression is written as its value, in ps and fF. Each budget counts
+from the clock pin of one register, named by ``-reference_pin``, whose
+arrival lies nearest the mean of its clock's registers at that corner. The
+budgets themselves are the same at every corner; only the reference pin
+may differ. One file a mode with its pin chosen over all three corners
+read the rebuilt base's port slacks 2.24 ps away from the working SDC's at
+the slow corner (read-back of commit 25430ae), beyond the read-back's
+tolerance; one file a corner reads them 0.00 ps apart in both modes and at
+every corner, on both revisions. The clocks are propagated.
 
 The mean is taken over the registers of the top's own logic. The slices'
 and the register files' clock pins are left out, since the LEF views mark

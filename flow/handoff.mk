@@ -7,8 +7,10 @@ HANDOFF_MODES := func shift
 HANDOFF_RUN := openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_SDC_FILES := $(wildcard constraints/*.sdc)
 
-# The hand-off SDC counts its budgets from one reference pin chosen over all three corners, where sign-off
-# chooses one for each corner; on the base that moved the slack by 0.16 ps at most.
+# Sign-off picks each clock's reference pin (the register nearest the mean clock arrival) with one corner loaded,
+# so the hand-off SDC is written for each mode and corner with that corner alone. One file a mode, its pin chosen
+# over all three corners, read the rebuilt base's port slacks 2.24 ps away from the working SDC's at the slow
+# corner (read-back of commit 25430ae). The tolerance covers the rounding of the budgets.
 HANDOFF_SLACK_TOLERANCE_PS := 0.5
 
 # every session of the hand-off runs on one thread
@@ -58,22 +60,22 @@ $(HANDOFF)/work/port_slice.spef: $(handoff_slice)/final.def flow/handoff/extract
 	  || { tail -n 30 $(HANDOFF)/work/extract_port_slice.log; exit 1; }
 	mv $@.new $@
 
-# $(call handoff_mode,REVISION,MODE): the stand-alone SDC of a mode and its read-back at each corner, against the
+# $(call handoff_mode,REVISION,MODE): the stand-alone SDC of a mode at each corner and its read-back, against the
 # working SDC on the same netlist and wires
 define handoff_mode
-$(HANDOFF)/$1/sdc/rockwood_$2.sdc: $(HANDOFF_$1_$2_SDC) $(HANDOFF_SDC_FILES) $(HANDOFF)/$1/netlist/rockwood.v \
-  $(HANDOFF)/work/$1/rockwood.spef $(HANDOFF)/$1/lef/port_slice.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/lib/port_slice_$(corner).lib) scripts/handoff_sdc.tcl flow/common.tcl
+$(HANDOFF)/$1/sdc/rockwood_$2_%.sdc: $(HANDOFF_$1_$2_SDC) $(HANDOFF_SDC_FILES) $(HANDOFF)/$1/netlist/rockwood.v \
+  $(HANDOFF)/work/$1/rockwood.spef $(HANDOFF)/$1/lef/port_slice.lef $(HANDOFF)/$1/lib/port_slice_%.lib \
+  scripts/handoff_sdc.tcl flow/common.tcl
 	@mkdir -p $$(@D) $(HANDOFF)/work/$1
-	HANDOFF_TOP=rockwood HANDOFF_SDC_IN=$(HANDOFF_$1_$2_SDC) HANDOFF_SDC_OUT=$$@.new \
+	HANDOFF_TOP=rockwood HANDOFF_ROLE=$$* HANDOFF_SDC_IN=$(HANDOFF_$1_$2_SDC) HANDOFF_SDC_OUT=$$@.new \
 	  HANDOFF_NETLIST=$(HANDOFF)/$1/netlist/rockwood.v HANDOFF_SPEF=$(HANDOFF)/work/$1/rockwood.spef \
 	  HANDOFF_BLOCK_LEFS=$(HANDOFF)/$1/lef/port_slice.lef HANDOFF_BLOCK_LIBS=$(HANDOFF)/$1/lib/port_slice_ROLE.lib \
-	  $(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(HANDOFF)/work/$1/sdc_$2.log 2>&1 \
-	  || { tail -n 30 $(HANDOFF)/work/$1/sdc_$2.log; exit 1; }
-	grep -E '^(budget|reference pins)' $(HANDOFF)/work/$1/sdc_$2.log > $(HANDOFF)/$1/sdc/budgets_$2.txt
+	  $(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(HANDOFF)/work/$1/sdc_$2_$$*.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF)/work/$1/sdc_$2_$$*.log; exit 1; }
+	grep -E '^(budget|reference pins)' $(HANDOFF)/work/$1/sdc_$2_$$*.log > $(HANDOFF)/$1/sdc/budgets_$2_$$*.txt
 	mv $$@.new $$@
 
-$(HANDOFF)/$1/readback/handoff_$2_%.txt: $(HANDOFF)/$1/sdc/rockwood_$2.sdc $(HANDOFF)/$1/netlist/rockwood.v \
+$(HANDOFF)/$1/readback/handoff_$2_%.txt: $(HANDOFF)/$1/sdc/rockwood_$2_%.sdc $(HANDOFF)/$1/netlist/rockwood.v \
   $(HANDOFF)/$1/spef/rockwood_%.spef $(HANDOFF)/$1/lef/port_slice.lef $(HANDOFF)/$1/lib/port_slice_%.lib \
   scripts/handoff_readback.tcl
 	@mkdir -p $$(@D)
@@ -141,7 +143,7 @@ $(HANDOFF)/$1/lib/port_slice_%.lib: $(handoff_slice_views)/port_slice_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# the top's abstract and its timing views, one corner a session, from the functional hand-off SDC
+# the top's abstract and its timing views, one corner a session, from the functional hand-off SDC of that corner
 $(HANDOFF)/$1/lef/rockwood.lef: $(call handoff_top,$1)/final.odb flow/handoff/views.tcl
 	@mkdir -p $$(@D) $(HANDOFF)/work/$1
 	VIEW=lef VIEW_FROM=$$< VIEW_OUT=$$@.new $$(PNR_RUN) flow/handoff/views.tcl > $(HANDOFF)/work/$1/view_lef.log 2>&1 \
@@ -149,9 +151,9 @@ $(HANDOFF)/$1/lef/rockwood.lef: $(call handoff_top,$1)/final.odb flow/handoff/vi
 	mv $$@.new $$@
 
 $(HANDOFF)/$1/lib/rockwood_%.lib: $(call handoff_top,$1)/final.odb $(HANDOFF)/work/$1/rockwood.spef \
-  $(HANDOFF)/$1/sdc/rockwood_func.sdc $(HANDOFF)/$1/lib/port_slice_%.lib flow/handoff/views.tcl
+  $(HANDOFF)/$1/sdc/rockwood_func_%.sdc $(HANDOFF)/$1/lib/port_slice_%.lib flow/handoff/views.tcl
 	@mkdir -p $$(@D) $(HANDOFF)/work/$1
-	VIEW=$$* VIEW_FROM=$$< VIEW_SPEF=$(HANDOFF)/work/$1/rockwood.spef VIEW_SDC=$(HANDOFF)/$1/sdc/rockwood_func.sdc \
+	VIEW=$$* VIEW_FROM=$$< VIEW_SPEF=$(HANDOFF)/work/$1/rockwood.spef VIEW_SDC=$(HANDOFF)/$1/sdc/rockwood_func_$$*.sdc \
 	  VIEW_UNDRIVEN_SDC=$(HANDOFF)/work/$1/view_$$*.sdc VIEW_BLOCK_LIBS=$(HANDOFF)/$1/lib/port_slice_ROLE.lib \
 	  VIEW_CELL=rockwood VIEW_OUT=$$@.new $$(PNR_RUN) flow/handoff/views.tcl > $(HANDOFF)/work/$1/view_$$*.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF)/work/$1/view_$$*.log; exit 1; }
@@ -175,7 +177,7 @@ HANDOFF_$1_FILES = $(HANDOFF)/$1/gds/rockwood.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/lib/rockwood_$(corner).lib $(HANDOFF)/$1/lib/port_slice_$(corner).lib \
     $(HANDOFF)/$1/spef/rockwood_$(corner).spef $(HANDOFF)/$1/spef/port_slice_$(corner).spef) \
   $(HANDOFF)/$1/netlist/rockwood.v $(HANDOFF)/$1/netlist/port_slice.v \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$1/sdc/rockwood_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/sdc/rockwood_$(mode)_$(corner).sdc)) \
   $(HANDOFF)/$1/readback/summary.txt
 
 .PHONY: handoff-$1 handoff-readback-$1
@@ -211,7 +213,7 @@ HANDOFF_BAD_budget_FAIL := port slacks differ by more than the tolerance, the la
 
 handoff-readback-bad: $(HANDOFF_BAD)/port.compare $(HANDOFF_BAD)/budget.compare
 
-$(HANDOFF_BAD)/%.compare: $(HANDOFF)/base/sdc/rockwood_func.sdc $(HANDOFF)/base/readback/working_func_slow.txt \
+$(HANDOFF_BAD)/%.compare: $(HANDOFF)/base/sdc/rockwood_func_slow.sdc $(HANDOFF)/base/readback/working_func_slow.txt \
   $(HANDOFF)/base/netlist/rockwood.v $(HANDOFF)/base/spef/rockwood_slow.spef $(HANDOFF)/base/lef/port_slice.lef \
   $(HANDOFF)/base/lib/port_slice_slow.lib scripts/handoff_readback.tcl scripts/handoff_compare.py FORCE
 	@mkdir -p $(@D)
