@@ -49,7 +49,8 @@
       "+test=ppm",
       "+test=errors",
       "+test=resets +verilator+rand+reset+2",
-      "+test=registers"
+      "+test=registers",
+      "+test=counts"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0"

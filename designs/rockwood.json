@@ -63,7 +63,8 @@
       "+test=ppm",
       "+test=errors",
       "+test=resets +verilator+rand+reset+2",
-      "+test=registers"
+      "+test=registers",
+      "+test=counts"
     ],
     "timescale": "1ns/1ps"
   },

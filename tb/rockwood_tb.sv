@@ -1318,6 +1318,64 @@ module rockwood_tb;
     expect_read(slice_address(0, client_counter(3, DROPPED)), 0, 32'hFFFF_FFFF, "DROPPED after a write");
   endtask
 
+  // run 12: a switch that lowers a client's high mark, and a transmit count past two carries. Port 0's
+  // client 1 sends idles at its exact rate into one position a cycle, so its fill holds at the low
+  // mark plus one. Copy B keeps its positions with the high mark lowered from 45 to 19, still above
+  // that fill, and no idle may be deleted while the older positions of copy A drain. Port 1's
+  // client runs packets back to back into 30 slots of port 0 before the switch, and stops at it.
+  task automatic test_counts();
+    layout a;
+    layout b;
+    connection c;
+    stream idler;
+    stream feeder;
+    int round;
+    int count;
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 0, 0, 0};
+    c = a.add(0, 1, 15, -1, 0);
+    for (int cycle = 0; cycle < CYCLES; cycle++) c.positions.push_back(4 * cycle + cycle % 3);
+    c.low = 15;
+    c.high = 45;
+    c = a.add(1, 0, 30, 0, 3);
+    place_copy(0);
+    b = new;
+    b.line_mode = a.line_mode;
+    c = b.add(0, 1, 15, -1, 0);
+    c.positions = a.find(0, 1).positions;
+    c.low = 15;
+    c.high = 19;
+    env.copies[1] = b;
+    place_copy(1);
+
+    idler = env.streams[0 * CLIENTS + 1];
+    feeder = env.streams[1 * CLIENTS + 0];
+    feeder.min_length = 20;
+    feeder.max_length = 40;
+    feeder.max_gap = 1;
+    feeder.other_percent = 0;
+    bring_up();
+    idler.packets_on = 0;
+
+    // copy B is written while the feeder runs
+    write_tables(1, 6'b11_1110);
+    rounds(20);
+
+    // the feeder drains and stops before the switch takes its slots away
+    feeder.packets_on = 0;
+    for (int i = 0; i < 20 && (feeder.in_packet || feeder.expect_block.size() > 0); i++) rounds(1);
+    feeder.active = 0;
+    rounds(2);
+    if (env.tx_nonidle[0][3] < 1024)
+      fail($sformatf("port 0 client 3 transmitted %0d blocks, too few to carry out of the low bits twice", env.tx_nonidle[0][3]));
+    check_stream_counters(feeder.id);
+
+    calendar_switch(round);
+    wait_switch();
+    read_client_counter(0, 1, DELETED, count);
+    if (count != 0) fail($sformatf("port 0 client 1 deleted %0d idles below both high marks", count));
+  endtask
+
   // run 8: resets of the register crossing, without traffic
   task automatic test_resets();
     logic [31:0] value;
@@ -1626,6 +1684,7 @@ module rockwood_tb;
       "errors": test_errors();
       "resets": test_resets();
       "registers": test_registers();
+      "counts": test_counts();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("test %s: %0d cycles, %0d register accesses of which %0d table writes, longest %0d reg_clk cycles",
