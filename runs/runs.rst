@@ -209,3 +209,13 @@ Each run's record is in this folder under its number.
      - 0 (router)
      -
      -
+   * - 20
+     - both
+     - clean checkout of b581936 to GDS and sign-off: SIGNOFF PASS at port_slice and rockwood; own checks pass
+     - slice +1.7, top +24.3, flat +5.9
+     - 0
+     - slice +1.7, top +10.2, flat +6.9
+     -
+     - 0
+     - 82,538 / 11,263
+     - 16,843 / 3,777

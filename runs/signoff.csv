@@ -19,16 +19,16 @@ rockwood,bench_cycles,14540
 rockwood,bench_steady_end_ns,10079
 rockwood,bench_steady_start_ns,9874
 rockwood,bench_throughput_gbps,1800
-rockwood,cell_area_um2,3706.78
+rockwood,cell_area_um2,3777.36
 rockwood,core_area_um2,292749
 rockwood,die_area_um2,292749
 rockwood,excepted_endpoints,1134
 rockwood,exceptions,15
-rockwood,hold_slack_ns,0.008715
+rockwood,hold_slack_ns,0.010237
 rockwood,max_delays_ns,10.8533
 rockwood,period_ns,0.853333
-rockwood,power_mw,10.0435
-rockwood,setup_slack_ns,0.025084
+rockwood,power_mw,561.111
+rockwood,setup_slack_ns,0.024253
 rockwood,synth_cells,11266
 rockwood,timed_endpoints,30214
-rockwood,wire_length_um,935135
+rockwood,wire_length_um,932451
