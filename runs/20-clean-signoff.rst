@@ -38,8 +38,26 @@ The ECO revision's run was ended by the kernel's out-of-memory killer
 (17 GB) a few minutes in, beside the base's run and a simulator build
 of the testbench work below, with 47 GB on the machine. It was started
 again alone in the same clone on the same build (``make
-signoff-rockwood_eco SIGNOFF_FLAGS=--record``); its result follows in the
-next record of this run.
+signoff-rockwood_eco SIGNOFF_FLAGS=--record``). It misses the top's IR
+drop, which no earlier run of the revision on the new grid had read:
+
+::
+
+   OPEN  ir  0 of 2 items passed
+         fail drop/VDD: 1.6603 % (at most 1.5), 11.6 mV at eco_port5_repeater_83_123216 (577.746, 415.53)
+         fail drop/VSS: 1.7991 % (at most 1.5), 12.6 mV at eco_port5_repeater_82_123214 (577.53, 415.26)
+
+Every pin over 1.5% lies on one cell row of the north strip at y 415.5 um,
+x 568 to 601 um: 23 of port 5's repeaters on ``VDD`` and 49 on ``VSS``,
+abutting on one pair of rails, among the 508 repeaters that the patch
+adds (with 562 port buffers, 1,070 cells as in run 17). In the same box
+the base reads 1.44 mV at most. The grid itself is the base's; the
+current of a row of switching repeaters has one pair of M1 rails to reach
+its vias. Spreading the repeaters over more rows of the strip, or
+strapping that row, is the next attempt. The revision's other checks that
+had finished by this record all passed: timing (slack, corners, clocks,
+SDC against the revision's budgets), LVS, routing, equivalence, the frozen
+check, the bench and the gate-level runs.
 
 The project's own checks, in the same clone after the runs
 (``make flat-timing check-layout check-targets check-bad-cases reset-state
