@@ -111,3 +111,11 @@ entry is granted whenever any is eligible and all leave as late otherwise.
                                              simulation 32.79 s (beside other runs); lines and branches 100 %
 
 CI on f8598bf from a fresh clone with an empty home passed in 1,070 s.
+
+The slice's release bars on the bench of f8598bf (``signoff run
+signoff/port_slice.toml --release -j 4``, own output folder, working build
+with the same DEF): SIGNOFF PASS, 29 passed.
+
+At the time of this record the revision's run was still in its DRC check
+(its other checks: IR drop open as above, mutants, routing, gate-level
+runs and the rest passed), so its verdict and record rows are not here.
