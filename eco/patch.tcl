@@ -79,13 +79,25 @@ set repeat_length 120.0
 set buffer_x [expr {$die_width - 1.5}]
 set column_x [expr {$east_column + 12.5}]
 
-# a point on that route, s um from the port buffer towards the slice pin
-proc route_point {y slice_x s} {
-  set rise [expr {abs($::north_route - $y)}]
+# The routes along the north strip keep to route_bands bands, route_band_rows cell rows apart around its
+# middle, one pin to each band in turn. With every route on the middle row, the repeaters of up to 49 pins
+# abutted on one pair of rails at x 568 to 601 um, and the IR drop read 1.66% of VDD and 1.80% of VSS there,
+# against at most 1.44 mV in the base; eight bands three rows apart put an eighth of them on a pair of rails.
+set route_bands 8
+set route_band_rows 3
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+proc route_band {index} {
+  expr {$::north_route + (($index % $::route_bands) - ($::route_bands - 1) / 2.0) * $::route_band_rows * $::row_height}
+}
+
+# a point on that route, s um from the port buffer towards the slice pin, with its run along the north strip
+# at band_y
+proc route_point {y slice_x s band_y} {
+  set rise [expr {abs($band_y - $y)}]
   if {$s <= $rise} {
-    return [list $::column_x [expr {$y + ($::north_route > $y ? $s : -$s)}]]
+    return [list $::column_x [expr {$y + ($band_y > $y ? $s : -$s)}]]
   }
-  list [expr {max($slice_x, $::column_x - ($s - $rise))}] $::north_route
+  list [expr {max($slice_x, $::column_x - ($s - $rise))}] $band_y
 }
 
 set added {}
@@ -103,14 +115,15 @@ foreach bterm $terms {
 
   set box [[slice_pin_of $bterm] getBBox]
   set slice_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set length [expr {abs($north_route - $y) + $column_x - $slice_x}]
+  set band_y [route_band $index]
+  set length [expr {abs($band_y - $y) + $column_x - $slice_x}]
   set count [expr {max(0, int(ceil($length / $repeat_length)) - 1)}]
   for {set step 1} {$step <= $count} {incr step} {
     # each repeater goes on the long net that the last cell left, from the port buffer's side
     set last [get_full_name [lindex $added end]]
     set long_net [get_nets -of_objects [get_pins $last/[expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]]]
     set reach [expr {$length * $step / ($count + 1)}]
-    lappend added [insert_buffer -net $long_net -buffer_cell $buffer_cell -location [route_point $y $slice_x $reach] \
+    lappend added [insert_buffer -net $long_net -buffer_cell $buffer_cell -location [route_point $y $slice_x $reach $band_y] \
       -buffer_name eco_port5_repeater_${index}_$step -net_name eco_port5_long_${index}_$step]
     incr repeaters
   }
