@@ -139,7 +139,9 @@ doc/port_slice.png: $(SLICE_BUILD)/final.def flow/port_slice/picture.tcl
 
 # every level and the ECO revision from a clean build to GDS, the full sign-off of each and the own checks
 # The slice's run comes first: the top's runs read its verdict (levels) and its power, which the top's IR
-# drop check adds at each slice copy. The base top and the revision then run side by side, about 15 GB each.
+# drop check adds at each slice copy. The base top and the revision then run one after the other: side by
+# side, each took 15 to 17 GB with its tools in its first checks, and the kernel's out-of-memory killer
+# ended the revision's run twice on the 47 GB machine (runs 20 and 21).
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS := 4
 
@@ -149,7 +151,8 @@ signoff:
 	$(MAKE) top-finish top-gds
 	$(MAKE) eco-finish eco-gds
 	$(MAKE) signoff-port_slice
-	$(MAKE) -j 2 signoff-rockwood signoff-rockwood_eco
+	$(MAKE) signoff-rockwood
+	$(MAKE) signoff-rockwood_eco
 	$(MAKE) flat-timing check-layout check-targets check-bad-cases reset-state scan-shift scan-shift-bad eco-checks
 
 signoff-port_slice:
