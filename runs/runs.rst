@@ -219,3 +219,13 @@ Each run's record is in this folder under its number.
      - 0
      - 82,538 / 11,263
      - 16,843 / 3,777
+   * - 21
+     - all
+     - clean checkout (0c75eac, then 9f5d587 for the ECO patch) to GDS and sign-off: SIGNOFF PASS at port_slice, rockwood and rockwood_eco; own checks pass
+     - slice +1.7, top +24.3, ECO +13.1, flat +5.9
+     - 0
+     - slice +1.7, top +10.2, ECO +10.2, flat +6.9
+     -
+     - 0
+     - 82,538 / 11,263
+     - 16,843 / 3,777 (ECO 4,037)
