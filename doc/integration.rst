@@ -119,41 +119,55 @@ functional SDC at SS and passes only if both fail: a misspelled port
 a receive budget 20 ps longer fails on the slack of the 1,686 receive
 ports.
 
-Read-back of the base revision, worst slack of all paths in ps:
+Read-back of both revisions in run 21 (``make handoff`` in a clean
+checkout of 9f5d587), worst slack of all paths in ps; the hand-off SDC of
+each mode and corner against the working SDC on the same hand-off netlist
+and SPEF, and the sign-off's figure of run 21:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Hand-off SDC
-     - Working SDC
-     - Sign-off, run 12
+     - Base: hand-off
+     - Base: working
+     - Base: sign-off
+     - ECO: hand-off
+     - ECO: working
+     - ECO: sign-off
    * - Setup at SS, functional
-     - +24.921
-     - +25.084
-     - +25.084
+     - +24.25
+     - +24.25
+     - +24.3
+     - +13.10
+     - +13.10
+     - +13.1
    * - Hold at SS, functional
-     - +27.435
-     - +27.541
-     - +27.541
+     - +24.73
+     - +24.73
+     - +24.7
+     - +24.73
+     - +24.73
+     -
    * - Hold at FF, functional
-     - +8.818
-     - +8.715
-     - +8.715
+     - +10.24
+     - +10.24
+     - +10.2
+     - +10.24
+     - +10.24
+     - +10.2
    * - Setup at SS, scan shift
-     - +5,035.862
-     - +5,035.707
-     - +5,035.707
+     - +5,042.26
+     - +5,042.26
+     - +5,042.3
+     - +5,042.26
+     - +5,042.26
+     -
 
-The working SDC on the hand-off netlist and SPEF gives the sign-off's
-figures exactly. The hand-off SDC differs from it by 0.16 ps at most, at
-every corner and at each of the 3,511 data ports, because its reference
-register serves all three corners.
-
-On the ECO revision, whose wider PHY budgets leave less inside the block,
-the functional setup slack at SS reads +6.68 ps with the hand-off SDC and
-+6.84 ps with the working SDC. Its hold and scan shift figures read as the
-base's, within the same 0.16 ps.
+At every mode and corner, and at each of the 3,511 data ports, the
+hand-off SDC reads the working SDC's slack within 0.00 ps at both
+revisions. The ECO's hand-off ran before the revision's sign-off run had
+finished, so its summary has no sign-off column; the ECO's sign-off
+figures above are those of that run's report (setup at SS, hold at FF).
 
 Pin plan
 --------
