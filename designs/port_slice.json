@@ -45,6 +45,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resize",
+      "+test=pause",
       "+test=burst",
       "+test=ppm",
       "+test=errors",

@@ -58,6 +58,7 @@
       "+test=workload",
       "+test=resize",
       "+test=move",
+      "+test=pause",
       "+test=overflow",
       "+test=burst",
       "+test=ppm",

@@ -438,7 +438,7 @@ functions of the switch review's own script.
        that pauses for 15 cycles between packets after the request, or in
        cycle 0 or 1 of round R, underruns in 12 of 40 and 4 of 30 runs,
        since insertion is held until R and the new positions are read in
-       cycles 0 to 3.
+       cycles 0 to 3. With the adapter of R42 these are 6 of 40 and none.
      - Rule 3: no pause of the source from the request until the client's
        positions of round R have been read.
      - ``test_pause_after_request``, ``test_pause_rule``
@@ -470,15 +470,26 @@ functions of the switch review's own script.
        times share less the old owners' l times share stays within 16.
      - ``test_lane_swap_queue``
    * - R42
-     - moderate (open)
+     - moderate
      - With no switch at all, a client on 45..59 (marks 23 and 30) whose
-       source pauses 15 cycles between packets soon after its vacant start
-       sends 23 or 24 error blocks at 4 of 30 start phases. The fill runs
-       out just after the next packet's start block is written, and the
-       adapter restarts the client at its low mark as if vacant, so the
-       positions passed over are read empty inside the packet.
-     - None yet. A restart that finds the client's packet open would need
-       to resume at the read point rather than a low mark ahead, which
-       changes the specification and the frozen RTL. Listed as
-       ``pause-after-start`` in the pending list.
-     - ``test_pause_after_start`` (fails, listed)
+       source pauses between packets sends 23 to 25 error blocks
+       (``MAP_UNDERRUN``). The client is read 15 times in four cycles and
+       receives four blocks meanwhile, so a packet that starts a few
+       positions ahead of the read point runs out in those cycles, and the
+       adapter restarts the client at its low mark inside the packet, where
+       the positions passed over are read empty. A vacant start leaves the
+       fill at l + 1 only at its own phase, and a pause of 15 cycles, 15 or
+       20 cycles after it, fails at 4 of 30 start phases. In steady operation
+       insertion keeps the fill near l, and a pause of 22 cycles, which
+       takes two bursts of reads, fails at 13 of 15.
+     - A client that takes no block in a cycle outside a packet, with its
+       fill below the low mark where rule 4 would insert, is made vacant, so
+       that the packet after a pause starts at l + 1 as after a vacant
+       start. A rule on the marks cannot avoid this, because the fill passes
+       through every value during a pause and some length leaves it a few
+       positions ahead whatever the marks, and a rule on pause lengths would
+       exclude ordinary sources. The RTL adds one term to the fill loop's
+       vacancy. A pause in cycle 0 or 1 of round R (R39) ended the same way
+       and is whole as well.
+     - ``test_pause_after_start``: every start phase, pauses of 1 to 30
+       cycles from 0 to 120 cycles after the start

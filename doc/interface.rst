@@ -157,10 +157,17 @@ its positions on that lane last went empty stays in the queue. A client
 starts at its low mark with the positions before its first block empty, so
 that level is l while its fill stays at l or above. The marks must
 therefore keep the sum of (h - l) times the client's share of its positions
-on that lane within 16 over the lane's clients. A client whose source
-pauses between packets until its fill falls to f refills by insertion and
-adds (l - f) times its share in the same way. Blocks beyond either bound are dropped and counted, and the
-packet ends in error blocks.
+on that lane within 16 over the lane's clients. Blocks beyond this bound
+are dropped and counted, and the packet ends in error blocks.
+
+A source may pause between packets for any number of cycles, except where
+rule 3 of "Calendar switch" forbids it. A client that takes no block in a
+cycle outside a packet, with its fill below the low mark, is held at its
+low mark as a vacant client is, so that its next packet starts at l + 1 and
+the pause adds nothing to the bound above. The positions passed over are
+sent as idle. Only while insertion is held for a switch round can a client
+resume from a fill f below l. It then refills by insertion and adds (l - f)
+times its share to that bound in the same way.
 
 Calendar switch
 ~~~~~~~~~~~~~~~
@@ -458,7 +465,8 @@ Offsets inside a slice's 4 KB space:
 Counters are 32 bits and stop at ``0xFFFF_FFFF``. Writing any value clears a
 counter; events in the cycle of that write are not counted. ``RX_BLOCKS``
 counts valid blocks taken for the client, ``DELETED`` idle blocks deleted,
-``INSERTED`` positions left unwritten to insert an idle, ``DROPPED``
+``INSERTED`` positions left unwritten to insert an idle (not those passed
+over when a client starts at its low mark), ``DROPPED``
 blocks dropped by the adapter, ``TX_BLOCKS`` transmitted blocks other than
 idle in the client's slots, and ``TX_ERRORS`` error blocks and invalid
 sync headers among them.

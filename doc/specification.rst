@@ -199,6 +199,20 @@ block then goes to one bank, at twice that bank's share, for as long as
 the fill takes to reach l, and a bank whose lane is fully owned overflows
 its write queue.
 
+A client is made vacant at the end of a cycle in which it takes no block
+while its packet flag is clear and an idle block of its own would be
+inserted by rule 4, as when its source pauses between packets. The next
+block that the client keeps, often a start block, then takes the position l
+past the read point as at a vacant start. Its blocks still waiting nearer
+the read point are read first, and the positions between stay unwritten and
+are sent as idle. The reads of a client come in bursts (a client on
+positions 45 to 59 is read 15 times in four cycles and receives four blocks
+meanwhile), so a packet that starts from a fill of a few positions runs out
+within the round. The client would then be restarted at its low mark inside
+the packet, and the l positions passed over sent as error blocks (design
+review R42). Rule 4 cannot restore the fill in time, because the source may
+resume with a start block.
+
 The high mark is compared with the fill counted in positions of the copy
 of the client's next position. While a client's next position is already
 in round R or later but positions of earlier rounds are still unread,
@@ -285,10 +299,12 @@ reads, so the queue keeps the excess that it has received since the lane
 last had an empty position. A client's kept blocks follow its position
 list, except while it inserts, so its part of the excess on a lane is its
 share of the positions there times the rise of its fill above the level at
-which its positions on that lane last went empty. After a vacant start
-that level is the low mark. After a pause that leaves the fill at f, the
-refill by insertion counts from f. The bound that the marks must keep is
-in the interface manual (client port).
+which its positions on that lane last went empty. After a vacant start,
+and after a pause that leaves the fill below the low mark, that level is
+the low mark. A client whose source pauses while insertion is held for a
+switch can resume from a fill f below the low mark, and its refill by
+insertion then counts from f. The bound that the marks must keep is in the
+interface manual (client port).
 
 Resize
 ~~~~~~

@@ -73,7 +73,8 @@ $(eval $(call slice_stage,place,$(SLICE_BUILD)/global_place.odb,$(SLICE_BUILD)/p
 $(eval $(call slice_stage,cts,$(SLICE_BUILD)/place.odb,$(SLICE_BUILD)/cts.odb $(SLICE_BUILD)/cts.def))
 $(eval $(call slice_stage,global_route,$(SLICE_BUILD)/cts.odb,$(SLICE_BUILD)/global_route.odb))
 $(eval $(call slice_stage,route,$(SLICE_BUILD)/global_route.odb,$(SLICE_BUILD)/route.odb))
-$(eval $(call slice_stage,finish,$(SLICE_BUILD)/route.odb,$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def \
+$(eval $(call slice_stage,route_repair,$(SLICE_BUILD)/route.odb,$(SLICE_BUILD)/route_repair.odb))
+$(eval $(call slice_stage,finish,$(SLICE_BUILD)/route_repair.odb,$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def \
   $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef))
 
 # layout stream: the DEF with the kit's cell layouts; the register file has none and stays an empty cell

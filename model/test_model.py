@@ -784,7 +784,7 @@ def test_small_client_burst():
 # a client over its allowance at the edge of the four-round window
 
 WINDOW_TIMING = dict(horizon=6, map_staging_delay=5, window_from="horizon", map_late_by_word=True,
-                     map_queue_key_bits=7, marks_fill="split", vacant_start="low")
+                     map_queue_key_bits=7, marks_fill="split", vacant_start="low", pause_start="low")
 
 
 def run_window_edge(**settings):

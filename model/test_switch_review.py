@@ -7,6 +7,7 @@ import time
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from blocks import IDLE, classify
 from controller import CYCLES, CalendarController
 from options import Options
 from rockwood import Rockwood
@@ -27,10 +28,10 @@ LANE_0 = list(range(0, 60, 4))
 LANE_1 = list(range(1, 60, 4))
 
 
-def run_moves(copies, first, gaps, source_change="next", lengths=(30, 60), period=20, pause=None):
+def run_moves(copies, first, gaps, source_change="next", lengths=(30, 60), period=20, pause=None, **settings):
     # each later copy is written to the copy not in force and requested gaps[k] cycles after the previous
     # request, the first gap counted from the start of client 0's source
-    rockwood = Rockwood(Options(clients=4, **DESIGN))
+    rockwood = Rockwood(Options(clients=4, **dict(DESIGN, **settings)))
     source = rockwood.configure(0)
     destination = rockwood.configure(3)
 
@@ -182,7 +183,7 @@ def test_chain_of_moves():
 PAUSED = [(END, (23, 30)), (START, (23, 30))]
 
 
-def pause_failures(gap, anchor, offsets, starts, length=15):
+def pause_failures(gap, anchor, offsets, starts, length=15, **settings):
     found = []
     for offset in offsets:
         for first in starts:
@@ -190,7 +191,7 @@ def pause_failures(gap, anchor, offsets, starts, length=15):
             switch_round = request // CYCLES + LEAD
             begin = {"start": first, "request": request, "R": CYCLES * switch_round}[anchor] + offset
             rockwood, streams, sink, rounds = run_moves(PAUSED, first, (gap,), lengths=(6, 20), period=30,
-                                                        pause=(begin, begin + length))
+                                                        pause=(begin, begin + length), **settings)
             assert rounds == [switch_round]
             faults = move_faults(rockwood, streams, sink)
             if faults:
@@ -207,40 +208,104 @@ def test_pause_after_request():
 
 
 def test_pause_rule():
-    # positions 0 to 14 are read in cycles 0 to 3 of round R
-    early = pause_failures(30, "R", (0, 1), STARTS)
+    # positions 0 to 14 are read in cycles 0 to 3 of round R; a pause there ends as in design review R42,
+    # which the adapter that resumed where the pause left the fill shows
+    early = pause_failures(30, "R", (0, 1), STARTS, pause_start="fill")
+    held = pause_failures(30, "R", (0, 1), STARTS)
     late = pause_failures(30, "R", (4, 8, 15), STARTS)
     before = pause_failures(120, "start", (40, 60, 80), STARTS)
     assert early and counters(early) == ["MAP_UNDERRUN"], early[:2]
+    assert not held, f"a pause in cycle 0 or 1 of round R: {len(held)} of 30 fail {held[:2]}"
     assert not late and not before, (
         f"45-59 to 0-14 with low mark 23, a pause of 15 cycles: starting 4, 8 or 15 cycles into round R, "
         f"{len(late)} of 45 fail {late[:2]}; ending 25 to 65 cycles before the request, {len(before)} of 45 fail "
         f"{before[:2]}")
     return (f"45-59 to 0-14 with low mark 23, the source pausing 15 cycles between packets: starting in cycle 0 or 1 "
             f"of round R, before the new positions 0 to 14 are read, {len(early)} of 30 underrun "
-            f"({sorted({faults['slice 0 MAP_UNDERRUN'] for *_, faults in early})} error blocks); starting in cycle "
-            f"4, 8 or 15 of R, or ending 25 to 65 cycles before the request, whole at every start phase")
+            f"({sorted({faults['slice 0 MAP_UNDERRUN'] for *_, faults in early})} error blocks) when the client "
+            f"resumes where the pause left its fill, none when it is held at its low mark; starting in cycle 4, 8 or "
+            f"15 of R, or ending 25 to 65 cycles before the request, whole at every start phase")
 
 
-# a pause soon after a vacant start, with no switch
+# pauses between packets with no switch
+
+PAUSE_STARTS = range(60, 60 + CYCLES)
+PAUSE_OFFSETS = range(0, 121, 8)
+PAUSE_LENGTHS = range(1, 31)
+
+
+class SliceOutput:
+    # the blocks of each client as its slice presents them to the switch
+    def __init__(self, rockwood, port, clients):
+        self.rockwood = rockwood
+        self.piece = rockwood.slices[port]
+        self.flows = {client: [] for client in clients}
+
+    def run(self, source, until):
+        controller = self.rockwood.controller
+        while self.rockwood.cycle < until:
+            cycle = self.rockwood.cycle
+            self.rockwood.step({self.piece.port: source.cycle(cycle)})
+            state = controller.view(cycle)
+            owners = self.piece.tables.swmap[controller.select_copy(state, state.round)]
+            for lane, block in enumerate(self.piece.switch_out):
+                owner = owners[4 * state.phase + lane]
+                if owner is not None and classify(block) != IDLE:
+                    self.flows[owner].append(block)
+
+
+def pause_faults(first, offset, length, **settings):
+    # client 0 starts vacant in cycle first and pauses for length cycles from the first cycle between packets
+    # at or after first + offset
+    rockwood = Rockwood(Options(clients=4, **dict(DESIGN, **settings)))
+    rockwood.configure(0).provision(0, {0: END, 1: NEIGHBOUR}, {0: (23, 30), 1: (10, 20)})
+    streams = {0: ClientStream(200, 3, 30, (6, 20), start=first - 30), 1: ClientStream(201, 53, 40)}
+    source = ClientPortSource(streams, {0: 0, 1: len(NEIGHBOUR)})
+    output = SliceOutput(rockwood, 0, streams)
+    output.run(source, first)
+
+    source.rates[0] = len(END)
+    output.run(source, first + offset)
+    while streams[0].packet:
+        output.run(source, rockwood.cycle + 1)
+    source.rates[0] = 0
+    output.run(source, rockwood.cycle + length)
+    source.rates[0] = len(END)
+
+    # the packets after the pause, then longer than the four rounds that a client's store reaches
+    output.run(source, rockwood.cycle + 60)
+    quiet(streams)()
+    output.run(source, rockwood.cycle + 80)
+    return move_faults(rockwood, streams, output)
+
 
 def test_pause_after_start():
-    # the adapter takes a client whose fill runs out inside a packet for a vacant one and restarts it at its
-    # low mark, so the positions passed over are read empty within the packet
     found = []
-    for offset in (15, 20):
-        for first in STARTS:
-            rockwood, streams, sink, _ = run_moves([(END, (23, 30))], first, (), lengths=(6, 20), period=30,
-                                                   pause=(first + offset, first + offset + 15))
-            faults = move_faults(rockwood, streams, sink)
-            if faults:
-                found.append((offset, first % CYCLES, faults))
-    errors = sorted({faults.get("slice 0 MAP_UNDERRUN", 0) for *_, faults in found})
-    assert not found, (f"client on 45-59 with marks 23 and 30 and no switch, its source pausing 15 cycles between "
-                       f"packets 15 or 20 cycles after its vacant start: {len(found)} of 30 runs send {errors} error "
-                       f"blocks (MAP_UNDERRUN), first {found[0]}")
-    return ("client on 45-59 with marks 23 and 30 and no switch, a pause of 15 cycles 15 or 20 cycles after its "
-            "vacant start: whole at every start phase")
+    for first in PAUSE_STARTS:
+        for offset in PAUSE_OFFSETS:
+            for length in PAUSE_LENGTHS:
+                faults = pause_faults(first, offset, length)
+                if faults:
+                    found.append((first % CYCLES, offset, length, faults))
+    runs = len(PAUSE_STARTS) * len(PAUSE_OFFSETS) * len(PAUSE_LENGTHS)
+    assert not found, (f"client on 45-59 with marks 23 and 30 and no switch, pausing between packets: {len(found)} of "
+                       f"{runs} runs fail, first (phase, offset, length) {found[:3]}")
+
+    # resumed where the pause left the fill, a packet that starts a few positions ahead of the read point runs
+    # out in the client's four read cycles, and the client restarts at its low mark inside the packet
+    before = {}
+    for offset, length in ((15, 15), (20, 15), (112, 22)):
+        before[offset, length] = [pause_faults(first, offset, length, pause_start="fill") for first in PAUSE_STARTS]
+    failing = {key: sum(1 for faults in runs if faults) for key, runs in before.items()}
+    kinds = {name for runs in before.values() for faults in runs for name in faults if name.startswith("slice")}
+    errors = sorted({faults["slice 0 MAP_UNDERRUN"] for runs in before.values() for faults in runs if faults})
+    assert all(failing.values()) and kinds == {"slice 0 MAP_UNDERRUN"}, (failing, kinds)
+    shown = ", ".join(f"{length} cycles from {offset} after the start: {count} of {CYCLES}"
+                      for (offset, length), count in failing.items())
+    return (f"client on 45-59 with marks 23 and 30 and no switch, started vacant at every phase, pausing 1 to 30 "
+            f"cycles between packets from {PAUSE_OFFSETS[0]} to {PAUSE_OFFSETS[-1]} cycles after the start (every "
+            f"{PAUSE_OFFSETS.step}): {runs} runs whole; resumed where the fill had fallen to, pauses of {shown} send "
+            f"{errors[0]} to {errors[-1]} error blocks (MAP_UNDERRUN)")
 
 
 # shrinks and the time at which the source slows down (rules 1, 2 and 4)
@@ -434,7 +499,7 @@ CASES = [
     ("move-chain", "two moves in a chain", test_chain_of_moves),
     ("pause-after-request", "a pause between packets after the request", test_pause_after_request),
     ("pause-rule", "a pause around round R", test_pause_rule),
-    ("pause-after-start", "a pause soon after a vacant start", test_pause_after_start),
+    ("pause-after-start", "pauses between packets after a vacant start", test_pause_after_start),
     ("shrink-one-switch", "shrink from 15 to 5 in one switch", test_shrink_in_one_switch),
     ("shrink-back-to-back", "shrinks of a source without idle blocks", test_shrink_back_to_back),
     ("shrink-with-idles", "shrinks of a source with idle blocks", test_shrink_with_idles),

@@ -501,6 +501,7 @@ module client_adapter
       .rst(clear),
       .present(decide_owned[c]),
       .idle_outside(decide_idle[c]),
+      .packet(packet[c]),
       .reads(reads_0[c]),
       .start_empty(empty_0[c]),
       .far_mark(far_mark_1[c]),

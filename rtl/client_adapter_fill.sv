@@ -3,6 +3,7 @@ module client_adapter_fill (
   input  logic            rst,
   input  logic [3:0]      present,
   input  logic [3:0]      idle_outside,
+  input  logic            packet,
   input  logic [2:0]      reads,
   input  logic            start_empty,
   input  logic [8:0]      far_mark,
@@ -29,6 +30,11 @@ module client_adapter_fill (
   // starts it that many positions past the read point, with the positions before it empty on each
   // of its lanes. Filling from empty by insertion would write only every other list entry, and a
   // list that alternates two lanes would then load one bank at twice its share.
+  //
+  // A client whose source pauses between packets becomes vacant once its fill is below the low mark
+  // where an idle would be inserted. Its next packet then starts at the low mark too, past the blocks
+  // still waiting to be read. From a fill of a few positions it would run out within the client's
+  // reads of one round.
   logic       vacant;
   logic [7:0] far;
   logic [6:0] above;
@@ -128,6 +134,7 @@ module client_adapter_fill (
   logic [15:0]     below_reach;
   logic [8:0][7:0] level_after;
   logic [8:0]      vacant_after;
+  logic            paused;
   logic [8:0][7:0] far_after;
   logic [8:0][6:0] above_after;
   logic [8:0][6:0] below_after;
@@ -149,12 +156,13 @@ module client_adapter_fill (
     older_start = reach(start_mark, older_mark);
     above_start = reach(start_mark, delete_new_mark) | (reach(start_mark, delete_mark) & ~older_start);
     below_start = ~reach(start_mark, insert_mark) & ~(split ? older_start : 16'd0);
+    paused = !(|present) && !packet && below_reach[0];
     for (int b = 0; b < 9; b++) begin
       logic [4:0] step;
       logic [7:0] sum;
       step = 5'(b) - {2'b00, reads};
       sum = fill + {{3{step[4]}}, step};
-      vacant_after[b] = rst || (vacant && (b == 0)) || (({1'b0, fill} + 9'(b)) <= {6'd0, reads});
+      vacant_after[b] = rst || ((vacant || paused) && (b == 0)) || (({1'b0, fill} + 9'(b)) <= {6'd0, reads});
       level_after[b] = vacant_after[b] ? start_level : sum;
       far_after[b] = vacant_after[b] ? far_start[7:0] : far_reach[b +: 8];
       above_after[b] = vacant_after[b] ? above_start[6:0] : above_reach[b +: 7];

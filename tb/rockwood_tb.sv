@@ -895,6 +895,239 @@ module rockwood_tb;
       fail($sformatf("ports 4 and 5 inserted %0d and %0d idles on the same refill", inserted[0], inserted[1]));
   endtask
 
+  // run 13: a source that pauses between packets. A client on positions 45..59 is read 15 times in
+  // four cycles, so a packet that starts a few positions ahead of the read point runs out inside
+  // that burst unless the pause has left the client vacant. Ports 0 and 1 each restart such a client
+  // from vacant at every phase of the round, and it pauses twice, soon after the start and once the
+  // fill has settled, for 1 to 30 cycles. A client of three slots on each port pauses alike.
+  task automatic test_pause();
+    localparam int PAUSE_PORTS = 2;
+    localparam int GROUPS = 15;
+    // cycles from the last resume to the stop, and from the stop to the next start, in which even a
+    // full store of three rounds drains to vacant
+    localparam int AFTER = 32;
+    localparam int VACANT = 60;
+    layout a;
+    connection c;
+    int wide[PAUSE_PORTS];
+    int narrow[PAUSE_PORTS];
+    int stage[PAUSE_PORTS];
+    int step[PAUSE_PORTS];
+    longint start[PAUSE_PORTS];
+    longint at[PAUSE_PORTS];
+    longint stop[PAUSE_PORTS];
+    longint narrow_resume[PAUSE_PORTS];
+    int offsets[PAUSE_PORTS][2];
+    int lengths[PAUSE_PORTS][2];
+    int errors_at[PAUSE_PORTS];
+    int narrow_at[PAUSE_PORTS];
+    int current[PAUSE_PORTS];
+    int last_trial[PAUSE_PORTS];
+    int trial_port[$];
+    int trial_phase[$];
+    int trial_offsets[$];
+    int trial_lengths[$];
+    int trial_errors[$];
+    int trial_narrow[$];
+    int failing;
+    int error_blocks;
+    int narrow_errors;
+    int underruns;
+    int value;
+    longint base;
+    longint latest;
+    bit busy;
+
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 0, 0, 0};
+    for (int p = 0; p < PAUSE_PORTS; p++) begin
+      c = a.add(p, 0, 15, 1 - p, 0);
+      fill_list(c.positions, 45, 1, 15);
+      c.dst_slots = c.positions;
+      c.low = 23;
+      c.high = 30;
+      c = a.add(p, 1, 3, 1 - p, 1);
+      fill_list(c.positions, 42, 1, 3);
+      c.dst_slots = c.positions;
+      wide[p] = p * CLIENTS;
+      narrow[p] = p * CLIENTS + 1;
+      env.streams[wide[p]].lossy = 1;
+      env.streams[narrow[p]].lossy = 1;
+      last_trial[p] = -1;
+    end
+    bring_up();
+    for (int p = 0; p < PAUSE_PORTS; p++) begin
+      env.streams[wide[p]].pause();
+      env.streams[narrow[p]].pause();
+    end
+    align_global();
+    rounds(3);
+
+    // Port 0 pauses for 15 cycles at 15 or 20 cycles after the start and for 22 at 110, where a
+    // client that is not made vacant by the pause runs dry. Port 1 sweeps the lengths from 1 to 30
+    // and the second offset from 80 to 108.
+    for (int g = 0; g < GROUPS; g++) begin
+      // the test acts at the falling edge, between the edges at which the bench drives the sources
+      @(negedge clk);
+      base = env.align_cycle + CYCLES * ((env.cycle + 2 - env.align_cycle) / CYCLES + 1);
+      for (int p = 0; p < PAUSE_PORTS; p++) begin
+        int phase;
+        if (p == 0) begin
+          phase = g;
+          offsets[p] = '{(g % 2 == 0) ? 15 : 20, 110};
+          lengths[p] = '{15, 22};
+        end else begin
+          phase = (7 * g + 4) % CYCLES;
+          offsets[p] = '{(g % 2 == 1) ? 15 : 20, 80 + 2 * g};
+          lengths[p] = '{1 + 2 * g, 30 - 2 * g};
+        end
+        start[p] = base + phase;
+        env.streams[wide[p]].resume_cycle = start[p];
+        env.streams[wide[p]].gap_left = 0;
+        env.streams[narrow[p]].resume_cycle = start[p];
+        env.streams[narrow[p]].gap_left = 0;
+        narrow_resume[p] = -1;
+        stage[p] = 0;
+        step[p] = 0;
+        at[p] = start[p] + offsets[p][0] - 1;
+        current[p] = trial_port.size();
+        trial_port.push_back(p);
+        trial_phase.push_back(phase);
+        trial_offsets.push_back(offsets[p][0]);
+        trial_offsets.push_back(offsets[p][1]);
+        trial_lengths.push_back(lengths[p][0]);
+        trial_lengths.push_back(lengths[p][1]);
+        trial_errors.push_back(0);
+        trial_narrow.push_back(0);
+      end
+
+      busy = 1;
+      while (busy) begin
+        @(negedge clk);
+        busy = 0;
+        for (int p = 0; p < PAUSE_PORTS; p++) begin
+          stream s;
+          stream n;
+          s = env.streams[wide[p]];
+          n = env.streams[narrow[p]];
+          // A resume clears the source's credit, so the narrow client resumes only after its terminate.
+          // Inside a packet that would hold it below its rate and underrun it.
+          if (narrow_resume[p] >= 0 && env.cycle + 1 >= narrow_resume[p] && !n.in_packet) begin
+            n.gap_left = 0;
+            n.resume_cycle = env.cycle + 1;
+            narrow_resume[p] = -1;
+          end
+          if (stage[p] == 0 && env.cycle == at[p]) begin
+            // the errors of the last trial have all arrived by the first pause of the next
+            if (step[p] == 0) begin
+              if (last_trial[p] >= 0) begin
+                trial_errors[last_trial[p]] = s.received_errors - errors_at[p];
+                trial_narrow[last_trial[p]] = n.received_errors - narrow_at[p];
+              end
+              errors_at[p] = s.received_errors;
+              narrow_at[p] = n.received_errors;
+              last_trial[p] = current[p];
+            end
+            // an open packet ends with its terminate in the next cycle, and the pause starts after it
+            at[p] = env.cycle + (s.in_packet ? 2 : 1) + lengths[p][step[p]];
+            s.pause();
+            n.pause();
+            s.resume_cycle = at[p];
+            narrow_resume[p] = at[p];
+            at[p]--;
+            stage[p] = 1;
+          end else if (stage[p] == 1 && env.cycle == at[p]) begin
+            // every pause ends with a start, since no idle then raises the fill
+            s.gap_left = 0;
+            s.next_length = 30;
+            step[p]++;
+            if (step[p] < 2) begin
+              at[p] = start[p] + offsets[p][1] - 1;
+              stage[p] = 0;
+              if (at[p] <= env.cycle) fail($sformatf("port %0d: the second pause overlaps the first", p));
+            end else begin
+              at[p] = env.cycle + AFTER;
+              stage[p] = 2;
+            end
+          end else if (stage[p] == 2 && env.cycle == at[p]) begin
+            if (s.next_length >= 0) fail($sformatf("port %0d: the packet after the pause never started", p));
+            s.pause();
+            n.pause();
+            narrow_resume[p] = -1;
+            stop[p] = env.cycle;
+            stage[p] = 3;
+          end
+          if (stage[p] < 3) busy = 1;
+        end
+      end
+      latest = stop[0];
+      for (int p = 1; p < PAUSE_PORTS; p++) if (stop[p] > latest) latest = stop[p];
+      while (env.cycle < latest + VACANT) @(posedge clk);
+    end
+
+    // lossy streams count as drained at once, so wait for their blocks in flight
+    for (int k = 0; k < 20; k++) begin
+      bit empty;
+      empty = 1;
+      for (int p = 0; p < PAUSE_PORTS; p++)
+        if (env.streams[wide[p]].expect_block.size() > 0 || env.streams[narrow[p]].expect_block.size() > 0) empty = 0;
+      if (empty) break;
+      rounds(1);
+    end
+    for (int p = 0; p < PAUSE_PORTS; p++) begin
+      trial_errors[last_trial[p]] = env.streams[wide[p]].received_errors - errors_at[p];
+      trial_narrow[last_trial[p]] = env.streams[narrow[p]].received_errors - narrow_at[p];
+    end
+    drain(20);
+
+    failing = 0;
+    error_blocks = 0;
+    foreach (trial_port[i]) begin
+      if (trial_errors[i] != 0 || trial_narrow[i] != 0) begin
+        failing++;
+        $display("pause %0d: port %0d started at phase %2d, paused %2d cycles at %0d and %2d at %0d, %0d and %0d error blocks",
+                 i / PAUSE_PORTS, trial_port[i], trial_phase[i], trial_lengths[2 * i], trial_offsets[2 * i],
+                 trial_lengths[2 * i + 1], trial_offsets[2 * i + 1], trial_errors[i], trial_narrow[i]);
+      end
+      error_blocks += trial_errors[i];
+    end
+    narrow_errors = 0;
+    underruns = 0;
+    for (int p = 0; p < PAUSE_PORTS; p++) begin
+      narrow_errors += env.streams[narrow[p]].received_errors;
+      reg_read(slice_address(p, MAP_UNDERRUN), value);
+      underruns += value;
+    end
+    $display("pause: %0d trials of two pauses on %0d ports, %0d with error blocks, %0d error blocks from the clients of 15 slots and %0d from those of three, MAP_UNDERRUN %0d",
+             trial_port.size(), PAUSE_PORTS, failing, error_blocks, narrow_errors, underruns);
+    if (failing != 0) fail($sformatf("%0d of %0d trials sent error blocks after a pause", failing, trial_port.size()));
+    if (underruns != 0) fail($sformatf("MAP_UNDERRUN %0d over the pausing ports", underruns));
+
+    for (int p = 0; p < PAUSE_PORTS; p++) begin
+      int ids[2];
+      ids = '{wide[p], narrow[p]};
+      foreach (ids[k]) begin
+        stream s;
+        int dst;
+        int tag;
+        s = env.streams[ids[k]];
+        dst = env.copies[0].dst_port_of[s.id];
+        tag = env.copies[0].dst_tag_of[s.id];
+        if (k == 1 && s.received_errors != 0)
+          fail($sformatf("port %0d client %0d: %0d error blocks", s.src_port, s.client, s.received_errors));
+        if (s.lost != 0) fail($sformatf("port %0d client %0d: %0d blocks lost", s.src_port, s.client, s.lost));
+        if (s.idles_in_packet != 0)
+          fail($sformatf("port %0d client %0d: %0d idles inside packets", s.src_port, s.client, s.idles_in_packet));
+        if (env.tx_error_blocks[dst][tag] != 0)
+          fail($sformatf("port %0d client %0d: %0d error blocks counted at port %0d", s.src_port, s.client,
+                         env.tx_error_blocks[dst][tag], dst));
+        s.lossy = 0;
+        check_stream_counters(s.id);
+      end
+      expect_read(slice_address(p, MAP_LATE), 0, 32'hFFFF_FFFF, $sformatf("port %0d MAP_LATE", p));
+    end
+  endtask
+
   // run 11: bursts past the 16 entries of a write queue. Clients that own a whole lane fill banks 0
   // and 3 of port 0 and bank 1 of port 3 with packets back to back, so every entry that finds its
   // queue full holds a start, data or terminate block. Each loss counts once in MAP_LATE, an open
@@ -1678,6 +1911,7 @@ module rockwood_tb;
       "workload": test_workload();
       "resize": test_resize();
       "move": test_move();
+      "pause": test_pause();
       "overflow": test_overflow();
       "burst": test_burst();
       "ppm": test_ppm();

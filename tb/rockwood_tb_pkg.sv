@@ -399,6 +399,7 @@ package rockwood_tb_pkg;
     int drops;
     int lost;
     int underruns;
+    int idles_in_packet;
 
     function new(int id, bit [63:0] seed);
       this.id = id;
@@ -447,6 +448,7 @@ package rockwood_tb_pkg;
       drops = 0;
       lost = 0;
       underruns = 0;
+      idles_in_packet = 0;
     endfunction
 
     function void pause();
@@ -542,7 +544,10 @@ package rockwood_tb_pkg;
       kind_t dk;
       dk = kind_of(d);
       if (d === IDLE_BLOCK) begin
-        if (!lossy && dest_packet) return "idle inside a packet";
+        if (dest_packet) begin
+          if (!lossy) return "idle inside a packet";
+          idles_in_packet++;
+        end
         return "";
       end
       received++;

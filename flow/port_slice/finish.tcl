@@ -3,7 +3,7 @@ set build $::env(SLICE_BUILD)
 set reports $build/reports
 
 read_views {slow fast}
-read_db $build/route.odb
+read_db $build/route_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_parasitics
