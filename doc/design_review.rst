@@ -472,13 +472,89 @@ functions of the switch review's own script.
    * - R42
      - moderate (open)
      - With no switch at all, a client on 45..59 (marks 23 and 30) whose
-       source pauses 15 cycles between packets soon after its vacant start
-       sends 23 or 24 error blocks at 4 of 30 start phases. The fill runs
-       out just after the next packet's start block is written, and the
-       adapter restarts the client at its low mark as if vacant, so the
-       positions passed over are read empty inside the packet.
-     - None yet. A restart that finds the client's packet open would need
-       to resume at the read point rather than a low mark ahead, which
-       changes the specification and the frozen RTL. Listed as
-       ``pause-after-start`` in the pending list.
-     - ``test_pause_after_start`` (fails, listed)
+       source pauses between packets sends 23 to 25 error blocks. Its reads
+       come 15 in four cycles while four blocks arrive, so a packet that
+       starts a few positions ahead of the read point runs out within them,
+       and the adapter restarts the client at its low mark inside the
+       packet, where the positions passed over are read empty. Pauses of 1
+       to 30 cycles, 0 to 120 cycles after a vacant start at every phase,
+       fail in 1,274 of 8,100 runs: a pause of 15 cycles 15 or 20 cycles
+       after the start at 2 of 15 phases, one of 22 cycles 112 cycles
+       after it, in steady operation, at 13 of 15.
+     - None in the RTL. A rule on the marks cannot avoid it, since the fill
+       passes through every value during a pause, and a rule on pause
+       lengths would exclude ordinary sources. The change proposed is that
+       a client taking no block in a cycle outside a packet, with its fill
+       below the low mark, is made vacant, so that its next packet starts
+       at the low mark. The model with that change is whole over the same
+       runs, but its review found R45 made worse by it, so it waits for a
+       bound on the low mark. Listed as ``pause-after-start``.
+     - ``test_pause_after_start`` (fails, listed),
+       ``test_pause_start_low`` (the proposed change)
+
+Review of the proposed change for R42
+-------------------------------------
+
+The change proposed for R42 was reviewed in the model by a reviewer who
+had no part in it and was given the documents and the change. Its sweeps
+covered clients of 1, 2, 3, 5 and 15 slots at several layouts and marks,
+pauses of 1 to 60 cycles, write queues at their bound, pauses around every
+kind of switch, and an emulated reset and table changes while a client is
+held vacant. The findings below fail with the RTL's adapter as
+well, and none is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R43
+     - moderate (open)
+     - On lane 0, fully owned, 45..59 (marks 12 and 27) beside a 12-slot
+       client on the lane's other positions (13 and 26), and the
+       alternating 10-slot client on 0..18 (10 and 20) beside two 10-slot
+       clients (8 and 19), keep the write-queue bound of the interface
+       manual at exactly 16. When every client of the lane bursts its
+       allowance at once, with no pause, the queue reaches 16 and 2 and 3
+       entries are lost (``MAP_LATE``). With no staging delay both are
+       whole and the queue peaks at 13, so the entries in their staging
+       delay count against the queue, which the bound does not allow for.
+     - None yet. The bound of the interface manual (client port, rule 5)
+       would need to leave room for the entries in staging, about five.
+       Listed as ``queue-all-burst``.
+     - ``test_queue_all_burst`` (fails, listed)
+   * - R44
+     - moderate (open)
+     - 45..59 with marks 12 and 43, packets back to back, the first block
+       in cycle 100 and a pause of 10 cycles from cycle 250. The pause
+       falls in cycles without reads, so the fill stays exactly at the low
+       mark and neither insertion nor the proposed change acts. The start
+       block arrives in the first read cycle and is taken after its reads
+       at a fill of 10, the fill runs out in the last read cycle, and 12
+       error blocks are sent.
+     - None yet. A low mark one above the client's largest read burst is
+       one short when the fill sits exactly at the low mark. Listed as
+       ``start-at-low``.
+     - ``test_start_at_low`` (fails, listed)
+   * - R45
+     - moderate (open)
+     - A 5-slot client on one lane (positions 3, 7, 11, 15 and 19) with
+       marks 12 and 13 beside a 10-slot client, at its rate with no pause,
+       drops blocks and sends error blocks at 6 of 15 start phases with
+       idle blocks and 2 of 15 with packets back to back, although its
+       marks are within the limits of the interface manual. After a start
+       at the low mark, the blocks that arrive before the client's next
+       reads take its fill to three rounds of its positions (15), beyond
+       which write staging keeps no entry (specification). With
+       the change proposed for R42, which restarts the client at its low
+       mark after packets as well, 10 and 9 of 15 fail. A low mark of 11 is
+       whole at every phase with either adapter.
+     - None yet. The interface manual bounds l + n below three rounds of
+       the count only for shrinks (rule 4); a bound for every client is
+       needed, and then the proposed change for R42. Listed as
+       ``low-near-3n``.
+     - ``test_low_near_3n`` (fails, listed)

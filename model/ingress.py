@@ -172,6 +172,8 @@ class ClientAdapter:
         self.read_ahead(state, virtual)
         for owner, block in blocks:
             self.decide(state, virtual, owner, block)
+        if self.options.pause_start == "low":
+            self.hold_paused(state, virtual, {owner for owner, _ in blocks})
 
     def read_ahead(self, state, virtual):
         virtual_round, virtual_phase = divmod(virtual, CYCLES)
@@ -225,6 +227,24 @@ class ClientAdapter:
         client.next_round, client.next_index = round_absolute, index
         client.fill = skipped
 
+    def hold_paused(self, state, virtual, present):
+        # A packet that starts from a fill of a few positions runs out within the client's read burst, and the
+        # client then restarts at its low mark inside the packet. A pausing client is made vacant instead, so
+        # that its next block starts it at the low mark, past any blocks still waiting to be read.
+        for owner, client in enumerate(self.states):
+            if owner in present or client.fill == 0 or client.packet:
+                continue
+            if self.inserts(state, owner, client, virtual):
+                client.next_round, client.next_index = client.read_round, client.read_index
+                client.fill = 0
+
+    def inserts(self, state, owner, client, virtual):
+        copy, ctx = self.context(state, owner, client.next_round)
+        if self.options.marks_fill == "split":
+            # the source may keep its old rate until the new copy is read
+            return copy == self.controller.select_copy(state, virtual // CYCLES) and client.fill < ctx.low
+        return self.marked_fill(state, owner, client, copy) < ctx.low
+
     def marked_fill(self, state, owner, client, copy):
         if self.options.marks_fill == "all" or client.fill == 0:
             return client.fill
@@ -257,10 +277,7 @@ class ClientAdapter:
                 self.start_at_low(state, owner, client, virtual)
         copy, ctx = self.context(state, owner, client.next_round)
         fill_before = self.marked_fill(state, owner, client, copy)
-        insert = fill_before < ctx.low
-        if self.options.marks_fill == "split":
-            # the source may keep its old rate until the new copy is read
-            insert = copy == self.controller.select_copy(state, virtual // CYCLES) and client.fill < ctx.low
+        insert = self.inserts(state, owner, client, virtual)
 
         kept = dropped = False
         if client.next_index >= ctx.count:

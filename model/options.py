@@ -42,6 +42,9 @@ class Options:
     # where a client without assigned positions starts: "read" just past the read point, "low" its low mark
     # positions past it
     vacant_start: str = "read"
+    # where a client resumes after a cycle without a block of its own outside a packet, with its fill below the
+    # low mark: "fill" where its fill has fallen to, "low" at its low mark past the read point, as a vacant client
+    pause_start: str = "fill"
 
     retimer_steering: bool = True
     retimer_lookup_delay: int = None

@@ -3,6 +3,8 @@ import os
 import re
 import sys
 import time
+from collections import deque
+from copy import deepcopy
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -11,7 +13,8 @@ from controller import CYCLES, CalendarController
 from options import Options
 from rockwood import Rockwood
 from tables import Tables, read_burst
-from test_model import WINDOW_TIMING, assert_clean, move_faults, quiet, route, simulate
+from test_model import (WINDOW_TIMING, assert_clean, lane_excess, losses, model_faults, move_faults, quiet, route,
+                        simulate)
 from traffic import ClientPortSource, ClientStream, Sink
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -143,6 +146,115 @@ def outcome(found, runs):
     return f"{len(found)} of {runs} {counters(found)}, first phase {found[0][0]} {found[0][3]}"
 
 
+# a client port source at exact rates
+
+class PacedSource:
+    # each client sends its n blocks a round evenly from its first cycle, the blocks due queued for the four lanes
+    def __init__(self, streams, rates, first):
+        self.streams = streams
+        self.rates = dict(rates)
+        self.first = dict(first)
+        self.pauses = {client: [] for client in streams}
+        self.paused_until = dict.fromkeys(streams, 0)
+        self.bursts = {}
+        self.extra = {client: {} for client in streams}
+        self.backlog = deque()
+
+    def pause(self, client, begin, length):
+        # the pause starts at the first cycle from begin that falls between packets
+        self.pauses[client].append((begin, length))
+
+    def burst(self, client, cycle, blocks):
+        # one packet with blocks above the rate, two a cycle
+        self.bursts.setdefault(cycle, []).append((client, blocks + 2))
+        for index in range(blocks):
+            extra = self.extra[client]
+            extra[cycle + index // 2] = extra.get(cycle + index // 2, 0) + 1
+
+    def due(self, client, cycle):
+        if cycle < self.first[client]:
+            return 0
+        count, elapsed = self.rates[client], cycle - self.first[client]
+        return (elapsed + 1) * count // CYCLES - elapsed * count // CYCLES
+
+    def paused(self, client, cycle):
+        if cycle < self.paused_until[client]:
+            return True
+        for begin, length in self.pauses[client]:
+            if begin <= cycle and not self.streams[client].packet:
+                self.pauses[client].remove((begin, length))
+                self.paused_until[client] = cycle + length
+                return True
+        return False
+
+    def cycle(self, cycle):
+        for client, length in self.bursts.pop(cycle, ()):
+            self.streams[client].open_packet(length)
+        for client in sorted(self.streams):
+            count = self.due(client, cycle) + self.extra[client].pop(cycle, 0)
+            if not self.paused(client, cycle):
+                self.backlog.extend([client] * count)
+        data, tags, valid = [0] * 4, [0] * 4, [0] * 4
+        for lane in range(4):
+            if not self.backlog:
+                break
+            client = self.backlog.popleft()
+            data[lane], tags[lane], valid[lane] = self.streams[client].next_block(cycle), client, 1
+        return data, tags, valid, 0
+
+
+class PacedRun:
+    def __init__(self, owned, marks, streams, first, **settings):
+        self.rockwood = Rockwood(Options(clients=4, **dict(DESIGN, **settings)))
+        source = self.rockwood.configure(0)
+        destination = self.rockwood.configure(3)
+        source.provision(0, owned, marks)
+        slots = {p: c for c, positions in owned.items() for p in positions}
+        route(destination, 0, {p: (0, p) for p in slots}, slots)
+        self.streams = streams
+        self.port = PacedSource(streams, {c: len(positions) for c, positions in owned.items()}, first)
+        self.sink = Sink()
+
+    def run(self, until):
+        simulate(self.rockwood, until, {0: self.port}, {3: self.sink})
+
+    def finish(self, quiet_at, drain=300):
+        self.run(quiet_at)
+        quiet(self.streams)()
+        self.run(quiet_at + drain)
+        return move_faults(self.rockwood, self.streams, self.sink)
+
+    def fork(self):
+        # tables and disabled slices do not change during a run, so the copy shares them
+        memo = {}
+        for piece in self.rockwood.slices:
+            memo[id(piece.tables)] = piece.tables
+            if not piece.enabled:
+                memo[id(piece)] = piece
+        return deepcopy(self, memo)
+
+    def faults_so_far(self):
+        # the blocks still on their way are left out
+        found = dict(model_faults(self.rockwood))
+        found.update(losses(self.rockwood))
+        for client, stream in self.streams.items():
+            received = self.sink.flows.get(client, [])
+            if received != stream.sent[:len(received)]:
+                found[f"client {client} (sent, received)"] = (len(stream.sent), len(received))
+        return found
+
+
+def static_run(positions, marks, first, traffic, neighbour=NEIGHBOUR, **settings):
+    # client 0 vacant until cycle first, a 10-slot neighbour with marks 10 and 20 from cycle 0
+    period, lengths = traffic
+    streams = {0: ClientStream(200, 3, period, lengths, start=first - period), 1: ClientStream(201, 53, 40)}
+    return PacedRun({0: positions, 1: neighbour}, {0: marks, 1: (10, 20)}, streams, {0: first, 1: 0}, **settings)
+
+
+WITH_IDLES = (30, (6, 20))
+BACK_TO_BACK = (1, (6, 20))
+
+
 # the switch burst rule at its edge
 
 def test_burst_edge():
@@ -224,23 +336,59 @@ def test_pause_rule():
 
 # a pause soon after a vacant start, with no switch
 
+PAUSE_OFFSETS = sorted(set(range(0, 121, 8)) | {15, 20})
+PAUSE_LENGTHS = range(1, 31)
+
+
+def pause_sweep(offsets=PAUSE_OFFSETS, lengths=PAUSE_LENGTHS, **settings):
+    # every pause is run from a copy taken in the first cycle from its offset that falls between packets. A
+    # pause's faults show within 60 cycles of its end, so a run whole by then stops there, and a failing one
+    # runs 60 more to count all of its error blocks.
+    found = []
+    for first in STARTS:
+        base = static_run(END, (23, 30), first, WITH_IDLES, **settings)
+        for offset in offsets:
+            base.run(first + offset)
+            while base.streams[0].packet:
+                base.run(base.rockwood.cycle + 1)
+            begin = base.rockwood.cycle
+            for length in lengths:
+                run = base.fork()
+                run.port.pause(0, begin, length)
+                run.run(begin + length + 60)
+                if run.faults_so_far():
+                    run.run(begin + length + 120)
+                    found.append((first % CYCLES, offset, length, run.faults_so_far()))
+    return found
+
+
+def sweep_grid(offsets=PAUSE_OFFSETS, lengths=PAUSE_LENGTHS):
+    return (f"offsets {offsets[0]} to {offsets[-1]} ({len(offsets)}) and lengths {lengths[0]} to {lengths[-1]} "
+            f"({len(lengths)}) at every start phase, {CYCLES * len(offsets) * len(lengths)} runs")
+
+
 def test_pause_after_start():
     # the adapter takes a client whose fill runs out inside a packet for a vacant one and restarts it at its
     # low mark, so the positions passed over are read empty within the packet
-    found = []
-    for offset in (15, 20):
-        for first in STARTS:
-            rockwood, streams, sink, _ = run_moves([(END, (23, 30))], first, (), lengths=(6, 20), period=30,
-                                                   pause=(first + offset, first + offset + 15))
-            faults = move_faults(rockwood, streams, sink)
-            if faults:
-                found.append((offset, first % CYCLES, faults))
-    errors = sorted({faults.get("slice 0 MAP_UNDERRUN", 0) for *_, faults in found})
-    assert not found, (f"client on 45-59 with marks 23 and 30 and no switch, its source pausing 15 cycles between "
-                       f"packets 15 or 20 cycles after its vacant start: {len(found)} of 30 runs send {errors} error "
-                       f"blocks (MAP_UNDERRUN), first {found[0]}")
-    return ("client on 45-59 with marks 23 and 30 and no switch, a pause of 15 cycles 15 or 20 cycles after its "
-            "vacant start: whole at every start phase")
+    found = pause_sweep()
+    errors = [faults.get("slice 0 MAP_UNDERRUN", 0) for *_, faults in found]
+    named = {(offset, length): sum(1 for _, at, span, _ in found if (at, span) == (offset, length))
+             for offset, length in ((15, 15), (20, 15), (112, 22))}
+    assert not found, (
+        f"client on 45-59 with marks 23 and 30 and no switch, packets with idles, its source pausing between "
+        f"packets, {sweep_grid()}: {len(found)} runs fail {counters(found)} with {min(errors)} to {max(errors)} "
+        f"error blocks; at offset and length 15/15, 20/15 and 112/22 {list(named.values())} of 15 phases; "
+        f"offsets failing {sorted({offset for _, offset, _, _ in found})}, lengths "
+        f"{sorted({length for *_, length, _ in found})}; first {found[0]}")
+    return f"client on 45-59 with marks 23 and 30 and no switch, a pause between packets, {sweep_grid()}: whole"
+
+
+def test_pause_start_low():
+    found = pause_sweep(pause_start="low")
+    assert not found, (f"pause_start low, 45-59 with marks 23 and 30, {sweep_grid()}: {len(found)} fail, first "
+                       f"{found[:2]}")
+    return (f"with the client made vacant when it pauses below its low mark (pause_start low), 45-59 with marks 23 "
+            f"and 30 and no switch, a pause between packets, {sweep_grid()}: whole")
 
 
 # shrinks and the time at which the source slows down (rules 1, 2 and 4)
@@ -388,6 +536,95 @@ def test_lane_swap_queue():
             f"queue peaks {peaks}; at 14, 20 (excess 12) whole, peaks {kept_peaks}")
 
 
+# every client of a fully owned lane bursting at once
+
+ALL_OWNED = {
+    "45-59 (12, 27) beside a 12-slot client on the rest of lane 0 (13, 26)":
+        ({0: END, 1: LANE_0[:12]}, {0: (12, 27), 1: (13, 26)}),
+    "0-18 alternating lanes 0 and 2 (10, 20) beside 10-slot clients on the rest of each (8, 19)":
+        ({0: list(range(0, 20, 2)), 1: LANE_0[5:], 2: [p + 2 for p in LANE_0[5:]]},
+         {0: (10, 20), 1: (8, 19), 2: (8, 19)}),
+}
+
+
+def run_all_burst(owned, marks, **settings):
+    # packets with idles, then each client bursts 3n - h - 2 above its rate within 20 cycles of the others
+    streams = {c: ClientStream(300 + c, 70 + c, 40, (6, 20), start=100) for c in owned}
+    run = PacedRun(owned, marks, streams, {c: 100 + 3 * c for c in owned}, **settings)
+    for client, positions in owned.items():
+        run.port.burst(client, 700 + 5 * client, 3 * len(positions) - marks[client][1] - 2)
+    faults = run.finish(1100, 400)
+    return faults, [queue.peak for queue in run.rockwood.slices[0].map_queues]
+
+
+def test_queue_all_burst():
+    lines = []
+    lost = False
+    for name, (owned, marks) in ALL_OWNED.items():
+        assert round(lane_excess(owned, marks), 6) == 16
+        faults, peaks = run_all_burst(owned, marks)
+        undelayed, undelayed_peaks = run_all_burst(owned, marks, map_staging_delay=0)
+        late, dropped = faults.get("slice 0 MAP_LATE", 0), faults.get("slice 0 DROPPED", 0)
+        lost = lost or late or dropped
+        lines.append(f"{name}: MAP_LATE {late}, DROPPED {dropped}, queue peaks {peaks}, {faults or 'whole'}; "
+                     f"with map_staging_delay 0 {undelayed or 'whole'}, peaks {undelayed_peaks}")
+    summary = (f"lane 0 fully owned, marks at the write queue bound of 16, every client bursting its allowance "
+               f"at once with no pause: {'; '.join(lines)}")
+    assert not lost, summary
+    return summary
+
+
+# a packet that starts in the client's first read cycle at the low mark
+
+def test_start_at_low():
+    # the pause covers cycles 1 to 10 of the round at the horizon, where none of 45-59 is read, so the fill stays
+    # at the low mark
+    found = {}
+    for setting in ("fill", "low"):
+        run = static_run(END, (12, 43), 100, BACK_TO_BACK, neighbour=list(range(17, 27)), pause_start=setting)
+        run.port.pause(0, 250, 10)
+        found[setting] = run.finish(850)
+    errors = {setting: faults.get("slice 0 MAP_UNDERRUN", 0) for setting, faults in found.items()}
+    assert not any(found.values()), (
+        f"45-59 with marks 12 and 43, packets back to back from cycle 100, a 10-cycle pause from cycle 250: error "
+        f"blocks (MAP_UNDERRUN) with pause_start fill {errors['fill']}, low {errors['low']}; {found}")
+    return ("45-59 with marks 12 and 43, packets back to back from cycle 100, a 10-cycle pause from cycle 250: "
+            "whole with both settings of pause_start")
+
+
+# a low mark near three rounds of a small client
+
+def test_low_near_3n():
+    positions, neighbour = [3, 7, 11, 15, 19], list(range(27, 37))
+    traffics = {"idles": (90, (6, 20)), "back to back": BACK_TO_BACK}
+
+    def failing(low, setting, traffic):
+        phases = {}
+        for first in range(100, 100 + CYCLES):
+            run = static_run(positions, (low, 13), first, traffic, neighbour=neighbour, pause_start=setting)
+            faults = run.finish(first + 1500)
+            if faults:
+                phases[first % CYCLES] = faults
+        return phases
+
+    lines = []
+    for setting in ("fill", "low"):
+        at_12 = {name: failing(12, setting, traffic) for name, traffic in traffics.items()}
+        at_11 = {name: failing(11, setting, traffic) for name, traffic in traffics.items()}
+        kinds = sorted({counter.split()[-1] for found in at_12.values() for faults in found.values()
+                        for counter in faults if counter.startswith("slice")})
+        phases = "; ".join(f"{traffic} {len(found)} of 15 {sorted(found)}" for traffic, found in at_12.items())
+        assert not any(at_11.values()), f"pause_start {setting}, low mark 11: {at_11}"
+        lines.append((setting, any(at_12.values()), f"pause_start {setting}: {phases} {kinds}"))
+    failing_settings = [setting for setting, failed, _ in lines if failed]
+    summary = "; with ".join(line for *_, line in lines)
+    assert "fill" not in failing_settings, (
+        f"5-slot client on 3, 7, 11, 15, 19 with marks 12 and 13 at its rate without pauses, beside a 10-slot "
+        f"client on 27-36, start phases failing with {summary}; low mark 11: whole at every phase with both")
+    return (f"5-slot client on 3, 7, 11, 15, 19 with marks 12 and 13, beside a 10-slot client on 27-36: whole at "
+            f"every start phase; {summary}")
+
+
 # what held
 
 def test_back_and_forth():
@@ -434,13 +671,17 @@ CASES = [
     ("move-chain", "two moves in a chain", test_chain_of_moves),
     ("pause-after-request", "a pause between packets after the request", test_pause_after_request),
     ("pause-rule", "a pause around round R", test_pause_rule),
-    ("pause-after-start", "a pause soon after a vacant start", test_pause_after_start),
+    ("pause-after-start", "pauses between packets after a vacant start", test_pause_after_start),
+    ("pause-start-low", "pauses after a vacant start with pause_start low", test_pause_start_low),
     ("shrink-one-switch", "shrink from 15 to 5 in one switch", test_shrink_in_one_switch),
     ("shrink-back-to-back", "shrinks of a source without idle blocks", test_shrink_back_to_back),
     ("shrink-with-idles", "shrinks of a source with idle blocks", test_shrink_with_idles),
     ("shrink-edge", "shrink from 7 to 5 at the rule's edge", test_shrink_edge),
     ("removed-at-switch", "client removed at R", test_removed_at_switch),
     ("lane-swap", "lane swap and the write queue", test_lane_swap_queue),
+    ("queue-all-burst", "all clients of a fully owned lane bursting at once", test_queue_all_burst),
+    ("start-at-low", "a packet started at the low mark in the first read cycle", test_start_at_low),
+    ("low-near-3n", "a low mark near three rounds of a 5-slot client", test_low_near_3n),
     ("back-and-forth", "there and back again", test_back_and_forth),
     ("grow-from-zero", "growth from 0 slots", test_grow_from_zero),
     ("request-timing", "request timing", test_request_timing),
