@@ -406,21 +406,25 @@ file is an estimate:
 * power of each register file, counted at 1.5 mW, in the slice's 92.1 mW
   at TT (run 13)
 
-Not signed off
---------------
+Open items and limits
+---------------------
 
-The design is not signed off. The slice signs off (run 15). The top's
-static IR drop with the slices at their own power is 3.67% against 1.5%
-at both revisions, and the ECO revision has no full sign-off run of its
-own: its checks were run in groups (run 17). Design review R42, a pause of
-a client's source soon after its vacant start that sends a round of error
-blocks, is open. A calendar switch is hitless only within the rules of
-the interface manual (calendar switch), which the slice does not check.
+Both revisions are signed off at every level (run 21), and release 1.1
+passed the sign-off's release bars (run 22). Four findings of the design
+review in the client adapter are open, each with a failing model case:
+error blocks in the packet after a pause of the source between packets
+(R42), a write queue that overflows when every client of a fully owned
+lane bursts its allowance at once with the marks at the bound of the
+interface manual (R43), a packet that starts with the fill exactly at
+the low mark (R44), and blocks dropped by a small client whose low mark
+lies near three rounds of its positions (R45). A calendar switch is
+hitless only within the rules of the interface manual (calendar switch),
+which the slice does not check.
 
 The sign-off does not judge flat timing across the levels, the slice's
 timing models against its layout, or whether the two levels' budgets
-match. The project's own flat timing gave +5.9 ps setup at SS and +3.9 ps
-hold at FF on the base and on the ECO revision (runs 16 and 17). The top's LEF and timing models in the
+match. The project's own flat timing gave +5.9 ps setup at SS and +6.9 ps
+hold at FF on the base and on the ECO revision (run 21). The top's LEF and timing models in the
 hand-off are checked by no sign-off run, and the hand-off SDC only by the
 read-back above.
 

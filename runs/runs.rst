@@ -229,3 +229,13 @@ Each run's record is in this folder under its number.
      - 0
      - 82,538 / 11,263
      - 16,843 / 3,777 (ECO 4,037)
+   * - 22
+     - all
+     - release bars (``--release``) on run 21's build at d07c48b: SIGNOFF PASS at port_slice, rockwood and rockwood_eco
+     - slice +1.7, top +24.3, ECO +13.1
+     - 0
+     - slice +1.7, top +10.2, ECO +10.2
+     -
+     - 0
+     - 82,538 / 11,263
+     - 16,843 / 3,777 (ECO 4,037)
