@@ -481,7 +481,9 @@ functions of the switch review's own script.
        fill at l + 1 only at its own phase, and a pause of 15 cycles, 15 or
        20 cycles after it, fails at 4 of 30 start phases. In steady operation
        insertion keeps the fill near l, and a pause of 22 cycles, which
-       takes two bursts of reads, fails at 13 of 15.
+       takes two bursts of reads, fails at 13 of 15. Over pauses of 1 to 30
+       cycles, 0 to 120 cycles after a vacant start at every phase, 1,274
+       of 8,100 runs failed.
      - A client that takes no block in a cycle outside a packet, with its
        fill below the low mark where rule 4 would insert, is made vacant, so
        that the packet after a pause starts at l + 1 as after a vacant
@@ -493,3 +495,71 @@ functions of the switch review's own script.
        and is whole as well.
      - ``test_pause_after_start``: every start phase, pauses of 1 to 30
        cycles from 0 to 120 cycles after the start
+
+Review of the change for R42
+----------------------------
+
+The change for R42 was reviewed in the model, before it was made in the
+RTL, by a reviewer who had no part in it and was given the documents and
+the change. Its sweeps
+covered clients of 1, 2, 3, 5 and 15 slots at several layouts and marks,
+pauses of 1 to 60 cycles, write queues at their bound, pauses around every
+kind of switch, and an emulated reset and table changes while a client is
+held vacant. The findings below fail with the released adapter as
+well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R43
+     - moderate (open)
+     - On lane 0, fully owned, 45..59 (marks 12 and 27) beside a 12-slot
+       client on the lane's other positions (13 and 26), and the
+       alternating 10-slot client on 0..18 (10 and 20) beside two 10-slot
+       clients (8 and 19), keep the write-queue bound of the interface
+       manual at exactly 16. When every client of the lane bursts its
+       allowance at once, with no pause, the queue reaches 16 and 2 and 3
+       entries are lost (``MAP_LATE``). With no staging delay both are
+       whole and the queue peaks at 13, so the entries in their staging
+       delay count against the queue, which the bound does not allow for.
+     - None yet. The bound of the interface manual (client port, rule 5)
+       would need to leave room for the entries in staging, about five.
+       Listed as ``queue-all-burst``.
+     - ``test_queue_all_burst`` (fails, listed)
+   * - R44
+     - moderate (open)
+     - 45..59 with marks 12 and 43, packets back to back, the first block
+       in cycle 100 and a pause of 10 cycles from cycle 250. The pause
+       falls in cycles without reads, so the fill stays exactly at the low
+       mark and neither insertion nor the proposed change acts. The start
+       block arrives in the first read cycle and is taken after its reads
+       at a fill of 10, the fill runs out in the last read cycle, and 12
+       error blocks are sent.
+     - None yet. A low mark one above the client's largest read burst is
+       one short when the fill sits exactly at the low mark. Listed as
+       ``start-at-low``.
+     - ``test_start_at_low`` (fails, listed)
+   * - R45
+     - moderate (open)
+     - A 5-slot client on one lane (positions 3, 7, 11, 15 and 19) with
+       marks 12 and 13 beside a 10-slot client, at its rate with no pause,
+       drops blocks and sends error blocks at 6 of 15 start phases with
+       idle blocks and 2 of 15 with packets back to back, although its
+       marks are within the limits of the interface manual. After a start
+       at the low mark, the blocks that arrive before the client's next
+       reads take its fill to three rounds of its positions (15), beyond
+       which write staging keeps no entry (specification). With
+       the change proposed for R42, which restarts the client at its low
+       mark after packets as well, 10 and 9 of 15 fail. A low mark of 11 is
+       whole at every phase with either adapter.
+     - None yet. The interface manual bounds l + n below three rounds of
+       the count only for shrinks (rule 4); a bound for every client is
+       needed, and then the proposed change for R42. Listed as
+       ``low-near-3n``.
+     - ``test_low_near_3n`` (fails, listed)
