@@ -505,8 +505,8 @@ the change. Its sweeps
 covered clients of 1, 2, 3, 5 and 15 slots at several layouts and marks,
 pauses of 1 to 60 cycles, write queues at their bound, pauses around every
 kind of switch, and an emulated reset and table changes while a client is
-held vacant. The findings below fail with the released adapter as
-well.
+held vacant. R44 and R45 fail with the released adapter as well. R43
+came from the model's write queue, not from the change or the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -518,20 +518,35 @@ well.
      - Fix
      - Covered by
    * - R43
-     - moderate (open)
+     - moderate
      - On lane 0, fully owned, 45..59 (marks 12 and 27) beside a 12-slot
        client on the lane's other positions (13 and 26), and the
        alternating 10-slot client on 0..18 (10 and 20) beside two 10-slot
        clients (8 and 19), keep the write-queue bound of the interface
        manual at exactly 16. When every client of the lane bursts its
-       allowance at once, with no pause, the queue reaches 16 and 2 and 3
-       entries are lost (``MAP_LATE``). With no staging delay both are
-       whole and the queue peaks at 13, so the entries in their staging
-       delay count against the queue, which the bound does not allow for.
-     - None yet. The bound of the interface manual (client port, rule 5)
-       would need to leave room for the entries in staging, about five.
-       Listed as ``queue-all-burst``.
-     - ``test_queue_all_burst`` (fails, listed)
+       allowance at once, with no pause, the model's queue reaches 16 and
+       2 and 3 entries are lost (``MAP_LATE``).
+     - The model's queue took a place for an entry at its decision (t + 3),
+       three cycles before the RTL's queue takes one at the request
+       (t + 6), so the model held five entries on their way to the bank
+       where the RTL holds two, and the bound of the interface manual did
+       not allow for the entries in staging as the model counted them. The
+       model's queue now takes the place and counts a refusal at the
+       request, as the RTL does, and both layouts are whole at a peak of
+       15. The two entries from a request to its write at the end of t + 8
+       still count against the queue, so the bound (client port, rule 5)
+       is 14, and bursts on such a lane count in the same sum at the fills
+       that they reach. The RTL is unchanged. In a simulation of the
+       testbench's overflow run, the model fed with the RTL's receive
+       blocks counts the RTL's losses (``MAP_LATE`` 128 and 70 on ports 0
+       and 3, against 152 and 82 with places taken at the decision). The
+       testbench's workload run keeps the default marks (h - l = n), 15 on
+       its fully owned lanes and 21 on port 2's lane 0, above the bound;
+       its sources keep their rate and never burst together, and it is
+       whole. Closed.
+     - ``test_queue_all_burst``: the published marks whole with bursts at
+       once; four layouts at 14, every fill at h, whole in 72 runs, and at
+       15 losses in two layouts
    * - R44
      - moderate (open)
      - 45..59 with marks 12 and 43, packets back to back, the first block

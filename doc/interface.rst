@@ -153,21 +153,28 @@ the adapter's horizon. A client of one slot therefore cannot burst. The blocks f
 may exceed one a cycle by at most 16 in any window, which the bank's write
 queue holds. On a lane whose 15 positions are all owned the bank can never
 write ahead of its reads, so a client's fill above the level it had when
-its positions on that lane last went empty stays in the queue. A client
+its positions on that lane last went empty stays in the queue. An entry
+takes its place when it reaches the queue and is written two cycles later
+at the earliest, so two places are held by entries on their way to the
+bank, which leaves 14 entries for that excess. A client
 starts at its low mark with the positions before its first block empty, so
 that level is l while its fill stays at l or above. The marks must
 therefore keep the sum of (h - l) times the client's share of its positions
-on that lane within 16 over the lane's clients. Blocks beyond this bound
-are dropped and counted, and the packet ends in error blocks.
+on that lane within 14 over the lane's clients. Sources that burst together
+on such a lane keep the same sum within 14, taken at the fills that their
+bursts reach. An entry beyond this bound is lost and counted in
+``MAP_LATE``, and inside a packet its position is sent as an error block.
 
 A source may pause between packets for any number of cycles, except where
 rule 3 of "Calendar switch" forbids it. A client that takes no block in a
 cycle outside a packet, with its fill below the low mark, is held at its
 low mark as a vacant client is, so that its next packet starts at l + 1 and
 the pause adds nothing to the bound above. The positions passed over are
-sent as idle. Only while insertion is held for a switch round can a client
-resume from a fill f below l. It then refills by insertion and adds (l - f)
-times its share to that bound in the same way.
+sent as idle. A client whose source offers a block in every cycle while
+its fill f is below l (15 slots at its rate, with idle blocks between
+packets), or that resumes from such a fill while insertion is held for a
+switch round, refills by insertion instead and adds (l - f) times its share
+to the sum above, which must still stay within 14.
 
 Calendar switch
 ~~~~~~~~~~~~~~~
@@ -217,8 +224,9 @@ to 59.
    source that stops when its next position enters round R.
 5. On every lane whose 15 positions are all owned in the new copy, the sum
    of h times the share of each new owner, less the sum of l times the
-   share of each old owner on that lane, stays within 16, the depth of the
-   bank's write queue.
+   share of each old owner on that lane, stays within 14, the depth of the
+   bank's write queue less the two entries waiting for their write (client
+   port).
 
 The tables of the copy in force cannot be written, so a client whose low
 mark there is too low for a planned move is moved in two switches: first

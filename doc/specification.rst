@@ -295,14 +295,23 @@ counts only entries that find their queue full.
 
 A queue holds the entries that its bank receives beyond one a cycle. On a
 lane whose positions are all owned the bank cannot write ahead of its
-reads, so the queue keeps the excess that it has received since the lane
-last had an empty position. A client's kept blocks follow its position
-list, except while it inserts, so its part of the excess on a lane is its
+reads, so its level is set in the last cycle in which the lane had an
+empty position, and the queue keeps the excess that it has received since.
+A block decided at t + 3 requests its place at t + 6, one cycle before
+its entry reaches the queue, and is refused there and counted in
+``MAP_LATE`` if the queue is full. It holds no place before the request,
+and its entry is written at the end of t + 8 at the earliest. The level
+set in the last empty cycle therefore lacks the entries of the two cycles
+from a request to its write, and the queue holds those two beyond the
+excess, which the bound of the interface manual leaves room for. A
+client's kept blocks follow its position list, except while it inserts,
+so its part of the excess on a lane is its
 share of the positions there times the rise of its fill above the level at
 which its positions on that lane last went empty. After a vacant start,
 and after a pause that leaves the fill below the low mark, that level is
-the low mark. A client whose source pauses while insertion is held for a
-switch can resume from a fill f below the low mark, and its refill by
+the low mark. A client whose source offers a block in every cycle while
+its fill f is below the low mark, or that resumes from such a fill while
+insertion is held for a switch, is not made vacant, and its refill by
 insertion then counts from f. The bound that the marks must keep is in the
 interface manual (client port).
 

@@ -8,7 +8,7 @@ class ModelError(Exception):
 
 class StagingQueue:
     def __init__(self, depth, order, same_cycle_write, on_full=None, on_late=None, delay=0, late_by_word=False,
-                 key_bits=None):
+                 key_bits=None, arrival=None):
         self.depth = depth
         self.by_read_cycle = order == "read"
         self.same_cycle_write = same_cycle_write
@@ -17,7 +17,9 @@ class StagingQueue:
         self.delay = delay
         self.late_by_word = late_by_word
         self.key_bits = key_bits
+        self.arrival = arrival
         self.entries = []
+        self.arriving = []
         self.sequence = 0
         self.peak = 0
         self.lost_full = 0
@@ -25,6 +27,10 @@ class StagingQueue:
         self.misordered = 0
 
     def push(self, cycle, read_cycle, item):
+        if self.arrival is not None:
+            self.arriving.append((cycle + self.arrival, read_cycle, cycle + self.delay, item))
+            return True
+
         # the entry written this cycle frees its place at the same edge
         leaving = self.same_cycle_write or any(entry[2] < cycle for entry in self.entries)
         room = self.depth + 1 if leaving else self.depth
@@ -70,6 +76,18 @@ class StagingQueue:
                 if first != [chosen]:
                     self.misordered += 1
             self.entries.remove(chosen)
+
+        # an arrival is checked after this cycle's write, while the entry chosen for the next cycle still holds its
+        # place
+        while self.arriving and self.arriving[0][0] <= cycle:
+            _, read_cycle, ready, item = self.arriving.pop(0)
+            if len(self.entries) >= self.depth:
+                self.lost_full += 1
+                if self.on_full:
+                    self.on_full()
+                continue
+            self.entries.append((read_cycle, self.sequence, ready, item))
+            self.sequence += 1
         self.peak = max(self.peak, len(self.entries))
         return None if chosen is None else chosen[3]
 

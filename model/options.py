@@ -27,6 +27,9 @@ class Options:
     map_queue_order: str = "read"
     # cycles from a decision until its entry can be written
     map_staging_delay: int = 0
+    # cycles from a decision until its request to the queue, which takes a place or finds the queue full; None
+    # takes the place at the decision
+    map_queue_arrival: int = None
     # a mapper queue entry is late when its bank word is read in any round, not only in its own
     map_late_by_word: bool = False
     # mapper queue entries ordered by keys of this many bits (round and cycle), not by read cycle

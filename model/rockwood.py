@@ -28,6 +28,7 @@ class PortSlice:
         lose = lambda: self.counters.count("MAP_LATE")
         self.map_queues = [StagingQueue(options.map_queue_depth, options.map_queue_order, options.same_cycle_write,
                                         on_full=lose, on_late=lose, delay=options.map_staging_delay,
+                                        arrival=options.map_queue_arrival,
                                         late_by_word=options.map_late_by_word,
                                         key_bits=options.map_queue_key_bits)
                            for _ in range(LANES)]

@@ -5,6 +5,9 @@ from controller import CYCLES
 
 SLOTS = 60
 
+# the write queue less the two entries between a request and its write
+QUEUE_EXCESS = 14
+
 
 @dataclass(frozen=True)
 class Context:
@@ -109,9 +112,9 @@ class Tables:
                     share = sum(self.swmap[copy][p] == client for p in lane_positions)
                     if share:
                         excess += sign * getattr(ctx, mark) * share / ctx.count
-            if excess > 16:
+            if excess > QUEUE_EXCESS:
                 found.append(f"lane {lane}: fully owned after the switch, and its new owners' high marks exceed the "
-                             f"old owners' low marks by {excess:.1f} entries of its write queue (at most 16)")
+                             f"old owners' low marks by {excess:.1f} entries of its write queue (at most {QUEUE_EXCESS})")
         return found
 
 

@@ -9,7 +9,7 @@ from blocks import ERROR_BLOCK, TERMINATE, classify, data_block
 from controller import CYCLES, CalendarController
 from options import Options
 from rockwood import Rockwood
-from tables import Tables
+from tables import QUEUE_EXCESS, Tables
 from traffic import ClientPortSource, ClientStream, LineFarEnd, Sink
 
 
@@ -783,8 +783,9 @@ def test_small_client_burst():
 
 # a client over its allowance at the edge of the four-round window
 
-WINDOW_TIMING = dict(horizon=6, map_staging_delay=5, window_from="horizon", map_late_by_word=True,
-                     map_queue_key_bits=7, marks_fill="split", vacant_start="low", pause_start="low")
+WINDOW_TIMING = dict(horizon=6, map_staging_delay=5, map_queue_arrival=3, window_from="horizon",
+                     map_late_by_word=True, map_queue_key_bits=7, marks_fill="split", vacant_start="low",
+                     pause_start="low")
 
 
 def run_window_edge(**settings):
@@ -878,7 +879,8 @@ MOVE_DELAYS = range(0, 60, 4)
 
 def marks_by_rule(before, after, receive=None):
     # the low mark of the copy in force above the client's switch burst, the high mark the largest up
-    # to a slot count above it that the table check of the switch accepts
+    # to a slot count above it that the table check of the switch accepts; a client that owns a whole lane
+    # in the new copy needs its high mark within the write queue's excess there
     copies = (before, after)
     tables = Tables(4)
     for copy, owned in enumerate(copies):
@@ -886,7 +888,7 @@ def marks_by_rule(before, after, receive=None):
         if receive:
             tables.map_slots("rxmap", copy, receive)
     lows = [{client: max(len(positions), tables.switch_burst(client, 0, 1) + 1) for client, positions in before.items()},
-            {client: len(positions) for client, positions in after.items()}]
+            {client: min(len(positions), QUEUE_EXCESS - 1) for client, positions in after.items()}]
     for spare in range(15, 0, -1):
         marks = [{client: (low, min(3 * len(owned[client]), low + min(spare, len(owned[client]))))
                   for client, low in lows[copy].items()} for copy, owned in enumerate(copies)]

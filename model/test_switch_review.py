@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import os
 import re
 import sys
@@ -567,7 +568,10 @@ def test_lane_swap_queue():
 
 # every client of a fully owned lane bursting at once
 
-ALL_OWNED = {
+# the write queue less the entries that have reached it and wait the two cycles to their write
+QUEUE_BOUND = 14
+
+PUBLISHED = {
     "45-59 (12, 27) beside a 12-slot client on the rest of lane 0 (13, 26)":
         ({0: END, 1: LANE_0[:12]}, {0: (12, 27), 1: (13, 26)}),
     "0-18 alternating lanes 0 and 2 (10, 20) beside 10-slot clients on the rest of each (8, 19)":
@@ -575,33 +579,94 @@ ALL_OWNED = {
          {0: (10, 20), 1: (8, 19), 2: (8, 19)}),
 }
 
+# each client's h - l, summing to the bound on lane 0, and the client whose span takes the sum one above it
+AT_BOUND = {
+    "lane 0 alone": ({0: LANE_0}, {0: 14}, (0, 1)),
+    "45-59 beside the rest of lane 0": ({0: END, 1: LANE_0[:12]}, {0: 10, 1: 12}, (1, 1)),
+    "0-18 alternating lanes 0 and 2 beside the rest of each":
+        ({0: list(range(0, 20, 2)), 1: LANE_0[5:], 2: [p + 2 for p in LANE_0[5:]]}, {0: 6, 1: 11, 2: 11}, (1, 1)),
+    "four clients of 12, 5, 4 and 15 slots": ({0: list(range(12)), 1: LANE_0[3:8], 2: LANE_0[8:12], 3: END},
+                                              {0: 12, 1: 5, 2: 4, 3: 10}, (3, 5)),
+}
 
-def run_all_burst(owned, marks, **settings):
-    # packets with idles, then each client bursts 3n - h - 2 above its rate within 20 cycles of the others
+BURST_TIMINGS = {
+    "at once": lambda client, phase: (700 + phase + 5 * client, None),
+    "staggered": lambda client, phase: (700 + phase + 47 * client, None),
+    "after a pause": lambda client, phase: (760 + phase + 5 * client, (700 + phase, 20)),
+}
+
+
+def filled_marks(owned, spans):
+    # A burst of the whole allowance from a vacant start at l + 1 then ends with the fill at h, the highest fill
+    # that the marks give, so the queue holds the lane's whole excess.
+    marks = {}
+    for client, span in spans.items():
+        count = len(owned[client])
+        high = 3 * count - 1 - span
+        marks[client] = (2 * high - 3 * count + 1, high)
+    return marks
+
+
+def run_all_burst(owned, marks, timing=BURST_TIMINGS["at once"], phase=0, step=3, **settings):
+    # packets with idles, then each client bursts 3n - h - 2 above its rate
     streams = {c: ClientStream(300 + c, 70 + c, 40, (6, 20), start=100) for c in owned}
-    run = PacedRun(owned, marks, streams, {c: 100 + 3 * c for c in owned}, **settings)
+    run = PacedRun(owned, marks, streams, {c: 100 + step * c for c in owned}, **settings)
     for client, positions in owned.items():
-        run.port.burst(client, 700 + 5 * client, 3 * len(positions) - marks[client][1] - 2)
+        cycle, pause = timing(client, phase)
+        run.port.burst(client, cycle, 3 * len(positions) - marks[client][1] - 2)
+        if pause:
+            run.port.pause(client, *pause)
     faults = run.finish(1100, 400)
-    return faults, [queue.peak for queue in run.rockwood.slices[0].map_queues]
+    return faults, run.rockwood.slices[0].map_queues[0].peak
+
+
+def burst_grid(owned, marks):
+    found, peak, runs = [], 0, 0
+    for (timing, schedule), phase, step in itertools.product(BURST_TIMINGS.items(), (0, 4, 9), (3, 7)):
+        faults, run_peak = run_all_burst(owned, marks, schedule, phase, step)
+        runs += 1
+        peak = max(peak, run_peak)
+        if faults:
+            found.append((timing, phase, step, faults))
+    return found, peak, runs
 
 
 def test_queue_all_burst():
-    lines = []
-    lost = False
-    for name, (owned, marks) in ALL_OWNED.items():
+    published = []
+    for name, (owned, marks) in PUBLISHED.items():
         assert round(lane_excess(owned, marks), 6) == 16
-        faults, peaks = run_all_burst(owned, marks)
-        undelayed, undelayed_peaks = run_all_burst(owned, marks, map_staging_delay=0)
-        late, dropped = faults.get("slice 0 MAP_LATE", 0), faults.get("slice 0 DROPPED", 0)
-        lost = lost or late or dropped
-        lines.append(f"{name}: MAP_LATE {late}, DROPPED {dropped}, queue peaks {peaks}, {faults or 'whole'}; "
-                     f"with map_staging_delay 0 {undelayed or 'whole'}, peaks {undelayed_peaks}")
-    summary = (f"lane 0 fully owned, marks at the write queue bound of 16, every client bursting its allowance "
-               f"at once with no pause: {'; '.join(lines)}")
-    assert not lost, summary
-    return summary
+        faults, peak = run_all_burst(owned, marks)
+        decided, decided_peak = run_all_burst(owned, marks, map_queue_arrival=None)
+        assert not faults and decided.get("slice 0 MAP_LATE"), (name, faults, decided)
+        found, grid_peak, runs = burst_grid(owned, marks)
+        assert all("slice 0 MAP_LATE" in run[-1] for run in found), (name, found)
+        first = f" ({found[0][0]}, phase {found[0][1]}, step {found[0][2]})" if found else ""
+        published.append(f"whole at a peak of {peak} ({decided['slice 0 MAP_LATE']} entries lost with places taken "
+                         f"at the decision), in the grid {len(found)} of {runs} lose entries{first}")
 
+    whole, over, runs = {}, [], 0
+    for name, (owned, spans, (raised, share)) in AT_BOUND.items():
+        marks = filled_marks(owned, spans)
+        assert round(lane_excess(owned, marks), 6) == QUEUE_BOUND, (name, marks)
+        found, peak, count = burst_grid(owned, marks)
+        assert not found, (f"{name} at the bound of {QUEUE_BOUND}, every client bursting its allowance: "
+                           f"{len(found)} of {count} runs lose entries, first {found[:2]}")
+        whole[name] = peak
+
+        marks = filled_marks(owned, {**spans, raised: spans[raised] + share})
+        assert round(lane_excess(owned, marks), 6) == QUEUE_BOUND + 1, (name, marks)
+        found, peak, count = burst_grid(owned, marks)
+        runs += count
+        over += [(name, *run) for run in found]
+    assert over and all("slice 0 MAP_LATE" in run[-1] for run in over), over[:2]
+    return (f"lane 0 fully owned, every client bursting its allowance: the published marks at 16 "
+            f"{'; '.join(published)}; {len(AT_BOUND)} layouts at {QUEUE_BOUND}, the fill of each client reaching h, "
+            f"bursts at once, staggered and after a pause: {len(AT_BOUND) * 18} runs whole, queue peaks "
+            f"{sorted(whole.values())}; at {QUEUE_BOUND + 1} {len(over)} of {runs} runs lose entries (MAP_LATE) in "
+            f"{len({run[0] for run in over})} layouts")
+
+
+# what held
 
 # a packet that starts in the client's first read cycle at the low mark
 
