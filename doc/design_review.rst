@@ -505,8 +505,9 @@ the change. Its sweeps
 covered clients of 1, 2, 3, 5 and 15 slots at several layouts and marks,
 pauses of 1 to 60 cycles, write queues at their bound, pauses around every
 kind of switch, and an emulated reset and table changes while a client is
-held vacant. R44 and R45 fail with the released adapter as well. R43
-came from the model's write queue, not from the change or the RTL.
+held vacant. R44 and R45 fail with the released adapter as well, and are closed by a
+rule on the marks. R43 came from the model's write queue, not from the
+change or the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -548,20 +549,22 @@ came from the model's write queue, not from the change or the RTL.
        once; four layouts at 14, every fill at h, whole in 72 runs, and at
        15 losses in two layouts
    * - R44
-     - moderate (open)
+     - moderate
      - 45..59 with marks 12 and 43, packets back to back, the first block
        in cycle 100 and a pause of 10 cycles from cycle 250. The pause
        falls in cycles without reads, so the fill stays exactly at the low
-       mark and neither insertion nor the proposed change acts. The start
+       mark and neither insertion nor the change for R42 acts. The start
        block arrives in the first read cycle and is taken after its reads
        at a fill of 10, the fill runs out in the last read cycle, and 12
        error blocks are sent.
-     - None yet. A low mark one above the client's largest read burst is
-       one short when the fill sits exactly at the low mark. Listed as
-       ``start-at-low``.
-     - ``test_start_at_low`` (fails, listed)
+     - A rule on the marks of every client (interface manual, client
+       port). The low mark is at least the client's read burst (its reads
+       in a run of cycles, less the blocks sent between the run's first
+       and last cycle), 13 here. Closed.
+     - ``test_start_at_low`` (12 fails, 13 whole, and the low mark at the
+       read burst whole for 20 layouts at every start phase with pauses)
    * - R45
-     - moderate (open)
+     - moderate
      - A 5-slot client on one lane (positions 3, 7, 11, 15 and 19) with
        marks 12 and 13 beside a 10-slot client, at its rate with no pause,
        drops blocks and sends error blocks at 6 of 15 start phases with
@@ -570,11 +573,16 @@ came from the model's write queue, not from the change or the RTL.
        at the low mark, the blocks that arrive before the client's next
        reads take its fill to three rounds of its positions (15), beyond
        which write staging keeps no entry (specification). With
-       the change proposed for R42, which restarts the client at its low
+       the change for R42, which restarts the client at its low
        mark after packets as well, 10 and 9 of 15 fail. A low mark of 11 is
        whole at every phase with either adapter.
-     - None yet. The interface manual bounds l + n below three rounds of
-       the count only for shrinks (rule 4); a bound for every client is
-       needed, and then the proposed change for R42. Listed as
-       ``low-near-3n``.
-     - ``test_low_near_3n`` (fails, listed)
+     - The same rule on the marks. The low mark plus the client's
+       arrival burst (the blocks sent from a cycle to the end of the
+       round, less its reads after that cycle) stays within 3n, which
+       puts the low mark at 11 or less here. For a source faster than its
+       rate the high mark plus the arrival burst stays below 3n, and the
+       burst allowance becomes 3n - h - a - 1. Rule 4 of the calendar
+       switch cites the rule for the copy in force. Closed.
+     - ``test_low_near_3n`` (12 fails, 11 whole, the low mark at 3n less
+       the arrival burst whole for 20 layouts, the high mark's bound seen
+       to bind with a fast source)

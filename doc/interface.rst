@@ -146,10 +146,43 @@ of ``CLIENTS`` or higher are dropped and counted in ``RX_BAD_TAG``. A
 client's rate is its slot count in blocks per calendar round of 15 cycles
 (5.15625 Gb/s of 66-bit blocks per slot).
 
-A client's store reaches three rounds ahead of the round being read, so
-a client with slot count n and high mark h absorbs a burst of 3n - h - 2
-blocks above its rate in any window; the two are the positions inside
-the adapter's horizon. A client of one slot therefore cannot burst. The blocks for one bank (the clients' positions on one lane)
+A client's store reaches three rounds ahead of the round being read. Its
+reads come in bursts in the cycles of its positions while its source sends
+n/15 blocks a cycle, so its marks must leave room for the difference on
+both sides of the fill. Two figures of its position list measure it:
+
+- The read burst is the largest number of the client's reads in a run of
+  two or more consecutive cycles, less the blocks that its source sends
+  strictly between the first and the last cycle of the run (n/15 a cycle,
+  rounded down). A run whose reads after its first cycle exceed those
+  blocks by less than two is left out, because a fill that the first
+  cycle's reads empty makes the packet start vacant, at the low mark.
+- The arrival burst is the largest number of blocks that the source sends
+  from a cycle to the end of the round, that cycle included (n/15 a cycle,
+  rounded up), less the client's reads after that cycle.
+
+A line port's blocks arrive in the client's receive slots instead, at any
+phase of the far end's round, and both runs then start in a cycle in which
+the client receives. Every client, in each copy of the tables, must keep
+its low mark l at or above its read burst, and l plus its arrival burst at
+or below 3n. A packet can start with the fill at exactly l, since a pause
+in cycles without reads leaves it there and neither insertion nor the hold
+of a pausing client acts at l, and the fill must then last through the
+client's next reads. A client that starts at its low mark takes l + 1
+positions and then every block that arrives before its next reads, and a
+position beyond the three rounds is dropped.
+
+Once the fill has reached h, the client absorbs a burst of 3n - h - a - 1
+blocks above its rate in any window, where a is its arrival burst. A source
+that runs faster than its rate keeps the fill near h + 1, so for such a
+source h + a must also stay below 3n. A client on positions 45 to 59 has a
+read burst of 13 and an arrival burst of 1, so its low mark is 13 or more
+and it absorbs 3n - h - 2. A 5-slot client on positions 3, 7, 11, 15 and 19
+has a read burst of 4 and an arrival burst of 4, so its low mark lies
+between 4 and 11. A client of one slot cannot burst, and its source must
+not run faster than its rate, since its h + a is at least 3.
+
+The blocks for one bank (the clients' positions on one lane)
 may exceed one a cycle by at most 16 in any window, which the bank's write
 queue holds. On a lane whose 15 positions are all owned the bank can never
 write ahead of its reads, so a client's fill above the level it had when
@@ -212,13 +245,14 @@ to 59.
    read, the source of a client with positions in both copies sends at
    its rate without pauses, since a pause lowers the fill and nothing
    refills it before then.
-4. A shrinking client's source slows down at R, not before, since the
-   old positions are read at the old rate until then. Its fill then
-   carries into the new copy, which holds three rounds of the new slot
-   count m, so both l + n and h + 1 of the copy in force stay below 3m
-   (an idle block is deleted only above h, so the fill can reach h + 1). A
-   source without idle blocks keeps the fill that its start gave it, so
-   for such a source the l and n of the copy under which it started
+4. A shrinking client's source slows down at R, not before, since the old
+   positions are read at the old rate until then. The marks of the copy in
+   force keep the bounds of "Client port" for the old positions. Its fill
+   then carries into the new copy, which holds three rounds of the new
+   slot count m, so both l + n and h + 1 of the copy in force stay below
+   3m (an idle block is deleted only above h, so the fill can reach
+   h + 1). A source without idle blocks keeps the fill that its start gave
+   it, so for such a source the l and n of the copy under which it started
    count instead, through every later shrink. A larger shrink is made in
    steps, each of which must keep this rule. A client removed at R has a
    source that stops when its next position enters round R.

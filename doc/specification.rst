@@ -213,6 +213,15 @@ the packet, and the l positions passed over sent as error blocks (design
 review R42). Rule 4 cannot restore the fill in time, because the source may
 resume with a start block.
 
+The marks bound the fill from both sides (interface manual, client port).
+A pause in cycles without reads can leave the fill at exactly l, where
+neither rule 4 nor the hold of a pausing client acts, and a start block
+taken after the reads of a read cycle must then carry the packet through
+the client's next reads (design review R44). A client that starts at its
+low mark keeps every block that arrives before its next reads on top of
+l + 1, and rule 3 drops a block beyond three rounds of its positions
+(design review R45).
+
 The high mark is compared with the fill counted in positions of the copy
 of the client's next position. While a client's next position is already
 in round R or later but positions of earlier rounds are still unread,

@@ -666,30 +666,145 @@ def test_queue_all_burst():
             f"{len({run[0] for run in over})} layouts")
 
 
-# what held
+# the marks of every client against its read burst and its arrival burst
 
-# a packet that starts in the client's first read cycle at the low mark
+MARK_LAYOUTS = {
+    "1 slot": [28], "1 slot in cycle 14": [59], "1 slot in cycle 0": [0], "2 even": [7, 37],
+    "2 bunched": [56, 57], "3 even": [0, 20, 40], "3 one lane": [3, 7, 11], "3 bunched": [57, 58, 59],
+    "5 even": [0, 12, 24, 36, 48], "5 one lane": [3, 7, 11, 15, 19], "5 bunched": list(range(55, 60)),
+    "5 alternating": [0, 2, 4, 6, 8], "10 even": list(range(0, 60, 6)), "10 bunched": list(range(50, 60)),
+    "10 one lane": list(range(1, 40, 4)), "10 alternating": list(range(0, 20, 2)), "15 on 45-59": END,
+    "15 one lane": LANE_1, "15 on 0-14": START, "15 alternating": list(range(0, 30, 2)),
+}
+
+
+def reads_by_cycle(positions):
+    cycles = [0] * CYCLES
+    for position in positions:
+        cycles[position // 4] += 1
+    return cycles
+
+
+def client_read_burst(positions):
+    # a run counts only if its reads after the first cycle exceed the blocks between by two or more; with
+    # fewer, a fill that the first cycle's reads empty starts the packet vacant, at the low mark
+    count = len(positions)
+    reads = reads_by_cycle(positions) * 3
+    burst = 0
+    for first in range(CYCLES):
+        total = reads[first]
+        for last in range(first + 1, first + 2 * CYCLES):
+            total += reads[last]
+            between = (last - first - 1) * count // CYCLES
+            if total - reads[first] - between >= 2:
+                burst = max(burst, total - between)
+    return burst
+
+
+def client_arrival_burst(positions):
+    count = len(positions)
+    reads = reads_by_cycle(positions)
+    return max(-(-(CYCLES - first) * count // CYCLES) - sum(reads[first + 1:]) for first in range(CYCLES))
+
+
+def low_limits(positions):
+    return max(1, client_read_burst(positions)), 3 * len(positions) - client_arrival_burst(positions)
+
+
+def spread_neighbour(positions):
+    free = [position for position in range(60) if position not in positions]
+    return free[::len(free) // 10][:10]
+
+
+def marks_sweep(positions, marks, offsets, lengths, **settings):
+    # every start phase, with idles and back to back, whole and with each pause between packets; a pause runs
+    # from a copy taken in the first cycle from its offset that falls between packets
+    found = []
+    runs = 0
+    for first in range(100, 100 + CYCLES):
+        for traffic in (WITH_IDLES, BACK_TO_BACK):
+            base = static_run(positions, marks, first, traffic, neighbour=spread_neighbour(positions), **settings)
+            plain = base.fork()
+            plain.run(first + 400)
+            runs += 1
+            if plain.faults_so_far():
+                found.append((first % CYCLES, traffic[0], None, None, plain.faults_so_far()))
+            for offset in offsets:
+                base.run(first + offset)
+                while base.streams[0].packet:
+                    base.run(base.rockwood.cycle + 1)
+                begin = base.rockwood.cycle
+                for length in lengths:
+                    run = base.fork()
+                    run.port.pause(0, begin, length)
+                    run.run(begin + length + 75)
+                    runs += 1
+                    if run.faults_so_far():
+                        found.append((first % CYCLES, traffic[0], offset, length, run.faults_so_far()))
+    return runs, found
+
+
+# a packet that starts in the client's first read cycle with the fill at the low mark
 
 def test_start_at_low():
     # the pause covers cycles 1 to 10 of the round at the horizon, where none of 45-59 is read, so the fill stays
     # at the low mark
-    found = {}
+    low, _ = low_limits(END)
+    assert low == 13
+    errors = {}
     for setting in ("fill", "low"):
-        run = static_run(END, (12, 43), 100, BACK_TO_BACK, neighbour=list(range(17, 27)), pause_start=setting)
-        run.port.pause(0, 250, 10)
-        found[setting] = run.finish(850)
-    errors = {setting: faults.get("slice 0 MAP_UNDERRUN", 0) for setting, faults in found.items()}
-    assert not any(found.values()), (
-        f"45-59 with marks 12 and 43, packets back to back from cycle 100, a 10-cycle pause from cycle 250: error "
-        f"blocks (MAP_UNDERRUN) with pause_start fill {errors['fill']}, low {errors['low']}; {found}")
-    return ("45-59 with marks 12 and 43, packets back to back from cycle 100, a 10-cycle pause from cycle 250: "
-            "whole with both settings of pause_start")
+        for marks in ((12, 43), (low, 43)):
+            run = static_run(END, marks, 100, BACK_TO_BACK, neighbour=list(range(17, 27)), pause_start=setting)
+            run.port.pause(0, 250, 10)
+            faults = run.finish(850)
+            errors[setting, marks[0]] = faults.get("slice 0 MAP_UNDERRUN", 0) if faults else 0
+            assert set(faults) <= {"slice 0 MAP_UNDERRUN", "client 0 (sent, received)"}, faults
+    assert errors["fill", 12] and errors["low", 12] and not errors["fill", low] and not errors["low", low], errors
+
+    lines = []
+    total = 0
+    for name, positions in MARK_LAYOUTS.items():
+        least, top = low_limits(positions)
+        marks = (least, max(least + 1, min(3 * len(positions), top)))
+        runs, found = marks_sweep(positions, marks, (20, 150), (1, 4, 10, 15, 22))
+        total += runs
+        assert not found, f"{name} at its read burst, marks {marks}: {len(found)} of {runs} fail, first {found[:2]}"
+        lines.append(f"{name} {least}")
+    return (f"45-59 with marks 12 and 43, packets back to back, a 10-cycle pause from cycle 250: "
+            f"{errors['fill', 12]} and {errors['low', 12]} error blocks with pause_start fill and low, whole with "
+            f"both at low mark {low}, its read burst; low marks at the read burst whole over {total} runs (every "
+            f"start phase, idles and back to back, pauses of 1 to 22 cycles) for {', '.join(lines)}")
 
 
 # a low mark near three rounds of a small client
 
+class FastSource(PacedSource):
+    # one idle above the rate every 20 cycles between packets until the fill sits at the high mark
+    def __init__(self, source, begin, end):
+        super().__init__(source.streams, source.rates, source.first)
+        self.begin = begin
+        self.end = end
+
+    def cycle(self, cycle):
+        if self.begin <= cycle < self.end and cycle % 20 == 0 and not self.streams[0].packet:
+            self.extra[0][cycle] = self.extra[0].get(cycle, 0) + 1
+        return super().cycle(cycle)
+
+
+def fast_source_phases(positions, marks):
+    failing = []
+    for phase in range(CYCLES):
+        run = static_run(positions, marks, 100 + phase, (60, (6, 12)), neighbour=spread_neighbour(positions))
+        run.port = FastSource(run.port, 200, 200 + 80 * (3 * len(positions) + 5))
+        if run.finish(run.port.end + 400):
+            failing.append(phase)
+    return failing
+
+
 def test_low_near_3n():
     positions, neighbour = [3, 7, 11, 15, 19], list(range(27, 37))
+    _, top = low_limits(positions)
+    assert top == 11
     traffics = {"idles": (90, (6, 20)), "back to back": BACK_TO_BACK}
 
     def failing(low, setting, traffic):
@@ -701,22 +816,33 @@ def test_low_near_3n():
                 phases[first % CYCLES] = faults
         return phases
 
-    lines = []
+    published = []
     for setting in ("fill", "low"):
         at_12 = {name: failing(12, setting, traffic) for name, traffic in traffics.items()}
-        at_11 = {name: failing(11, setting, traffic) for name, traffic in traffics.items()}
-        kinds = sorted({counter.split()[-1] for found in at_12.values() for faults in found.values()
-                        for counter in faults if counter.startswith("slice")})
-        phases = "; ".join(f"{traffic} {len(found)} of 15 {sorted(found)}" for traffic, found in at_12.items())
-        assert not any(at_11.values()), f"pause_start {setting}, low mark 11: {at_11}"
-        lines.append((setting, any(at_12.values()), f"pause_start {setting}: {phases} {kinds}"))
-    failing_settings = [setting for setting, failed, _ in lines if failed]
-    summary = "; with ".join(line for *_, line in lines)
-    assert "fill" not in failing_settings, (
-        f"5-slot client on 3, 7, 11, 15, 19 with marks 12 and 13 at its rate without pauses, beside a 10-slot "
-        f"client on 27-36, start phases failing with {summary}; low mark 11: whole at every phase with both")
-    return (f"5-slot client on 3, 7, 11, 15, 19 with marks 12 and 13, beside a 10-slot client on 27-36: whole at "
-            f"every start phase; {summary}")
+        at_top = {name: failing(top, setting, traffic) for name, traffic in traffics.items()}
+        assert all(at_12.values()), f"pause_start {setting}, marks 12 and 13: {at_12}"
+        assert not any(at_top.values()), f"pause_start {setting}, marks {top} and 13: {at_top}"
+        published.append(" and ".join(f"{len(found)} of 15 {traffic}" for traffic, found in at_12.items())
+                         + f" with pause_start {setting}")
+
+    lines = []
+    total = 0
+    for name, positions_swept in MARK_LAYOUTS.items():
+        low, top_swept = low_limits(positions_swept)
+        runs, found = marks_sweep(positions_swept, (top_swept, top_swept + 1), (20, 65), (1, 7, 15, 22))
+        total += runs
+        assert not found, (f"{name} at three rounds less its arrival burst, marks {(top_swept, top_swept + 1)}: "
+                           f"{len(found)} of {runs} fail, first {found[:2]}")
+        lines.append(f"{name} {top_swept}")
+
+    # a source faster than its rate holds the fill at the high mark, where the arrival burst must still fit
+    spread = MARK_LAYOUTS["5 even"]
+    within, beyond = fast_source_phases(spread, (1, 13)), fast_source_phases(spread, (1, 14))
+    assert not within and beyond, (within, beyond)
+    return (f"5-slot client on 3, 7, 11, 15, 19 with marks 12 and 13 beside a 10-slot client fails at start phases "
+            f"{', '.join(published)}, and is whole at every phase with low mark {top}, three rounds less its "
+            f"arrival burst of 4; low marks there whole over {total} runs for {', '.join(lines)}; on 0, 12, 24, "
+            f"36, 48 with a source above its rate, high mark 13 whole, 14 fails at {len(beyond)} of 15 phases")
 
 
 # what held
