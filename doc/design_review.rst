@@ -586,3 +586,22 @@ change or the RTL.
      - ``test_low_near_3n`` (12 fails, 11 whole, the low mark at 3n less
        the arrival burst whole for 20 layouts, the high mark's bound seen
        to bind with a fast source)
+   * - R46
+     - moderate (open)
+     - 45..59 to 0..14 with low mark 23, one above the switch burst of 22
+       (rule 1), packets back to back. A pause between packets that ends
+       in cycle 10 of a round, before the request, leaves the fill where
+       the pause began, and where that is exactly 23 the fill meets the 30
+       reads of rounds R - 1 and R at the low mark. Seven blocks arrive
+       before the last read cycle, the fill runs out there, and the client
+       is restarted at its low mark inside the packet, so 23 error blocks
+       are sent (``MAP_UNDERRUN``). Of 80 pauses of 1 to 20 cycles ending
+       at four such cycles, 25 fail, and over every start phase the runs
+       that fail are exactly those that leave the fill at 23. Low mark 24
+       is whole in all 80.
+     - None yet. The switch burst subtracts the blocks of the whole run,
+       while a fill at l takes the run's first block only after that
+       cycle's reads, as in R44, so the low mark must be at least the
+       reads less the blocks strictly between the run's first and last
+       cycle (24 here), not only above the switch burst.
+     - ``test_switch_burst_at_low``

@@ -845,6 +845,86 @@ def test_low_near_3n():
             f"36, 48 with a source above its rate, high mark 13 whole, 14 fails at {len(beyond)} of 15 phases")
 
 
+# a one-slot client whose source runs a little faster than its rate
+
+class OffsetSource(PacedSource):
+    # client 0 sends one block above its rate every `every` cycles, spread evenly as from a fast clock
+    def __init__(self, source, every):
+        super().__init__(source.streams, source.rates, source.first)
+        self.every = every
+
+    def due(self, client, cycle):
+        if client or cycle < self.first[0]:
+            return super().due(client, cycle)
+        elapsed = cycle - self.first[0]
+        numerator, denominator = self.rates[0] * self.every + CYCLES, CYCLES * self.every
+        return (elapsed + 1) * numerator // denominator - elapsed * numerator // denominator
+
+
+# packets of 8 to 190 blocks, a 1,500-byte frame at most, about half the line busy
+ORDINARY_PACKETS = (3000, (8, 190))
+
+
+def offset_phases(positions, marks, every, length, phases=range(CYCLES)):
+    failing = []
+    for phase in phases:
+        run = static_run(positions, marks, 100 + phase, ORDINARY_PACKETS, neighbour=spread_neighbour(positions))
+        run.port = OffsetSource(run.port, every)
+        faults = run.finish(100 + phase + length)
+        if faults:
+            failing.append((phase, faults))
+    return failing
+
+
+def test_one_slot_fast_source():
+    # The arrival phase drifts through the round once every `every` cycles, and where it passes the read the
+    # fill gains one. Between packets idle blocks above h are deleted, so a packet starts at h + 1 at most, and
+    # a slot in cycle 0 holds three positions at every phase.
+    layouts = {"0": [0], "28": [28], "59": [59]}
+    phases = range(0, CYCLES, 5)
+    found = {name: offset_phases(positions, (0, 1), 30000, 60000, phases) for name, positions in layouts.items()}
+    tight = offset_phases([0], (1, 2), 3000, 15000, phases)
+    runs = len(layouts) * len(phases)
+    failing = sum(len(runs_found) for runs_found in found.values())
+    first = next((f"position {name} phase {run[0]} {run[1]}" for name, runs_found in found.items()
+                  for run in runs_found), "none")
+    summary = (f"one-slot client beside a 10-slot client, packets of 8 to 190 blocks with idles, source one block "
+               f"above its rate every 30,000 cycles over 60,000 cycles, start phases {list(phases)}: marks 0 and 1 "
+               f"on positions 0, 28 and 59 fail {failing} of {runs} (first {first}); marks 1 and 2 on position 0, "
+               f"one block every 3,000 cycles over 15,000, fail {len(tight)} of {len(phases)}")
+    assert tight, summary
+    assert not failing, summary
+    return summary
+
+
+# a fill at exactly the low mark when the switch burst begins (rule 1)
+
+def test_switch_burst_at_low():
+    # A pause between packets that ends in cycle 10 of a round leaves the fill where the pause began, so a
+    # packet can meet the reads of 45..59 in round R - 1 at exactly l. Each pause ends before the request.
+    assert switch_bursts(PAUSED)[0][0] == 22
+    first = 305
+    ends = [end for end in range(first + 60, first + 120) if (end + DESIGN["horizon"]) % CYCLES == 11]
+    found = {}
+    for low in (23, 24):
+        copies = [(END, (low, 30)), (START, (low, 30))]
+        found[low] = []
+        for end in ends:
+            for length in range(1, 21):
+                rockwood, streams, sink, _ = run_moves(copies, first, (180,), lengths=(6, 20), period=1,
+                                                       pause=(end - length, end))
+                faults = move_faults(rockwood, streams, sink)
+                if faults:
+                    found[low].append((end - first, length, faults))
+    runs = len(ends) * 20
+    summary = (f"45-59 to 0-14, switch burst 22, packets back to back from cycle {first}, a pause between packets "
+               f"ending in cycle 10 of the round at {[end - first for end in ends]} cycles after the start, "
+               f"1 to 20 cycles long, request 180 cycles after the start: low 23 fails {len(found[23])} of {runs} "
+               f"(first {found[23][:1]}), low 24 fails {len(found[24])} of {runs}")
+    assert not found[23], summary
+    return summary
+
+
 # what held
 
 def test_back_and_forth():
@@ -901,6 +981,8 @@ CASES = [
     ("queue-all-burst", "all clients of a fully owned lane bursting at once", test_queue_all_burst),
     ("start-at-low", "a packet started at the low mark in the first read cycle", test_start_at_low),
     ("low-near-3n", "a low mark near three rounds of a 5-slot client", test_low_near_3n),
+    ("switch-burst-at-low", "a fill at the low mark when the switch burst begins", test_switch_burst_at_low),
+    ("one-slot-fast-source", "a one-slot client with a source above its rate", test_one_slot_fast_source),
     ("back-and-forth", "there and back again", test_back_and_forth),
     ("grow-from-zero", "growth from 0 slots", test_grow_from_zero),
     ("request-timing", "request timing", test_request_timing),
