@@ -33,7 +33,7 @@ include eco/eco.mk
 .PHONY: model-check
 model-check:
 	python3 model/test_model.py
-	python3 model/test_switch_review.py
+	python3 model/test_switch_review.py --jobs 6
 
 # continuous integration
 # the bench and its mutants on RTL, the slice flow through global placement with its gate,

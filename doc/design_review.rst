@@ -587,7 +587,7 @@ change or the RTL.
        the arrival burst whole for 20 layouts, the high mark's bound seen
        to bind with a fast source)
    * - R46
-     - moderate (open)
+     - moderate
      - 45..59 to 0..14 with low mark 23, one above the switch burst of 22
        (rule 1), packets back to back. A pause between packets that ends
        in cycle 10 of a round, before the request, leaves the fill where
@@ -599,9 +599,42 @@ change or the RTL.
        at four such cycles, 25 fail, and over every start phase the runs
        that fail are exactly those that leave the fill at 23. Low mark 24
        is whole in all 80.
-     - None yet. The switch burst subtracts the blocks of the whole run,
-       while a fill at l takes the run's first block only after that
-       cycle's reads, as in R44, so the low mark must be at least the
-       reads less the blocks strictly between the run's first and last
-       cycle (24 here), not only above the switch burst.
-     - ``test_switch_burst_at_low``
+     - The switch burst subtracted the blocks of the whole run, while a
+       fill at l takes the run's first block only after that cycle's
+       reads, as in R44. It is now defined as the read burst is (interface
+       manual, calendar switch): the client's reads in a run of two or more
+       consecutive cycles over round R - 1 in the old copy and round R in
+       the new one, less the blocks sent strictly between the run's first
+       and last cycle (n/15 a cycle at each round's slot count, rounded
+       down), leaving out a run whose reads after its first cycle exceed
+       those blocks by less than two. A line port's run starts in a cycle
+       in which the client receives. Rule 1 puts the low mark at or above
+       it, 24 here (20 and 17 for the moves of R38, 24 over their chain).
+       The read burst of a client that keeps its positions is the same
+       figure. With pauses that leave the fill at exactly the low mark when
+       the burst begins, the new burst is exact for this move on a client
+       port and on a line port that receives it in slots 0, 4 to 56, and for
+       the chain of R38: one below it fails in exactly the runs at that
+       fill, and it is whole. It is 1 and 2 above the lowest whole low
+       mark for the two shrinks of ``test_moves_by_rule``, and at least 1
+       above it on a line port that receives the client in slots 45 to 59.
+       The RTL is unchanged. Closed.
+     - ``test_switch_burst_at_low`` (23 fails, 24 whole, and every kind of
+       move of ``test_moves_by_rule`` whole at its burst with such pauses),
+       ``test_burst_edge``, ``test_chain_of_moves``
+   * - R47
+     - moderate (open)
+     - A one-slot client on position 0 beside a 10-slot client, packets of
+       8 to 190 blocks with idles, a source one block above or one below
+       its rate every 3,000 cycles. No pair of marks is whole both ways:
+       0 and 1 fail at 2 of 2 start phases with the slower source, 2 and 3
+       at 2 of 2 with the faster one, and every other pair with both.
+     - None yet. A one-slot client holds three positions, and as the
+       arrival phase drifts through the round the fill gains or loses one
+       where it passes the read. A low mark of 0 inserts no idle block, so
+       a slower source runs out inside a packet, and a high mark of 3
+       leaves no room for a faster one. The interface manual (client port)
+       gives the marks by the sign of the source's offset. Listed as
+       ``one-slot-both-offsets``.
+     - ``test_one_slot_both_offsets`` (fails, listed),
+       ``test_one_slot_offset_source``

@@ -179,8 +179,13 @@ source h + a must also stay below 3n. A client on positions 45 to 59 has a
 read burst of 13 and an arrival burst of 1, so its low mark is 13 or more
 and it absorbs 3n - h - 2. A 5-slot client on positions 3, 7, 11, 15 and 19
 has a read burst of 4 and an arrival burst of 4, so its low mark lies
-between 4 and 11. A client of one slot cannot burst, and its source must
-not run faster than its rate, since its h + a is at least 3.
+between 4 and 11. A client of one slot cannot burst, and its arrival burst
+is 1. With marks 0 and 1 its h + a is 2, so its source may run faster than
+its rate, but not slower, because a low mark of 0 inserts no idle block
+and the reads then overtake the fill inside a packet. Marks 2 and 3 serve
+a slower source but not a faster one, and no pair serves both (design
+review R47), so a one-slot client's marks follow the sign of its source's
+offset.
 
 The blocks for one bank (the clients' positions on one lane)
 may exceed one a cycle by at most 16 in any window, which the bank's write
@@ -219,28 +224,30 @@ the fill of a source that sends no idle blocks. The rules below keep a
 switch hitless. The slice checks none of them; a switch that breaks one
 can send a round of error blocks or drop blocks in round R.
 
-The switch burst of a client is the largest number of its positions that
-the mapper reads in any run of consecutive cycles over round R - 1 (old
-copy) and round R (new copy), less the blocks that its source sends in
-that run, rounded up. A client port's source is taken to send n/15
-blocks a cycle, with the old slot count in round R - 1 and the new one in
-round R. A line port's blocks arrive in the client's receive slots, at any
-phase of the far end's round, and the run then starts at the end of a
-cycle in which the client receives. A client that keeps its positions, or
-moves them evenly, has a burst below n. One whose 15 positions move from
-45 to 59 to 0 to 14 is read 30 times in 8 cycles and has a burst of 22
-on a client port, and of 30 on a line port that receives it in slots 45
-to 59.
+The switch burst of a client is its read burst (client port) taken over
+round R - 1 in the old copy and round R in the new one: the largest number
+of its reads in a run of two or more consecutive cycles across the two
+rounds, less the blocks that its source sends strictly between the first
+and the last cycle of the run, with the same runs left out. A client
+port's source is taken to send n/15 blocks a cycle, with the old slot
+count in round R - 1 and the new one in round R, and the sum is rounded
+down. A line port's blocks arrive in the client's receive slots, at any
+phase of the far end's round, and the run then starts in a cycle in which
+the client receives. For a client that keeps its positions the switch
+burst is its read burst. One whose 15 positions move from 45 to 59 to 0 to
+14 is read 30 times from cycle 11 of round R - 1 to cycle 3 of round R,
+with 6 blocks sent between, and has a burst of 24 on a client port, and of
+30 on a line port that receives it in slots 45 to 59.
 
-1. The low mark of the copy in force before R must be above the switch
-   burst of every client that has positions in both copies. The client
-   above needs a low mark of at least 23 there.
+1. The low mark of the copy in force before R must be at or above the
+   switch burst of every client that has positions in both copies. The
+   client above needs a low mark of at least 24 there.
 2. A move that reads a client earlier in the round lowers its fill for
    good, until insertion restores it. A client moved again before that
    takes its burst over the whole chain of copies, one round of each, and
-   the low mark under which its fill was last set must be above it
-   (45..59 to 16..30 to 0..14 gives 22, where each move alone gives 18
-   and 15).
+   the low mark under which its fill was last set must be at or above it
+   (45..59 to 16..30 to 0..14 gives 24, where each move alone gives 20
+   and 17).
 3. From the request until the client's positions of round R have been
    read, the source of a client with positions in both copies sends at
    its rate without pauses, since a pause lowers the fill and nothing
@@ -265,10 +272,12 @@ to 59.
 The tables of the copy in force cannot be written, so a client whose low
 mark there is too low for a planned move is moved in two switches: first
 to a copy with the same positions and the raised low mark, then, once its
-fill has risen to that mark by insertion, to the new positions. Insertion
-needs idle blocks between packets, so a source that sends its packets back
-to back keeps the fill that its start gave it, and must be started under a
-low mark that already covers the moves planned for it.
+fill has risen to that mark by insertion, to the new positions. The client
+on 45 to 59 above, under a low mark of 13, first takes a copy with a low
+mark of 24. Insertion needs idle blocks between packets, so a source that
+sends its packets back to back keeps the fill that its start gave it, and
+must be started under a low mark that already covers the moves planned for
+it.
 
 Line port
 ~~~~~~~~~

@@ -238,20 +238,23 @@ until R. Compared with the new low mark before then, the fill looks low,
 and idles inserted on top of it take the client to the four-round limit of
 rule 3 inside a packet.
 
-The fill that a client carries into round R is therefore the fill that
-it had before R - 4 and the blocks that arrive since. A client whose
+The fill that a client carries into round R is therefore the fill that it
+had before R - 4 and the blocks that arrive since. A client whose
 positions move from the end of the round in the old copy to its start in
 the new one is read n times at the end of round R - 1 and n times at the
 start of round R. Its fill before those reads must cover both, less the
-blocks that arrive meanwhile, or it goes vacant and sends a round of error
-blocks inside a packet (design review R37). No rule of insertion can
-provide this fill, since a source that sends packets back to back offers
-no idle block to insert at, and a vacant start leaves the fill at l + 1
-only at the phase of the round in which the client started. The low mark
-of the copy in force before R must therefore be above the client's switch
-burst. The interface manual (calendar switch) defines the burst and the
-other rules that keep a switch hitless: moves in a chain, pauses of the
-source before R, shrinks and the write queues of fully owned lanes.
+blocks that arrive between the first and the last read cycle, or it goes
+vacant and sends a round of error blocks inside a packet (design review
+R37). The blocks of the first read cycle do not count, because a fill at
+the low mark takes them only after that cycle's reads (design review R46).
+No rule of insertion can provide this fill, since a source that sends
+packets back to back offers no idle block to insert at, and a vacant start
+leaves the fill at l + 1 only at the phase of the round in which the
+client started. The low mark of the copy in force before R must therefore
+be at or above the client's switch burst. The interface manual (calendar
+switch) defines the burst and the other rules that keep a switch hitless:
+moves in a chain, pauses of the source before R, shrinks and the write
+queues of fully owned lanes.
 
 A client with a slot count of 0 in the copy of its next position stays
 vacant, since rule 1 drops its blocks. A client that grows from 0 slots

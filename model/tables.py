@@ -1,5 +1,4 @@
 from dataclasses import dataclass
-from math import ceil
 
 from controller import CYCLES
 
@@ -95,8 +94,8 @@ class Tables:
         for client in range(self.clients):
             old, new = self.ctx[before][client], self.ctx[after][client]
             burst = self.switch_burst(client, before, after)
-            if burst and old.low <= burst:
-                found.append(f"client {client}: low mark {old.low} of the copy in force is not above its switch "
+            if old.low < burst:
+                found.append(f"client {client}: low mark {old.low} of the copy in force is below its switch "
                              f"burst {burst}")
             if new.count and new.count < old.count and max(old.low + old.count, old.high + 1) >= 3 * new.count:
                 found.append(f"client {client}: shrinks from {old.count} to {new.count} slots with marks "
@@ -118,36 +117,45 @@ class Tables:
         return found
 
 
-def read_burst(rounds, receive=None):
-    # most reads of a client in a run of consecutive cycles over one round of each copy in turn, less
-    # the blocks that its source sends in that run: n/15 a cycle at each round's slot count from a
-    # client port, or in its receive slots at any phase of the far end from a line port, counted
-    # from the end of a receive cycle
+def read_runs(rounds, receive=None):
+    # A fill at the low mark takes the first block of a run only after that cycle's reads, so the blocks of the
+    # run's first and last cycle are not counted. A run whose reads after its first cycle exceed the blocks
+    # between by less than two is left out: a fill that the first cycle's reads empty starts the packet vacant.
     counts = [len(positions) for positions in rounds]
     if not all(counts):
-        return 0
+        return
     reads = []
     for positions in rounds:
         cycles = [0] * CYCLES
         for position in positions:
-            cycles[position // 4] += CYCLES
+            cycles[position // 4] += 1
         reads += cycles
+
+    # in 15ths of a block from a client port, in blocks from a line port at each phase of the far end
     if receive is None:
         patterns = [[count for count in counts for _ in range(CYCLES)]]
+        scale = CYCLES
     else:
         patterns = []
         for phase in range(CYCLES):
             cycles = [0] * CYCLES
             for slot in receive:
-                cycles[(slot // 4 + phase) % CYCLES] += CYCLES
+                cycles[(slot // 4 + phase) % CYCLES] += 1
             patterns.append(cycles * len(rounds))
-    burst = 0
+        scale = 1
+
     for arrivals in patterns:
         for first in range(len(reads)):
-            if receive is not None and not arrivals[first - 1]:
+            if receive is not None and not arrivals[first]:
                 continue
-            excess = 0
-            for cycle in range(first, len(reads)):
-                excess += reads[cycle] - arrivals[cycle]
-                burst = max(burst, excess)
-    return ceil(burst / CYCLES)
+            total, sent = reads[first], 0
+            for last in range(first + 1, len(reads)):
+                total += reads[last]
+                between = sent // scale
+                if total - reads[first] - between >= 2:
+                    yield first, last, total - between
+                sent += arrivals[last]
+
+
+def read_burst(rounds, receive=None):
+    return max((excess for *_, excess in read_runs(rounds, receive)), default=0)

@@ -878,7 +878,7 @@ MOVE_DELAYS = range(0, 60, 4)
 
 
 def marks_by_rule(before, after, receive=None):
-    # the low mark of the copy in force above the client's switch burst, the high mark the largest up
+    # the low mark of the copy in force at the client's switch burst, the high mark the largest up
     # to a slot count above it that the table check of the switch accepts; a client that owns a whole lane
     # in the new copy needs its high mark within the write queue's excess there
     copies = (before, after)
@@ -887,7 +887,7 @@ def marks_by_rule(before, after, receive=None):
         tables.provision(copy, owned, {client: (0, 1) for client in owned})
         if receive:
             tables.map_slots("rxmap", copy, receive)
-    lows = [{client: max(len(positions), tables.switch_burst(client, 0, 1) + 1) for client, positions in before.items()},
+    lows = [{client: max(len(positions), tables.switch_burst(client, 0, 1)) for client, positions in before.items()},
             {client: min(len(positions), QUEUE_EXCESS - 1) for client, positions in after.items()}]
     for spare in range(15, 0, -1):
         marks = [{client: (low, min(3 * len(owned[client]), low + min(spare, len(owned[client]))))
@@ -987,10 +987,10 @@ def test_move_underrun():
                 errors.add(underrun)
 
             rockwood, streams, sink = run_move(before, after, rule, MOVE_START + offset, delay)
-            assert rule[0][0][0] == burst + 1 and not rockwood.slices[0].tables.switch_problems(0, 1)
+            assert rule[0][0][0] == burst and not rockwood.slices[0].tables.switch_problems(0, 1)
             found = move_faults(rockwood, streams, sink)
             assert not found, (offset, delay, found)
-    assert failing and burst == 22
+    assert failing and burst == 24
     runs = CYCLES * len(MOVE_DELAYS)
     phases = sorted({offset for offset, _ in failing})
     requests = sorted({(offset + delay) % CYCLES for offset, delay in failing})
@@ -998,8 +998,8 @@ def test_move_underrun():
             f"request each at every cycle of the round ({runs} runs a mark): low mark 15 underruns in {len(failing)} "
             f"runs, first block in cycles {phases}, requests in {len(requests)} of 15 cycles, {min(errors)} to "
             f"{max(errors)} error blocks inside a packet (MAP_UNDERRUN), every block still delivered in order; "
-            f"switch burst {burst}, low mark {burst + 1}: all whole; the table check flags low 15 and passes "
-            f"{burst + 1}")
+            f"switch burst {burst}, low mark {burst}: all whole; the table check flags low 15 and passes "
+            f"{burst}")
 
 
 def move_sweep(before, after, receive=None):
@@ -1022,31 +1022,33 @@ def move_sweep(before, after, receive=None):
     return marks, runs, failing
 
 
+SPREAD = list(range(20, 30))
+LANE = [4 * k for k in range(15)]
+MOVES = {
+    "end to start": ({0: list(range(45, 60)), 1: SPREAD}, {0: list(range(15)), 1: SPREAD}, None),
+    "start to end": ({0: list(range(15)), 1: SPREAD}, {0: list(range(45, 60)), 1: SPREAD}, None),
+    "2 slots end to start": ({0: [56, 57], 1: SPREAD}, {0: [0, 1], 1: SPREAD}, None),
+    "lane 0 to lane 2": ({0: LANE, 1: [p + 1 for p in LANE[:10]]},
+                         {0: [p + 2 for p in LANE], 1: [p + 1 for p in LANE[:10]]}, None),
+    "lane 3 late to lane 1 early": ({0: [p + 3 for p in LANE[7:]], 1: [p + 2 for p in LANE[:10]]},
+                                    {0: [p + 1 for p in LANE[:8]], 1: [p + 2 for p in LANE[:10]]}, None),
+    "grow 50-59 to 0-19": ({0: list(range(50, 60)), 1: SPREAD}, {0: list(range(20)), 1: SPREAD}, None),
+    "shrink 40-59 to 40-54": ({0: list(range(40, 60)), 1: SPREAD}, {0: list(range(40, 55)), 1: SPREAD}, None),
+    "shrink 40-59 to 30-44": ({0: list(range(40, 60)), 1: [p - 10 for p in SPREAD]},
+                              {0: list(range(30, 45)), 1: [p - 10 for p in SPREAD]}, None),
+    "line port end to start, receive slots 0, 4 to 56": (
+        {0: list(range(45, 60)), 1: SPREAD}, {0: list(range(15)), 1: SPREAD},
+        {**{p: 0 for p in LANE}, **{p + 1: 1 for p in LANE[:10]}}),
+    "line port end to start, receive slots 45 to 59": (
+        {0: list(range(45, 60)), 1: SPREAD}, {0: list(range(15)), 1: SPREAD},
+        {**{slot: 0 for slot in range(45, 60)}, **{slot: 1 for slot in SPREAD}}),
+}
+
+
 def test_moves_by_rule():
-    spread = list(range(20, 30))
-    lane = [4 * k for k in range(15)]
-    moves = {
-        "end to start": ({0: list(range(45, 60)), 1: spread}, {0: list(range(15)), 1: spread}, None),
-        "start to end": ({0: list(range(15)), 1: spread}, {0: list(range(45, 60)), 1: spread}, None),
-        "2 slots end to start": ({0: [56, 57], 1: spread}, {0: [0, 1], 1: spread}, None),
-        "lane 0 to lane 2": ({0: lane, 1: [p + 1 for p in lane[:10]]},
-                             {0: [p + 2 for p in lane], 1: [p + 1 for p in lane[:10]]}, None),
-        "lane 3 late to lane 1 early": ({0: [p + 3 for p in lane[7:]], 1: [p + 2 for p in lane[:10]]},
-                                        {0: [p + 1 for p in lane[:8]], 1: [p + 2 for p in lane[:10]]}, None),
-        "grow 50-59 to 0-19": ({0: list(range(50, 60)), 1: spread}, {0: list(range(20)), 1: spread}, None),
-        "shrink 40-59 to 40-54": ({0: list(range(40, 60)), 1: spread}, {0: list(range(40, 55)), 1: spread}, None),
-        "shrink 40-59 to 30-44": ({0: list(range(40, 60)), 1: [p - 10 for p in spread]},
-                                  {0: list(range(30, 45)), 1: [p - 10 for p in spread]}, None),
-        "line port end to start, receive slots 0, 4 to 56": (
-            {0: list(range(45, 60)), 1: spread}, {0: list(range(15)), 1: spread},
-            {**{p: 0 for p in lane}, **{p + 1: 1 for p in lane[:10]}}),
-        "line port end to start, receive slots 45 to 59": (
-            {0: list(range(45, 60)), 1: spread}, {0: list(range(15)), 1: spread},
-            {**{slot: 0 for slot in range(45, 60)}, **{slot: 1 for slot in spread}}),
-    }
     summary = []
     failed = []
-    for name, (before, after, receive) in moves.items():
+    for name, (before, after, receive) in MOVES.items():
         marks, runs, failing = move_sweep(before, after, receive)
         for (offset, delay, far_phase), found in failing.items():
             far = f", far end {far_phase} cycles into its round at cycle 0" if receive else ""

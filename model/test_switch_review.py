@@ -1,5 +1,6 @@
 import argparse
 import itertools
+import multiprocessing
 import os
 import re
 import sys
@@ -10,14 +11,14 @@ from copy import deepcopy
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from blocks import IDLE, classify
+from blocks import IDLE, IDLE_BLOCK, classify
 from controller import CYCLES, CalendarController
 from options import Options
 from rockwood import Rockwood
-from tables import Tables, read_burst
-from test_model import (WINDOW_TIMING, assert_clean, lane_excess, losses, model_faults, move_faults, quiet, route,
-                        simulate)
-from traffic import ClientPortSource, ClientStream, Sink
+from tables import Tables, read_burst, read_runs
+from test_model import (MOVES, WINDOW_TIMING, assert_clean, lane_excess, losses, marks_by_rule, model_faults,
+                        move_faults, quiet, route, simulate)
+from traffic import ClientPortSource, ClientStream, LineFarEnd, Sink
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN = dict(WINDOW_TIMING, window_cycles=59)
@@ -118,10 +119,10 @@ def in_place(counts, marks):
 
 
 def lowest_lows(counts):
-    # each low mark just above its switch burst, the first also above the chain's
+    # each low mark at its switch burst, the first also at the chain's
     lists = [list(range(count)) for count in counts]
-    lows = [read_burst(lists[index:index + 2]) + 1 for index in range(len(counts) - 1)]
-    lows[0] = max(lows[0], read_burst(lists) + 1)
+    lows = [max(1, read_burst(lists[index:index + 2])) for index in range(len(counts) - 1)]
+    lows[0] = max(lows[0], read_burst(lists))
     return lows
 
 
@@ -260,40 +261,53 @@ BACK_TO_BACK = (1, (6, 20))
 # the switch burst rule at its edge
 
 def test_burst_edge():
-    bursts = {low: switch_bursts([(END, (low, 30)), (START, (low, 30))])[0] for low in (22, 23)}
-    assert bursts[22][0] == 22 and bursts[22][1] and not bursts[23][1]
+    bursts = {low: switch_bursts([(END, (low, 30)), (START, (low, 30))])[0] for low in (23, 24)}
+    assert bursts[23][0] == 24 and bursts[23][1] and not bursts[24][1]
 
     gaps = [(gap,) for gap in (0, 20, 40)]
-    at_burst = failures([(END, (22, 30)), (START, (22, 30))], STARTS, gaps)
-    above = failures([(END, (23, 30)), (START, (23, 30))], STARTS, gaps)
-    assert at_burst and not above, above
-    return (f"45-59 to 0-14, burst 22, back-to-back packets, source started at each phase and the request 0, 20 "
-            f"and 40 cycles later: low 22 (flagged by the check) fails {len(at_burst)} of 45, low 23 none")
+    lower = failures([(END, (22, 30)), (START, (22, 30))], STARTS, gaps)
+    at_burst = failures([(END, (24, 30)), (START, (24, 30))], STARTS, gaps)
+    below, runs = paused_failures([(END, (23, 30)), (START, (23, 30))], (180,))
+    paused, _ = paused_failures([(END, (24, 30)), (START, (24, 30))], (180,))
+    assert lower and not at_burst, at_burst
+    assert below and not paused, paused
+    return (f"45-59 to 0-14, burst 24, back-to-back packets, source started at each phase and the request 0, 20 "
+            f"and 40 cycles later: low 22 fails {len(lower)} of 45, low 24 none; with a pause between packets that "
+            f"ends in cycle 10 of a round: low 23 (flagged by the check) fails {len(below)} of {runs}, low 24 none")
 
 
 # two moves in a chain (rule 2)
 
 def test_chain_of_moves():
-    by_pairs = [(END, (19, 30)), (MIDDLE, (16, 30)), (START, (16, 30))]
-    by_chain = [(END, (23, 30)), (MIDDLE, (16, 30)), (START, (16, 30))]
+    by_pairs = [(END, (20, 30)), (MIDDLE, (17, 30)), (START, (17, 30))]
+    by_chain = [(END, (24, 30)), (MIDDLE, (17, 30)), (START, (17, 30))]
+    below = [(END, (23, 30)), (MIDDLE, (17, 30)), (START, (17, 30))]
     bursts = [burst for burst, _ in switch_bursts(by_pairs)]
     chain = chain_burst(by_pairs)
-    assert bursts == [18, 15] and rule_kept(by_pairs) and rule_kept(by_chain)
-    assert chain == 22 and by_pairs[0][1][0] <= chain < by_chain[0][1][0]
+    assert bursts == [20, 17] and rule_kept(by_pairs) and rule_kept(by_chain)
+    assert chain == 24 and by_pairs[0][1][0] < chain == by_chain[0][1][0]
 
     gaps = [(0, 170), (30, 170)]
     low = failures(by_pairs, STARTS, gaps)
     high = failures(by_chain, STARTS, gaps)
     assert low and counters(low) == ["MAP_UNDERRUN"], low[:2]
-    assert not high, f"45-59 to 16-30 to 0-14 with a first low mark of 23: {len(high)} of 30 fail, {high[:2]}"
+    assert not high, f"45-59 to 16-30 to 0-14 with a first low mark of 24: {len(high)} of 30 fail, {high[:2]}"
+
+    # a pause before the first request that leaves the fill at the low mark
+    paused_below, runs = paused_failures(below, (180, 170))
+    paused_high, _ = paused_failures(by_chain, (180, 170))
+    assert paused_below and counters(paused_below) == ["MAP_UNDERRUN"], paused_below[:2]
+    assert not paused_high, f"first low mark 24, paused: {len(paused_high)} of {runs} fail, {paused_high[:2]}"
     return (f"45-59 to 16-30 to 0-14, bursts {bursts} a move and {chain} over the chain, second request 170 cycles "
-            f"after the first, each start phase with the first request 0 and 30 cycles after it: low marks 19 and "
-            f"16 (each move by rule 1) underrun in {len(low)} of 30; first low mark 23: whole")
+            f"after the first, each start phase with the first request 0 and 30 cycles after it: low marks 20 and "
+            f"17 (each move by rule 1) underrun in {len(low)} of 30; first low mark 24: whole; with a pause between "
+            f"packets ending in cycle 10 of a round before the first request, first low mark 23 underruns in "
+            f"{len(paused_below)} of {runs}, 24 in none")
 
 
 # a pause of the source between packets (rule 3)
 
-PAUSED = [(END, (23, 30)), (START, (23, 30))]
+PAUSED = [(END, (24, 30)), (START, (24, 30))]
 
 
 def pause_failures(gap, anchor, offsets, starts, length=15, **settings):
@@ -316,7 +330,7 @@ def test_pause_after_request():
     assert rule_kept(PAUSED)
     found = pause_failures(30, "request", (40, 50, 60, 70, 80), range(300, 300 + CYCLES, 2))
     assert found and counters(found) == ["MAP_UNDERRUN"], found
-    return (f"45-59 to 0-14 with low mark 23, packets with idles, the source pausing 15 cycles between packets "
+    return (f"45-59 to 0-14 with low mark 24, packets with idles, the source pausing 15 cycles between packets "
             f"40 to 80 cycles after the request (before R): {len(found)} of 40 underrun")
 
 
@@ -330,10 +344,10 @@ def test_pause_rule():
     assert early and counters(early) == ["MAP_UNDERRUN"], early[:2]
     assert not held, f"a pause in cycle 0 or 1 of round R: {len(held)} of 30 fail {held[:2]}"
     assert not late and not before, (
-        f"45-59 to 0-14 with low mark 23, a pause of 15 cycles: starting 4, 8 or 15 cycles into round R, "
+        f"45-59 to 0-14 with low mark 24, a pause of 15 cycles: starting 4, 8 or 15 cycles into round R, "
         f"{len(late)} of 45 fail {late[:2]}; ending 25 to 65 cycles before the request, {len(before)} of 45 fail "
         f"{before[:2]}")
-    return (f"45-59 to 0-14 with low mark 23, the source pausing 15 cycles between packets: starting in cycle 0 or 1 "
+    return (f"45-59 to 0-14 with low mark 24, the source pausing 15 cycles between packets: starting in cycle 0 or 1 "
             f"of round R, before the new positions 0 to 14 are read, {len(early)} of 30 underrun "
             f"({sorted({faults['slice 0 MAP_UNDERRUN'] for *_, faults in early})} error blocks) when the client "
             f"resumes where the pause left its fill, none when it is held at its low mark; starting in cycle 4, 8 or "
@@ -424,14 +438,14 @@ def test_pause_after_start():
 # shrinks and the time at which the source slows down (rules 1, 2 and 4)
 
 def test_shrink_in_one_switch():
-    copies = [(START, (12, 16)), (START[:5], (2, 8))]
+    copies = [(START, (13, 16)), (START[:5], (2, 8))]
     (burst, problems), = switch_bursts(copies)
-    assert burst == 11 and len(problems) == 1 and "shrinks from 15 to 5 slots" in problems[0], problems
+    assert burst == 13 and len(problems) == 1 and "shrinks from 15 to 5 slots" in problems[0], problems
     at_round = failures(copies, STARTS, [(0,)], source_change="round")
     at_next = failures(copies, STARTS, [(0,)], source_change="next")
     assert at_round and counters(at_round) == ["DROPPED"], at_round[:2]
     assert at_next and "MAP_UNDERRUN" in counters(at_next), at_next[:2]
-    return (f"0-14 to 0-4 with marks 12 and 16, flagged (12 + 15 above 15): source slowing at R drops blocks at "
+    return (f"0-14 to 0-4 with marks 13 and 16, flagged (13 + 15 above 15): source slowing at R drops blocks at "
             f"{len(at_round)} of 15 start phases, slowing as its next position enters R underruns at "
             f"{len(at_next)}")
 
@@ -448,7 +462,7 @@ def test_shrink_back_to_back():
         lines.append(f"{plan(counts, marks)} {flagged}: {outcome(found, 15)}")
         if not found:
             failed.append(f"{plan(counts, marks)} breaks the rule and is whole")
-    for counts in ((15, 12, 10), (20, 14, 12)):
+    for counts in ((15, 12, 10), (20, 15, 13)):
         marks = [(low, min(3 * count, low + count)) for low, count in zip(lowest_lows(counts), counts)]
         copies, found = chain_failures(counts, marks)
         assert rule_kept(copies) and started_within(copies)
@@ -457,7 +471,7 @@ def test_shrink_back_to_back():
             failed.append(f"{plan(counts, marks)} keeps the rule and fails {outcome(found, 15)}")
 
     # no low mark keeps rules 1, 2 and 4 here, since the least that rules 1 and 2 allow gives l + n = 3m
-    for counts in ((15, 10, 9), (15, 11, 9)):
+    for counts in ((20, 14, 12), (20, 15, 12)):
         marks = [(low, min(3 * count, low + count)) for low, count in zip(lowest_lows(counts), counts)]
         copies, found = chain_failures(counts, marks)
         assert marks[0][0] + counts[0] == 3 * counts[-1]
@@ -484,7 +498,7 @@ def test_shrink_with_idles():
                      f"(flagged): {outcome(found_higher, 15)}")
         if found:
             failed.append(plan(counts, marks))
-    for counts, marks in (((15, 9, 6, 5), [(12, 27), (9, 18), (7, 13)]), ((10, 7, 5, 4), [(9, 19), (8, 15), (6, 11)])):
+    for counts, marks in (((15, 9, 6, 5), [(13, 27), (9, 18), (7, 13)]), ((10, 7, 5, 4), [(10, 19), (8, 15), (6, 11)])):
         copies, found = chain_failures(counts, marks, **traffic)
         problems = [problem for _, problems in switch_bursts(copies) for problem in problems]
         assert problems and all("not both below three rounds" in problem for problem in problems), problems
@@ -500,13 +514,20 @@ def test_shrink_with_idles():
 def test_shrink_edge():
     # a first switch from 7 slots to 6 or 5 has a burst of 7, and l + 7 must stay below 15
     burst = min(read_burst([START[:7], START[:after]]) for after in (5, 6))
-    allowed = [low for low in range(1, 22) if burst < low and low + 7 < 15]
+    allowed = [low for low in range(1, 22) if burst <= low and low + 7 < 15]
     copies = [(START[:7], (8, 15)), (START[:5], (5, 10))]
     (_, problems), = switch_bursts(copies)
-    found = failures(copies, STARTS, [(0,), (20,), (40,)], source_change="round")
-    assert burst == 7 and not allowed
+    gaps = [(0,), (20,), (40,)]
+    found = failures(copies, STARTS, gaps, source_change="round")
+    assert burst == 7 and allowed == [7]
     assert len(problems) == 1 and "not both below three rounds" in problems[0], problems
     assert found and counters(found) == ["DROPPED"], found[:2]
+
+    # at the burst, rules 1 and 4 both hold in one switch
+    at_burst = [(START[:7], (7, 13)), (START[:5], (5, 10))]
+    kept = failures(at_burst, STARTS, gaps, source_change="round")
+    assert rule_kept(at_burst)
+    assert not kept, f"0-6 to 0-4 with marks 7 and 13: {outcome(kept, 45)}"
 
     # the source with idle blocks takes two switches
     counts, marks = (7, 6, 5), [(8, 15), (7, 13)]
@@ -514,9 +535,9 @@ def test_shrink_edge():
     assert rule_kept(steps)
     assert not in_steps, f"{plan(counts, marks)} with idle blocks: {outcome(in_steps, 15)}"
     return (f"0-6 to 0-4, burst {burst}: low 8 (l + n = 15 = 3m) flagged, source without idle blocks slowing at R "
-            f"drops blocks at {len(found)} of 45 (request 0, 20 and 40 cycles after the start); no low mark keeps "
-            f"rules 1 and 4 in one switch, nor from a start without idle blocks in any steps; a source with idle "
-            f"blocks by {plan(counts, marks)}: whole")
+            f"drops blocks at {len(found)} of 45 (request 0, 20 and 40 cycles after the start); low 7, the only "
+            f"low mark that keeps rules 1 and 4 in one switch, with high mark 13: whole at all 45; a source with "
+            f"idle blocks by {plan(counts, marks)}: whole")
 
 
 def test_removed_at_switch():
@@ -685,22 +706,6 @@ def reads_by_cycle(positions):
     return cycles
 
 
-def client_read_burst(positions):
-    # a run counts only if its reads after the first cycle exceed the blocks between by two or more; with
-    # fewer, a fill that the first cycle's reads empty starts the packet vacant, at the low mark
-    count = len(positions)
-    reads = reads_by_cycle(positions) * 3
-    burst = 0
-    for first in range(CYCLES):
-        total = reads[first]
-        for last in range(first + 1, first + 2 * CYCLES):
-            total += reads[last]
-            between = (last - first - 1) * count // CYCLES
-            if total - reads[first] - between >= 2:
-                burst = max(burst, total - between)
-    return burst
-
-
 def client_arrival_burst(positions):
     count = len(positions)
     reads = reads_by_cycle(positions)
@@ -708,7 +713,7 @@ def client_arrival_burst(positions):
 
 
 def low_limits(positions):
-    return max(1, client_read_burst(positions)), 3 * len(positions) - client_arrival_burst(positions)
+    return max(1, read_burst([positions, positions])), 3 * len(positions) - client_arrival_burst(positions)
 
 
 def spread_neighbour(positions):
@@ -845,96 +850,246 @@ def test_low_near_3n():
             f"36, 48 with a source above its rate, high mark 13 whole, 14 fails at {len(beyond)} of 15 phases")
 
 
-# a one-slot client whose source runs a little faster than its rate
+# a one-slot client whose source runs a little off its rate
 
 class OffsetSource(PacedSource):
-    # client 0 sends one block above its rate every `every` cycles, spread evenly as from a fast clock
-    def __init__(self, source, every):
+    # client 0 sends `offset` blocks beside its rate every `every` cycles, spread evenly as from a fast or slow
+    # clock
+    def __init__(self, source, every, offset):
         super().__init__(source.streams, source.rates, source.first)
         self.every = every
+        self.offset = offset
 
     def due(self, client, cycle):
         if client or cycle < self.first[0]:
             return super().due(client, cycle)
         elapsed = cycle - self.first[0]
-        numerator, denominator = self.rates[0] * self.every + CYCLES, CYCLES * self.every
+        numerator, denominator = self.rates[0] * self.every + self.offset * CYCLES, CYCLES * self.every
         return (elapsed + 1) * numerator // denominator - elapsed * numerator // denominator
 
 
 # packets of 8 to 190 blocks, a 1,500-byte frame at most, about half the line busy
 ORDINARY_PACKETS = (3000, (8, 190))
+OFFSET_PAUSES = (1, 8, 15, 22, 40)
 
 
-def offset_phases(positions, marks, every, length, phases=range(CYCLES)):
+def offset_phases(positions, marks, every, length, phases=range(CYCLES), offset=1, paused=False):
+    # with paused, client 0 pauses between packets every 1,300 cycles from cycle 700
     failing = []
     for phase in phases:
         run = static_run(positions, marks, 100 + phase, ORDINARY_PACKETS, neighbour=spread_neighbour(positions))
-        run.port = OffsetSource(run.port, every)
+        run.port = OffsetSource(run.port, every, offset)
+        if paused:
+            for index, begin in enumerate(range(700, 100 + length, 1300)):
+                run.port.pause(0, begin + 7 * phase, OFFSET_PAUSES[index % len(OFFSET_PAUSES)])
         faults = run.finish(100 + phase + length)
         if faults:
             failing.append((phase, faults))
     return failing
 
 
-def test_one_slot_fast_source():
+def test_one_slot_offset_source():
     # The arrival phase drifts through the round once every `every` cycles, and where it passes the read the
-    # fill gains one. Between packets idle blocks above h are deleted, so a packet starts at h + 1 at most, and
-    # a slot in cycle 0 holds three positions at every phase.
-    layouts = {"0": [0], "28": [28], "59": [59]}
-    phases = range(0, CYCLES, 5)
-    found = {name: offset_phases(positions, (0, 1), 30000, 60000, phases) for name, positions in layouts.items()}
+    # fill gains or loses one. Between packets idle blocks above h are deleted, so a packet starts at h + 1 at
+    # most, and a slot in cycle 0 holds three positions at every phase. A low mark of 0 inserts nothing, so a
+    # slow source runs out inside a packet.
+    positions = {"0": [0], "28": [28], "59": [59]}
+    sources = {"one above its rate every 30,000 cycles": (30000, 1, 60000, (False,)),
+               "one above its rate every 3,000 cycles": (3000, 1, 15000, (True,)),
+               "at its rate": (3000, 0, 15000, (False, True)),
+               "one below its rate every 3,000 cycles": (3000, -1, 15000, (False, True))}
+    phases = (0, 7)
+    found = {}
+    for name, (every, offset, length, pauses) in sources.items():
+        found[name] = []
+        for (layout, chosen), paused in itertools.product(positions.items(), pauses):
+            found[name] += [(layout, paused, run)
+                            for run in offset_phases(chosen, (0, 1), every, length, phases, offset, paused)]
+    runs = {name: len(positions) * len(phases) * len(source[3]) for name, source in sources.items()}
     tight = offset_phases([0], (1, 2), 3000, 15000, phases)
-    runs = len(layouts) * len(phases)
-    failing = sum(len(runs_found) for runs_found in found.values())
-    first = next((f"position {name} phase {run[0]} {run[1]}" for name, runs_found in found.items()
-                  for run in runs_found), "none")
-    summary = (f"one-slot client beside a 10-slot client, packets of 8 to 190 blocks with idles, source one block "
-               f"above its rate every 30,000 cycles over 60,000 cycles, start phases {list(phases)}: marks 0 and 1 "
-               f"on positions 0, 28 and 59 fail {failing} of {runs} (first {first}); marks 1 and 2 on position 0, "
-               f"one block every 3,000 cycles over 15,000, fail {len(tight)} of {len(phases)}")
-    assert tight, summary
-    assert not failing, summary
+    modes = {(False,): "without pauses", (True,): "with pauses", (False, True): "with and without pauses"}
+    shown = "; ".join(f"{name} {modes[source[3]]}: {len(found[name])} of {runs[name]} fail"
+                      for name, source in sources.items())
+    slow_name = "one below its rate every 3,000 cycles"
+    summary = (f"one-slot client on positions 0, 28 and 59 with marks 0 and 1 beside a 10-slot client, packets of 8 "
+               f"to 190 blocks with idles, start phases {list(phases)}, pauses of 1 to 40 cycles between packets "
+               f"every 1,300 cycles, a source sending {shown} (first slow run {found[slow_name][:1]}); marks 1 and 2 "
+               f"on position 0, one block above the rate every 3,000 cycles, fail {len(tight)} of {len(phases)}")
+    slow = found.pop(slow_name)
+    assert tight and len(slow) == runs[slow_name], summary
+    assert all("slice 0 MAP_UNDERRUN" in run[-1][1] for run in slow), summary
+    assert not any(found.values()), summary
     return summary
+
+
+def test_one_slot_both_offsets():
+    # a source clock may sit either side of the nominal rate, so one pair of marks must serve both
+    phases = (0, 7)
+    pairs = [(low, high) for low in range(3) for high in range(low + 1, 4)]
+    found = {}
+    for marks in pairs:
+        found[marks] = {offset: len(offset_phases([0], marks, 3000, 15000, phases, offset)) for offset in (1, -1)}
+    whole = [marks for marks, failing in found.items() if not any(failing.values())]
+    shown = ", ".join(f"{low} and {high}: {failing[1]} and {failing[-1]}"
+                      for (low, high), failing in found.items())
+    summary = (f"one-slot client on position 0 beside a 10-slot client, packets of 8 to 190 blocks with idles, start "
+               f"phases {list(phases)}, a source one block above and one below its rate every 3,000 cycles over "
+               f"15,000, failing phases by marks: {shown}")
+    assert whole, summary
+    return f"{summary}; whole both ways with {whole}"
 
 
 # a fill at exactly the low mark when the switch burst begins (rule 1)
 
+class SilentStream:
+    packet = None
+
+    def next_block(self, cycle):
+        return IDLE_BLOCK
+
+
+class PausingFarEnd(LineFarEnd):
+    # client 0's receive slots are left empty while it pauses between packets, and a cycle whose four slots
+    # are all client 0's becomes a gap
+    def __init__(self, calendars, streams, pause, **settings):
+        super().__init__(calendars, streams, **settings)
+        self.pause = pause
+
+    def cycle(self, cycle):
+        if not self.pause[0] <= cycle < self.pause[1] or self.streams[0].packet:
+            return super().cycle(cycle)
+        count = self.count
+        copy = self.copy_from_round.get(self.round + 1, self.copy) if count == 0 else self.copy
+        if all(self.calendars[copy].get(4 * count + lane) == 0 for lane in range(4)):
+            return [0] * 4, [0] * 4, [0] * 4, 0
+        streams, self.streams = self.streams, {**self.streams, 0: SilentStream()}
+        data, tags, valid, boundary = super().cycle(cycle)
+        self.streams = streams
+        for lane in range(4):
+            if self.calendars[self.copy].get(4 * count + lane) == 0:
+                valid[lane] = 0
+        return data, tags, valid, boundary
+
+
+def run_paused_move(owned, marks, receive, first, pause, request, burst_cycle):
+    # client 0 sends packets back to back and pauses between packets in cycles pause; the fill is taken before
+    # the reads of burst_cycle in round R - 1
+    rockwood = Rockwood(Options(clients=4, **DESIGN))
+    source = rockwood.configure(0, line_mode=receive is not None)
+    destination = rockwood.configure(3)
+    for copy in (0, 1):
+        source.provision(copy, owned[copy], marks[copy])
+        slots = {p: c for c, positions in owned[copy].items() for p in positions}
+        route(destination, copy, {p: (0, p) for p in slots}, slots)
+        if receive is not None:
+            source.map_slots("rxmap", copy, receive)
+    count = len(owned[0][0])
+    streams = {0: ClientStream(180, 3, 1, (3, 8) if count >= 5 else (2, 4), start=first - 1),
+               1: ClientStream(181, 53, 40)}
+    adapter = rockwood.slices[0].adapter
+    seen = []
+
+    def every():
+        controller = rockwood.controller
+        if controller.accepted and rockwood.cycle == CYCLES * (controller.accepted[-1][1] - 1) + burst_cycle - \
+                DESIGN["horizon"]:
+            seen.append(adapter.states[0].fill)
+        if receive is not None or rockwood.cycle < first:
+            return
+
+        # the source speeds up as its next position enters round R and slows down at R
+        copies = {controller.select_copy(controller.current, adapter.states[0].next_round),
+                  controller.select_copy(controller.current, controller.current.round)}
+        rate = max(source.ctx[copy][0].count for copy in copies)
+        if pause[0] <= rockwood.cycle < pause[1] and not streams[0].packet:
+            rate = 0
+        port.rates[0] = rate
+
+    if receive is None:
+        port = ClientPortSource(streams, {0: 0, 1: len(owned[0][1])})
+    else:
+        port = PausingFarEnd({0: receive}, streams, pause, start=first)
+        port.count = 4 * first % CYCLES
+    sink = Sink()
+    simulate(rockwood, request, {0: port}, {3: sink}, every=every)
+    assert rockwood.request_switch()
+    end = request + 600
+    simulate(rockwood, end + 300, {0: port}, {3: sink}, {end: quiet(streams)}, every)
+    return move_faults(rockwood, streams, sink), seen[0]
+
+
+def paused_moves_at(name, low_offset=0, phases=range(CYCLES), lengths=range(1, 31, 3)):
+    # the low mark of the copy in force at the switch burst plus low_offset, pauses ending just before the
+    # burst's first cycle
+    before, after, receive = MOVES[name]
+    marks = marks_by_rule(before, after, receive)
+    rounds = [before[0], after[0]]
+    slots = None if receive is None else [slot for slot, client in receive.items() if client == 0]
+    burst = read_burst(rounds, slots)
+    start = min((first for first, _, excess in read_runs(rounds, slots)
+                 if excess == burst and any(p // 4 == first % CYCLES for p in rounds[first // CYCLES])), default=0)
+    low = max(1, burst + low_offset)
+    chosen = [{**marks[0], 0: (low, max(low + 1, marks[0][0][1]))}, marks[1]]
+    found, at_low = [], 0
+    for phase in phases:
+        first = 300 + phase
+        end = next(c for c in range(first + 60, first + 75) if (c + DESIGN["horizon"]) % CYCLES == start % CYCLES)
+        for length in lengths:
+            faults, fill = run_paused_move((before, after), chosen, receive, first, (end - length, end), first + 180,
+                                           start)
+            at_low += fill == low
+            if faults:
+                found.append((phase, length, fill, faults))
+    return burst, low, len(phases) * len(lengths), at_low, found
+
+
+def paused_failures(copies, gaps, first=305):
+    # pauses of 1 to 20 cycles between packets ending in cycle 10 of a round, where 45..59 has no reads
+    ends = [end for end in range(first + 60, first + 120) if (end + DESIGN["horizon"]) % CYCLES == 11]
+    found = []
+    for end in ends:
+        for length in range(1, 21):
+            rockwood, streams, sink, _ = run_moves(copies, first, gaps, lengths=(6, 20), period=1,
+                                                   pause=(end - length, end))
+            faults = move_faults(rockwood, streams, sink)
+            if faults:
+                found.append((end - first, length, faults))
+    return found, len(ends) * 20
+
+
 def test_switch_burst_at_low():
     # A pause between packets that ends in cycle 10 of a round leaves the fill where the pause began, so a
     # packet can meet the reads of 45..59 in round R - 1 at exactly l. Each pause ends before the request.
-    assert switch_bursts(PAUSED)[0][0] == 22
-    first = 305
-    ends = [end for end in range(first + 60, first + 120) if (end + DESIGN["horizon"]) % CYCLES == 11]
+    assert switch_bursts(PAUSED)[0][0] == 24
     found = {}
     for low in (23, 24):
-        copies = [(END, (low, 30)), (START, (low, 30))]
-        found[low] = []
-        for end in ends:
-            for length in range(1, 21):
-                rockwood, streams, sink, _ = run_moves(copies, first, (180,), lengths=(6, 20), period=1,
-                                                       pause=(end - length, end))
-                faults = move_faults(rockwood, streams, sink)
-                if faults:
-                    found[low].append((end - first, length, faults))
-    runs = len(ends) * 20
-    summary = (f"45-59 to 0-14, switch burst 22, packets back to back from cycle {first}, a pause between packets "
-               f"ending in cycle 10 of the round at {[end - first for end in ends]} cycles after the start, "
-               f"1 to 20 cycles long, request 180 cycles after the start: low 23 fails {len(found[23])} of {runs} "
-               f"(first {found[23][:1]}), low 24 fails {len(found[24])} of {runs}")
-    assert not found[23], summary
-    return summary
+        found[low], runs = paused_failures([(END, (low, 30)), (START, (low, 30))], (180,))
+    summary = (f"45-59 to 0-14, switch burst 24, packets back to back from cycle 305, a pause between packets "
+               f"ending in cycle 10 of the round 60 to 105 cycles after the start, 1 to 20 cycles long, request 180 "
+               f"cycles after the start: low 23 fails {len(found[23])} of {runs} (first {found[23][:1]}), low 24 "
+               f"fails {len(found[24])} of {runs}")
+    assert found[23] and not found[24], summary
+
+    # every kind of move with the low mark at its switch burst, each pause ending just before the burst
+    kinds = []
+    for name in MOVES:
+        burst, low, count, at_low, failing = paused_moves_at(name)
+        assert not failing, f"{summary}; {name} at low mark {low}: {len(failing)} of {count} fail, {failing[:2]}"
+        kinds.append(f"{name} {low} ({at_low} at the low mark)")
+    return (f"{summary}; every kind of move at its switch burst, pauses ending just before the burst's first "
+            f"cycle, whole in {count} runs each (runs at a fill of exactly l): {', '.join(kinds)}")
 
 
 # what held
 
 def test_back_and_forth():
-    copies = [(END, (23, 30)), (START, (12, 30)), (END, (23, 30))]
+    copies = [(END, (24, 30)), (START, (13, 30)), (END, (24, 30))]
     bursts = [burst for burst, _ in switch_bursts(copies)]
     assert rule_kept(copies)
     found = failures(copies, range(300, 300 + CYCLES, 2), [(0, 166), (30, 166)])
     assert not found, found
-    return (f"45-59 to 0-14 and back at the first request accepted after busy clears, bursts {bursts}, low marks 23 "
-            f"and 12: whole at 8 start phases, each with the first request 0 and 30 cycles after the start")
+    return (f"45-59 to 0-14 and back at the first request accepted after busy clears, bursts {bursts}, low marks 24 "
+            f"and 13: whole at 8 start phases, each with the first request 0 and 30 cycles after the start")
 
 
 def test_grow_from_zero():
@@ -982,7 +1137,8 @@ CASES = [
     ("start-at-low", "a packet started at the low mark in the first read cycle", test_start_at_low),
     ("low-near-3n", "a low mark near three rounds of a 5-slot client", test_low_near_3n),
     ("switch-burst-at-low", "a fill at the low mark when the switch burst begins", test_switch_burst_at_low),
-    ("one-slot-fast-source", "a one-slot client with a source above its rate", test_one_slot_fast_source),
+    ("one-slot-fast-source", "a one-slot client with a source off its rate", test_one_slot_offset_source),
+    ("one-slot-both-offsets", "a one-slot client with a source either side of its rate", test_one_slot_both_offsets),
     ("back-and-forth", "there and back again", test_back_and_forth),
     ("grow-from-zero", "growth from 0 slots", test_grow_from_zero),
     ("request-timing", "request timing", test_request_timing),
@@ -996,31 +1152,53 @@ def listed_misses(path):
         return {match.group(1) for match in map(re.compile(r"^(\S+)\s").match, rows) if match}
 
 
+LONG_CASES = ("switch-burst-at-low", "low-near-3n", "pause-after-start", "start-at-low", "one-slot-fast-source",
+              "one-slot-both-offsets")
+
+
+def run_case(entry):
+    key, name, case = entry
+    start = time.time()
+    try:
+        return key, name, True, case(), time.time() - start
+    except Exception as error:
+        return key, name, False, f"{type(error).__name__} {error}", time.time() - start
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("words", nargs="*", help="run only the cases whose key or function holds one of these")
     parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
                         help="list of known misses, one key at the start of each row")
+    parser.add_argument("--jobs", type=int, default=1, help="cases run side by side")
     arguments = parser.parse_args()
     listed = listed_misses(arguments.pending)
 
+    chosen = [entry for entry in CASES
+              if not arguments.words or any(word in entry[0] or word in entry[2].__name__ for word in arguments.words)]
     failed = misses = 0
     begin = time.time()
-    for key, name, case in CASES:
-        if arguments.words and not any(word in key or word in case.__name__ for word in arguments.words):
+    if arguments.jobs > 1:
+        # the longest cases are handed out first, so that none of them ends the run alone
+        pool = multiprocessing.get_context("fork").Pool(arguments.jobs)
+        pending = {}
+        for entry in sorted(chosen, key=lambda entry: entry[0] not in LONG_CASES):
+            pending[entry[0]] = pool.apply_async(run_case, (entry,))
+        pool.close()
+        results = (pending[entry[0]].get() for entry in chosen)
+    else:
+        results = map(run_case, chosen)
+    for key, name, passed, text, seconds in results:
+        if passed:
+            print(f"pass  {name} ({seconds:.1f} s): {text}", flush=True)
             continue
-        start = time.time()
-        try:
-            result = case()
-            print(f"pass  {name} ({time.time() - start:.1f} s): {result}")
-        except Exception as error:
-            note = ""
-            if key in listed:
-                misses += 1
-                note = " (listed miss)"
-            else:
-                failed += 1
-            print(f"FAIL  {name} ({time.time() - start:.1f} s): {type(error).__name__} {error}{note}")
+        note = ""
+        if key in listed:
+            misses += 1
+            note = " (listed miss)"
+        else:
+            failed += 1
+        print(f"FAIL  {name} ({seconds:.1f} s): {text}{note}", flush=True)
     print(f"{failed} failed, {misses} listed, {time.time() - begin:.1f} s")
     return 1 if failed else 0
 
