@@ -722,6 +722,7 @@ module rockwood_tb;
     int failing[2];
     int inserted[2];
     int inserted_before[2];
+    int inserted_at[4];
     longint start;
     string list;
 
@@ -893,6 +894,45 @@ module rockwood_tb;
     $display("refill: ports 4 and 5 inserted %0d and %0d", inserted[0], inserted[1]);
     if (inserted[0] == 0 || inserted[0] != inserted[1])
       fail($sformatf("ports 4 and 5 inserted %0d and %0d idles on the same refill", inserted[0], inserted[1]));
+
+    // Low marks at the read burst of 13. Each mover restarts from vacant at every phase of the round,
+    // and four cycles later a burst of six above its rate arrives four blocks a cycle. Where the reads
+    // have just taken the fill below the low mark, some idles of a cycle are inserted and the rest
+    // kept, each against the fill that the earlier ones left. The fill stays within the low mark, a
+    // round of blocks and the burst, far below the high mark of 45, so no idle may be deleted. The
+    // copy in force takes the new marks while every mover is paused and vacant.
+    foreach (movers[i]) begin
+      stream s;
+      s = env.streams[movers[i]];
+      env.copies[env.in_force].find(s.src_port, s.client).low = 13;
+      read_client_counter(s.src_port, s.client, INSERTED, inserted_at[i]);
+      s.active = 1;
+      s.paused = 1;
+    end
+    place_copy(env.in_force);
+    write_tables(env.in_force, 6'b00_1000);
+    for (int k = 0; k < CYCLES; k++) begin
+      start = env.align_cycle + CYCLES * ((env.cycle - env.align_cycle) / CYCLES + 1) + k;
+      foreach (movers[i]) begin
+        env.streams[movers[i]].resume_cycle = start;
+        env.streams[movers[i]].burst = 0;
+      end
+      while (env.cycle < start + 4) @(posedge clk);
+      foreach (movers[i]) env.streams[movers[i]].burst = 6;
+      while (env.cycle < start + CYCLES) @(posedge clk);
+      foreach (movers[i]) env.streams[movers[i]].paused = 1;
+      rounds(3);
+    end
+    foreach (movers[i]) begin
+      stream s;
+      int count;
+      s = env.streams[movers[i]];
+      s.active = 0;
+      expect_read(slice_address(s.src_port, client_counter(s.client, DELETED)), 0, 32'hFFFF_FFFF,
+                  $sformatf("port %0d client %0d DELETED after bursts from below the low mark", s.src_port, s.client));
+      read_client_counter(s.src_port, s.client, INSERTED, count);
+      if (count == inserted_at[i]) fail($sformatf("port %0d client %0d: no idle inserted below the low mark", s.src_port, s.client));
+    end
   endtask
 
   // run 13: a source that pauses between packets. A client on positions 45..59 is read 15 times in
