@@ -409,22 +409,23 @@ file is an estimate:
 Open items and limits
 ---------------------
 
-Both revisions are signed off at every level (run 21), and release 1.1
-passed the sign-off's release bars (run 22). Four findings of the design
-review in the client adapter are open, each with a failing model case:
-error blocks in the packet after a pause of the source between packets
-(R42), a write queue that overflows when every client of a fully owned
-lane bursts its allowance at once with the marks at the bound of the
-interface manual (R43), a packet that starts with the fill exactly at
-the low mark (R44), and blocks dropped by a small client whose low mark
-lies near three rounds of its positions (R45). A calendar switch is
-hitless only within the rules of the interface manual (calendar switch),
-which the slice does not check.
+Both revisions are signed off at every level on the released RTL (run
+21), and release 1.1 passed the sign-off's release bars (run 22). The
+adapter change for design review R42 (a client that pauses between
+packets below its low mark restarts at it) is signed off at the slice and
+the base top (run 24); the revision's run on that build and the hand-off
+views of that build have not finished. The rules on the marks of the
+interface manual (client port, calendar switch) close R43 to R46. R47 is
+open: a one-slot client needs its marks chosen by the sign of its
+source's offset from the nominal rate. A calendar switch is hitless only
+within the rules of the interface manual (calendar switch), which the
+slice does not check.
 
 The sign-off does not judge flat timing across the levels, the slice's
 timing models against its layout, or whether the two levels' budgets
 match. The project's own flat timing gave +5.9 ps setup at SS and +6.9 ps
-hold at FF on the base and on the ECO revision (run 21). The top's LEF and timing models in the
+hold at FF on the base and on the ECO revision (run 21), and +5.4 ps and
++7.2 ps on both with the change for R42 (run 24). The top's LEF and timing models in the
 hand-off are checked by no sign-off run, and the hand-off SDC only by the
 read-back above.
 

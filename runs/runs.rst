@@ -239,3 +239,23 @@ Each run's record is in this folder under its number.
      - 0
      - 82,538 / 11,263
      - 16,843 / 3,777 (ECO 4,037)
+   * - 23
+     - port_slice
+     - the change for design review R42 (branch at 639f736) rebuilt, repair stage after detailed routing; sign-off fails only on the record of run 21
+     - slice +3.8
+     - 0
+     - slice +1.2
+     -
+     - 0
+     - 82,196
+     - 16,909
+   * - 24
+     - all
+     - sign-off of run 23's build with ``--record``: SIGNOFF PASS at port_slice and rockwood, the revision's first run ended by a full disk and run again; own checks of the base pass
+     - slice +3.8, top +39.5, flat +5.4
+     - 0
+     - slice +1.2, top +9.6, flat +7.2
+     -
+     - 0
+     - 82,196 / 11,265
+     - 16,909 / 3,739

@@ -3,35 +3,35 @@ port_slice,bench_cycles,14540
 port_slice,bench_steady_end_ns,10079
 port_slice,bench_steady_start_ns,9874
 port_slice,bench_throughput_gbps,1800
-port_slice,cell_area_um2,16842.9
+port_slice,cell_area_um2,16908.9
 port_slice,core_area_um2,30947.3
 port_slice,die_area_um2,31724.6
 port_slice,excepted_endpoints,0
 port_slice,exceptions,1
-port_slice,hold_slack_ns,0.001708
+port_slice,hold_slack_ns,0.001222
 port_slice,period_ns,0.853333
-port_slice,power_mw,91.871
-port_slice,setup_slack_ns,0.001713
-port_slice,synth_cells,82626
+port_slice,power_mw,91.4516
+port_slice,setup_slack_ns,0.003832
+port_slice,synth_cells,82372
 port_slice,timed_endpoints,125414
-port_slice,wire_length_um,732958
+port_slice,wire_length_um,767519
 rockwood,bench_cycles,14540
 rockwood,bench_steady_end_ns,10079
 rockwood,bench_steady_start_ns,9874
 rockwood,bench_throughput_gbps,1800
-rockwood,cell_area_um2,3777.36
+rockwood,cell_area_um2,3738.82
 rockwood,core_area_um2,292749
 rockwood,die_area_um2,292749
 rockwood,excepted_endpoints,1134
 rockwood,exceptions,15
-rockwood,hold_slack_ns,0.010237
+rockwood,hold_slack_ns,0.00964
 rockwood,max_delays_ns,10.8533
 rockwood,period_ns,0.853333
-rockwood,power_mw,561.111
-rockwood,setup_slack_ns,0.024253
-rockwood,synth_cells,11266
+rockwood,power_mw,558.641
+rockwood,setup_slack_ns,0.039452
+rockwood,synth_cells,11265
 rockwood,timed_endpoints,30214
-rockwood,wire_length_um,932451
+rockwood,wire_length_um,927900
 rockwood_eco,bench_cycles,14540
 rockwood_eco,bench_steady_end_ns,10079
 rockwood_eco,bench_steady_start_ns,9874
