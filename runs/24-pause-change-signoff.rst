@@ -10,7 +10,7 @@ signoff-rockwood_eco`` with ``--record``, and the own checks. ``make``
 found every stage up to date before the first run. The commits after
 639f736 that the record's commit holds change the model, the documents,
 ``signoff/pending``, the model check's job count, the README and, in
-ae26ecf, the testbench's move run; none of them is an input of the
+d2479c6, the testbench's move run; none of them is an input of the
 build, and only the last is one of the sign-off's (see below).
 
 ::
@@ -49,7 +49,7 @@ revisions) is the high-mark compare of client 2 in slice 2 stuck at 1 at
 the eighth position of a cycle's decisions, so that an idle block is
 deleted below the high mark when a client inserting idles takes exactly
 eight positions over a cycle and its predecessor. The bench read no
-deletion count there. Since ae26ecf the move run ends with bursts from a
+deletion count there. Since d2479c6 the move run ends with bursts from a
 vacant start below the low mark at every phase of the round and reads
 ``DELETED`` as 0; in simulation by hand it fails on that mutant (15 idle
 blocks deleted) and every run passes on the RTL. No sign-off run has
