@@ -85,6 +85,9 @@ for cell in merged.each_cell():
         print(f"error: cell {cell.name} is placed nowhere")
         errors += 1
 
-merged.write(os.environ["STREAM_OUT"])
+# without the library's write time, so that a rebuild from the same database gives the same file
+saving = db.SaveLayoutOptions()
+saving.gds2_write_timestamps = False
+merged.write(os.environ["STREAM_OUT"], saving)
 print(f"wrote {os.environ['STREAM_OUT']}: {sum(1 for _ in merged.each_cell())} cells")
 sys.exit(1 if errors else 0)
