@@ -64,6 +64,22 @@ passing 27 checks (mutants 29 of 30, the same survivor), the base's
 hand-off read-back and the revision's own checks. The copies were
 removed, and the revision's run was started again alone at 12:16.
 
-The revision's second run had not finished when this record was written,
-and the base's hand-off and the revision's own checks were not run
-again; run 21's figures of the revision stand until then.
+Run again after the disk was cleared, beside the revision's second run:
+
+- The revision's own checks (``make eco-checks``) passed: flat timing
+  +5.40 ps setup at SS and +7.17 ps hold at FF (+20.4 ps and +53.2 ps into
+  slice 5), scan shift, the layout check with port 5 on the east edge, the
+  bad cases, and the clock comparison (3,898 arrivals at SS and FF within
+  0.000 ps of the base, and the resized leaf buffer of the bad input
+  caught).
+- The base's hand-off (``make handoff-base``, 54 files): its SDC read back
+  with the hand-off netlist and SPEF gives the sign-off's slack (setup
+  +39.45 ps at SS, hold +9.64 ps at FF, 3,511 ports within 0.00 ps of the
+  working SDC).
+- CI (``.ci/run`` with an empty HOME) on 2c86ff8, the testbench of d2479c6
+  included, passed in 1,261 s: the top's mutants caught 30 of 30 and 20 of
+  20, so the survivor above is killed, with the top's eleven runs at
+  33.1 s of simulation on the loaded machine.
+
+The revision's second run had not finished when this record was written;
+run 21's figures of the revision stand until then.
