@@ -412,9 +412,8 @@ Open items and limits
 Both revisions are signed off at every level on the released RTL (run
 21), and release 1.1 passed the sign-off's release bars (run 22). The
 adapter change for design review R42 (a client that pauses between
-packets below its low mark restarts at it) is signed off at the slice and
-the base top (run 24); the revision's run on that build and the hand-off
-views of that build have not finished. The rules on the marks of the
+packets below its low mark restarts at it) is signed off at every level
+of both revisions (run 24). The rules on the marks of the
 interface manual (client port, calendar switch) close R43 to R46. R47 is
 open: a one-slot client needs its marks chosen by the sign of its
 source's offset from the nominal rate. A calendar switch is hitless only

@@ -81,5 +81,24 @@ Run again after the disk was cleared, beside the revision's second run:
   20, so the survivor above is killed, with the top's eleven runs at
   33.1 s of simulation on the loaded machine.
 
-The revision's second run had not finished when this record was written;
-run 21's figures of the revision stand until then.
+The revision's second run, alone from 12:16 until the others above
+joined it, took 131 minutes and wrote its figures into
+``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS rockwood_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   pass setup/func/SS: 0.00697 ns, rx5_data[0] to u_slice_5/rx_data[0]
+   pass hold/func/FF: 0.00964 ns, u_switch.u_lane_2.source_q[268] to destination_block[218]/SI
+   pass drop/VDD: 1.0676 % (at most 1.5)   pass drop/VSS: 1.307 % (at most 1.5)
+   pass total: 561.7 mW on the run test=workload, mode func, corner TT
+   pass frozen ports, logic, clock_tree, outline: 0 changes
+        cells added 1070, removed 281, resized 281, moved 0; nets rerouted 1940
+   pass eco_top_cells_changed: 1070 (at most 1500)
+   pass deck: 258 rules, 0 violations on 594 of the die's 2967 windows
+   pass all: 96.667 %, 29 of 30 caught (the survivor above); control: 100 %, 20 of 20
+
+Port 5's receive setup at 52% is +7.0 ps against run 21's +13.1 ps on
+the released slice, whose receive inputs the repair stage after detailed
+routing has since retimed. The revision's hand-off was started after
+this run.

@@ -251,11 +251,11 @@ Each run's record is in this folder under its number.
      - 16,909
    * - 24
      - all
-     - sign-off of run 23's build with ``--record``: SIGNOFF PASS at port_slice and rockwood, the revision's first run ended by a full disk and run again; own checks of the base pass
-     - slice +3.8, top +39.5, flat +5.4
+     - sign-off of run 23's build with ``--record``: SIGNOFF PASS at port_slice, rockwood and rockwood_eco (the revision's first run ended by a full disk, the second passed); own checks of both revisions pass
+     - slice +3.8, top +39.5, ECO +7.0, flat +5.4
      - 0
-     - slice +1.2, top +9.6, flat +7.2
+     - slice +1.2, top +9.6, ECO +9.6, flat +7.2
      -
      - 0
      - 82,196 / 11,265
-     - 16,909 / 3,739
+     - 16,909 / 3,739 (ECO 3,996)
