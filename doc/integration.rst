@@ -119,10 +119,11 @@ functional SDC at SS and passes only if both fail: a misspelled port
 a receive budget 20 ps longer fails on the slack of the 1,686 receive
 ports.
 
-Read-back of both revisions in run 21 (``make handoff`` in a clean
-checkout of 9f5d587), worst slack of all paths in ps; the hand-off SDC of
-each mode and corner against the working SDC on the same hand-off netlist
-and SPEF, and the sign-off's figure of run 21:
+Read-back of both revisions in run 24 (``make handoff-base`` and ``make
+handoff-eco`` on that run's build, after each revision's sign-off run),
+worst slack of all paths in ps; the hand-off SDC of each mode and corner
+against the working SDC on the same hand-off netlist and SPEF, and the
+sign-off's figure of run 24:
 
 .. list-table::
    :header-rows: 1
@@ -135,39 +136,37 @@ and SPEF, and the sign-off's figure of run 21:
      - ECO: working
      - ECO: sign-off
    * - Setup at SS, functional
-     - +24.25
-     - +24.25
-     - +24.3
-     - +13.10
-     - +13.10
-     - +13.1
+     - +39.45
+     - +39.45
+     - +39.5
+     - +6.97
+     - +6.97
+     - +7.0
    * - Hold at SS, functional
-     - +24.73
-     - +24.73
-     - +24.7
-     - +24.73
-     - +24.73
-     -
+     - +27.85
+     - +27.85
+     - +27.9
+     - +27.85
+     - +27.85
+     - +27.9
    * - Hold at FF, functional
-     - +10.24
-     - +10.24
-     - +10.2
-     - +10.24
-     - +10.24
-     - +10.2
+     - +9.64
+     - +9.64
+     - +9.6
+     - +9.64
+     - +9.64
+     - +9.6
    * - Setup at SS, scan shift
-     - +5,042.26
-     - +5,042.26
-     - +5,042.3
-     - +5,042.26
-     - +5,042.26
-     -
+     - +5,088.23
+     - +5,088.23
+     - +5,088.2
+     - +5,088.23
+     - +5,088.23
+     - +5,088.2
 
 At every mode and corner, and at each of the 3,511 data ports, the
 hand-off SDC reads the working SDC's slack within 0.00 ps at both
-revisions. The ECO's hand-off ran before the revision's sign-off run had
-finished, so its summary has no sign-off column; the ECO's sign-off
-figures above are those of that run's report (setup at SS, hold at FF).
+revisions, and the worst slack of all paths equals the sign-off's.
 
 Pin plan
 --------

@@ -100,5 +100,7 @@ joined it, took 131 minutes and wrote its figures into
 
 Port 5's receive setup at 52% is +7.0 ps against run 21's +13.1 ps on
 the released slice, whose receive inputs the repair stage after detailed
-routing has since retimed. The revision's hand-off was started after
-this run.
+routing has since retimed. The revision's hand-off (``make
+handoff-eco``, 59 files) then read back +6.97 ps setup at SS and +9.64 ps
+hold at FF, the sign-off's figures, at every port within 0.00 ps of the
+working SDC.
