@@ -259,3 +259,13 @@ Each run's record is in this folder under its number.
      - 0
      - 82,196 / 11,265
      - 16,909 / 3,739 (ECO 3,996)
+   * - 25
+     - all
+     - clean checkout of b342766 rebuilt: every final DEF equal to run 24's, the GDS free of time stamps; SIGNOFF PASS at port_slice, tops built but not signed off
+     - slice +3.8
+     - 0
+     - slice +1.2
+     -
+     - 0
+     - 82,196 / 11,265
+     - 16,909 / 3,739
