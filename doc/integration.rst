@@ -286,9 +286,8 @@ the two clocks are bounded to one period of ``clk`` in the mode, with
 their clock latency ignored, and have no hold check either, because the register crossing
 holds its values stable for two cycles of the destination clock.
 
-A register access to a slice takes about 6 ``reg_clk`` cycles from the
-rising edge of ``reg_req`` to that of ``reg_ack``, and an access to the
-top's own registers about 5.
+The time of a register access is given in the interface manual (register
+port).
 
 Port budgets
 ------------

@@ -299,7 +299,8 @@ count is counted in ``RX_MISPLACED`` and suspends line receive (blocks are
 ignored and ``STATUS`` bit 0 is low) until a marker returns at count 0.
 The slice takes a new marker phase after it has seen the marker at that
 phase in three consecutive rounds. The same rule takes the first phase
-after reset or enable, and until then line receive data is ignored.
+after reset or enable. Until then line receive data is ignored, and markers
+are not counted in ``RX_MISPLACED``.
 
 Transmit bus (port p = 0 to 5)
 ------------------------------
@@ -334,10 +335,12 @@ cycle d div 4. Every cycle presents four slots. On a line port all four
 lanes are valid; a slot with nothing written carries idle. On a client
 port a lane is valid when the transmit owner map gives its slot an owner,
 whose number is the tag; an owned slot with nothing written carries idle.
-A disabled slice holds every valid bit low. The boundary is driven in both
-modes. On a line port ``tx<p>_tag`` bit 0 in the boundary cycle gives the
-copy (0 A, 1 B) under which the round's slots were scheduled, so that the
-far end can choose its receive owner map copy by it.
+A disabled slice holds every valid bit low, and presents idle blocks to
+the switch at every position, so that a destination whose schedule names
+it sends idle in those slots. The boundary is driven in both modes. On a
+line port ``tx<p>_tag`` bit 0 in the boundary cycle gives the copy
+(0 A, 1 B) under which the round's slots were scheduled, so that the far
+end can choose its receive owner map copy by it.
 
 A block that enters at switch position s in switch round r leaves in
 transmit round r + 3 in the slot that the destination's schedule gives
@@ -384,7 +387,8 @@ holds all four until ``reg_ack`` rises. It then lowers ``reg_req``, and
 ``reg_ack`` falls after it. A new access may start once ``reg_ack`` is
 low. Every address is acknowledged; an unmapped one reads 0 and ignores
 writes. Only one access is in flight, so two accesses never meet in the
-register hub. An access takes about 8 ``reg_clk`` cycles.
+register hub. ``reg_ack`` rises at most 4 ``reg_clk`` cycles after the
+rising edge of ``reg_clk`` at which the port takes the request.
 
 Test ports
 ----------
@@ -520,13 +524,15 @@ counts valid blocks taken for the client, ``DELETED`` idle blocks deleted,
 over when a client starts at its low mark), ``DROPPED``
 blocks dropped by the adapter, ``TX_BLOCKS`` transmitted blocks other than
 idle in the client's slots, and ``TX_ERRORS`` error blocks and invalid
-sync headers among them.
+sync headers among them. ``TX_BLOCKS`` and ``TX_ERRORS`` count on a
+client port only, never on a line port, whatever its ``TXMAP`` holds.
 
 Tables
 ~~~~~~
 
 Each table has copies A and B. Offset bit 11 is 1 for a table, bit 10
-selects the copy (0 A, 1 B), bits 9:7 the table and bits 4:0 the word.
+selects the copy (0 A, 1 B), bits 9:7 the table, bits 6:5 are 0 and bits
+4:0 the word. A table offset with bit 6 or 5 set is unmapped.
 Entries are packed into words:
 
 .. list-table::
@@ -586,10 +592,16 @@ register access takes longer than that, so a write issued after
 ``CAL_STATUS.busy`` has been read as 0 is never refused. Software
 writes the copy that is not in force and then requests a switch. Before
 the first switch, copy A is in force, and it may be written directly while
-the slice is disabled. Writing the copy in force while traffic runs takes
-effect word by word and is not hitless. The receive owner map copy in use
-follows the far end (``STATUS`` bit 2), and writes to that copy are
-refused like writes while busy.
+the slice is disabled, except for ``RXMAP`` on a line port. Writing the
+copy in force while traffic runs takes effect word by word and is not
+hitless.
+
+On a line port the receive owner map copy in use follows the far end
+(``STATUS`` bit 2, which is 0 while the slice is disabled), and writes to
+that copy are refused like writes while busy, whether the slice is enabled
+or not. On a client port they are never refused for this reason. Copy A of
+``RXMAP`` is therefore written while line mode is clear, or once the far
+end uses copy B.
 
 Clearing ``CONTROL.enable`` holds the slice's data path in reset: fill
 levels, position pointers, write queues, written flags and the marker lock

@@ -162,10 +162,12 @@ Fill level and decisions
 
 Each client has a fill level f: the switch positions assigned to it that
 the mapper has not yet read. Positions are assigned in calendar order.
-Every cycle, for each client, the blocks of that client in lane order are
-decided one after another in the same cycle, against the fill level
-updated by the earlier ones, and the mapper's reads of that cycle are
-subtracted:
+Every cycle, for each client, the blocks of that client are decided one
+after another in lane order. The decisions of a cycle, rules 2 and 4
+included, compare the fill after that cycle's reads, updated by the earlier
+blocks of the cycle. A cycle's reads are those of the switch cycle before
+the horizon (rule 3), so that the fill counts the positions from the
+horizon on:
 
 1. A block of a client with a slot count of 0 in the copy for its next
    position is dropped.
@@ -186,10 +188,12 @@ terminate block is replaced by the error block, and the mode ends after a
 terminate block or at any block that is not data. Insertion and deletion
 therefore happen only between packets.
 
-A client whose f is 0 is vacant. Its next position stays l positions past
-the read point, where l is the low mark that applies there, and the
-positions that the mapper reads meanwhile were never assigned. They are
-sent as idle, or as the error block inside a packet (``MAP_UNDERRUN``).
+A client whose f is 0 is vacant. Its next position stays at the first
+position whose distance from the read point, in positions, is not below
+the low mark of the copy in which that position lies. Away from a switch
+that distance is the low mark l. The positions that the mapper reads
+meanwhile were never assigned. They are sent as idle, or as the error
+block inside a packet (``MAP_UNDERRUN``).
 The next block that the client keeps takes that position, so the client
 starts at its low mark with f = l + 1, and the l positions before it stay
 unwritten on each of its lanes in proportion to its positions there. A
@@ -199,19 +203,19 @@ block then goes to one bank, at twice that bank's share, for as long as
 the fill takes to reach l, and a bank whose lane is fully owned overflows
 its write queue.
 
-A client is made vacant at the end of a cycle in which it takes no block
-while its packet flag is clear and an idle block of its own would be
-inserted by rule 4, as when its source pauses between packets. The next
-block that the client keeps, often a start block, then takes the position l
-past the read point as at a vacant start. Its blocks still waiting nearer
-the read point are read first, and the positions between stay unwritten and
-are sent as idle. The reads of a client come in bursts (a client on
-positions 45 to 59 is read 15 times in four cycles and receives four blocks
-meanwhile), so a packet that starts from a fill of a few positions runs out
-within the round. The client would then be restarted at its low mark inside
-the packet, and the l positions passed over sent as error blocks (design
-review R42). Rule 4 cannot restore the fill in time, because the source may
-resume with a start block.
+A client is made vacant at the end of a cycle in which no block of its own
+arrives, a deleted or dropped block counting as one, if its packet flag is
+clear and its fill after the next cycle's reads is below the low mark, as
+when its source pauses between packets. The next block that the client
+keeps, often a start block, then takes its position as at a vacant start.
+Its blocks still waiting nearer the read point are read first, and the
+positions between stay unwritten and are sent as idle. The reads of a
+client come in bursts (a client on positions 45 to 59 is read 15 times in
+four cycles and receives four blocks meanwhile), so a packet that starts
+from a fill of a few positions runs out within the round. The client would
+then be restarted at its low mark inside the packet, and the l positions
+passed over sent as error blocks (design review R42). Rule 4 cannot restore
+the fill in time, because the source may resume with a start block.
 
 The marks bound the fill from both sides (interface manual, client port).
 A pause in cycles without reads can leave the fill at exactly l, where
@@ -230,8 +234,13 @@ client that shrinks deletes idles against its new, small high mark while
 its old positions drain, reaches a fill of 0 just as it enters its new
 positions, and underruns inside the next packet.
 
-A client whose next position is in round R or later inserts no idle until
-the read point reaches round R. A shrinking client's source keeps its
+A client whose next position is in round R or later inserts no idle, and is
+not made vacant by a pause, while the four rounds of rule 3, counted from
+the horizon's round, still hold a round before R. In the cycle in which
+this hold ends, whether a client below its low mark inserts or is made
+vacant, and so whether ``INSERTED`` counts the position that it skips, is
+not specified. For a pausing client the adapter ends this hold one cycle
+before rule 4 inserts again. A shrinking client's source keeps its
 old rate until R (see "Resize"), and the blocks that it sends meanwhile
 carry the old fill into the new positions, so that the fill keeps growing
 until R. Compared with the new low mark before then, the fill looks low,
@@ -312,12 +321,13 @@ empty position, and the queue keeps the excess that it has received since.
 A block decided at t + 3 requests its place at t + 6, one cycle before
 its entry reaches the queue, and is refused there and counted in
 ``MAP_LATE`` if the queue is full. It holds no place before the request,
-and its entry is written at the end of t + 8 at the earliest. The level
-set in the last empty cycle therefore lacks the entries of the two cycles
-from a request to its write, and the queue holds those two beyond the
-excess, which the bound of the interface manual leaves room for. A
-client's kept blocks follow its position list, except while it inserts,
-so its part of the excess on a lane is its
+and its entry is written at the end of t + 8 at the earliest. A place is
+free for requests again in the cycle at whose end its entry is written to
+the bank. The level set in the last empty cycle therefore lacks the
+entries of the two cycles from a request to its write, and the queue holds
+those two beyond the excess, which the bound of the interface manual leaves
+room for. A client's kept blocks follow its position list, except while
+it inserts, so its part of the excess on a lane is its
 share of the positions there times the rise of its fill above the level at
 which its positions on that lane last went empty. After a vacant start,
 and after a pause that leaves the fill below the low mark, that level is
