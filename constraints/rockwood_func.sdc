@@ -68,8 +68,9 @@ set_output_delay {*}$reg_outside -max [expr {0.10 * $reg_period}] [get_ports {sc
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[25]}]
 
 # resets
-# rst_n and reg_rst_n are asserted asynchronously and reach only the first stages of their synchronizers in
-# both domains, so their wire is bounded to one core period and carries no hold check
+# rst_n and reg_rst_n are asserted asynchronously and reach only the first stages of their synchronizers,
+# rst_n in both domains and reg_rst_n in its own, so their wire is bounded to one core period and carries
+# no hold check
 set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n reg_rst_n}]
 # asynchronous reset pins have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -623,18 +623,107 @@ change or the RTL.
        move of ``test_moves_by_rule`` whole at its burst with such pauses),
        ``test_burst_edge``, ``test_chain_of_moves``
    * - R47
-     - moderate (open)
+     - moderate
      - A one-slot client on position 0 beside a 10-slot client, packets of
        8 to 190 blocks with idles, a source one block above or one below
        its rate every 3,000 cycles. No pair of marks is whole both ways:
        0 and 1 fail at 2 of 2 start phases with the slower source, 2 and 3
        at 2 of 2 with the faster one, and every other pair with both.
-     - None yet. A one-slot client holds three positions, and as the
-       arrival phase drifts through the round the fill gains or loses one
-       where it passes the read. A low mark of 0 inserts no idle block, so
-       a slower source runs out inside a packet, and a high mark of 3
-       leaves no room for a faster one. The interface manual (client port)
-       gives the marks by the sign of the source's offset. Listed as
-       ``one-slot-both-offsets``.
-     - ``test_one_slot_both_offsets`` (fails, listed),
-       ``test_one_slot_offset_source``
+     - A one-slot client holds three positions, and as the arrival phase
+       drifts through the round the fill gains or loses one where it
+       passes the read. Closed by the change for R49: marks 0 and 1, 0 and
+       2, and 1 and 2 are whole both ways, and 0 and 3, 1 and 3, and 2 and
+       3, whose h + a exceeds 3n, fail with the faster source.
+     - ``test_one_slot_both_offsets``, ``test_one_slot_offset_source``
+
+Findings at the ports
+---------------------
+
+The laid-out design was driven at its ports against the interface manual
+and the specification. Each finding below was shown with a failing case at
+the ports, which the testbench now carries. The changes for R48 to R50 were
+checked in the model before the RTL, with every finding above run again on
+the adapter as released (each still fails there) and on the changed one
+(each whole at its rule).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R48
+     - serious
+     - Client 0 owns all 15 positions of lane 0 with marks 1 and 15 (read
+       burst 0, arrival burst 1, h - l = 14), and its source sends packets
+       of 20 to 100 blocks with idles at one block in 300 above its rate.
+       Rule 2 deleted an idle only above h, so the fill climbed to h + 1,
+       and the lane's write queue held h + 1 - l plus the two entries on
+       their way to the bank, 17 against 16 places. Within 8 us one entry
+       was lost (``MAP_LATE``) and sent as an error block inside a packet.
+     - Rule 2 deletes an idle block from a fill of h, so a source above
+       its rate keeps the fill near h and the queue within the bound of the
+       interface manual (client port). A source above its rate then needs
+       h + a at or below 3n, one more than before (a 5-slot client on 0,
+       12, 24, 36 and 48 is whole with marks 1 and 14, and fails with 1
+       and 15).
+     - ``test=ppm``, ``test_low_near_3n``
+   * - R49
+     - serious
+     - A client on positions 7, 27 and 47 (one read every five cycles)
+       with marks 1 and 3, within every rule, and a source one block in
+       3,000 below its rate with packets of 40 to 200 blocks. A block
+       arrived just after the read that it used to precede, the fill fell
+       to 0 inside a packet, and the client was made vacant and restarted
+       a position past the read point, which was sent as an error block
+       within 11 us. A one-slot client with marks 0 and 1 and a source one
+       in 300 below its rate failed the same way within 7 us (R47).
+     - Inside a packet a client becomes vacant only once a read passes
+       one of its positions unassigned. A fill of 0 there leaves it as it
+       is, and the next block takes the first position past the reads, so
+       a source that falls one block behind loses nothing. Outside a packet
+       a fill of 0 still makes the client vacant, so that a packet never
+       starts from it. A low mark of 0 acts as 1, so that a client starts
+       each packet with a block in hand. The findings of R44 and R46 are
+       whole one step below their rules with this change, and the rules
+       stand. The rule on chains of moves (R38) and R45 still bind.
+     - ``test=ppm``, ``test_one_slot_both_offsets``, ``test_start_at_low``
+   * - R50
+     - moderate
+     - A client on positions 0 to 3 with marks 4 and 6 and packets of 60
+       blocks takes 12 extra blocks inside one packet. Rule 3 drops those
+       beyond three rounds, error mode sends the packet's terminate as the
+       error block, and the source then stays silent. Every later position
+       of the client was sent as the error block and counted in
+       ``MAP_UNDERRUN`` (97 to 361 in 900 cycles), until a later packet
+       ended with a terminate. The mapper's send-side packet flag was set
+       by a written start block and cleared only by a written terminate
+       block, which the error block and a dropped terminate are not.
+     - Each written word carries the adapter's packet flag after its
+       block, and a written word sets its owner's send-side flag to it. A
+       client that the adapter makes vacant outside a packet ends its
+       send-side packet at its next empty word, which covers a dropped
+       terminate followed by a pause. A gap inside a packet that is still
+       unread when its client goes vacant, within the few cycles by which
+       the adapter's reads lead the mapper's, is then sent as idle and not
+       counted.
+     - ``test=errors``
+   * - R51
+     - serious
+     - A read of ``ID`` with ``reg_req`` held high, and one reset pin
+       pulled low for 128 ns while the acknowledge crossed. The core side
+       of the crossing cleared within three ``clk`` cycles, while the
+       register side cleared at the third ``reg_clk`` edge, so a cleared
+       acknowledge toggle raised ``reg_ack`` with ``reg_rdata`` 0 at the
+       first or second edge. The interface manual gave both resets
+       asynchronous assertion, while every output follows a pin only
+       after its synchronizer.
+     - The core side of the crossing is reset by the register side's
+       crossing reset carried into ``clk``, so that it clears only once
+       ``reg_ack`` is held low, and it starts no access during the core
+       reset. The interface manual (clocks and resets) gives the edge from
+       which ``reg_ack`` and the transmit buses are low.
+     - ``test=resets``

@@ -27,23 +27,46 @@ Clocks and resets
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, asynchronous assertion
+     - Core reset, active low, asynchronous input, synchronized inside
    * - ``reg_rst_n``
      - in
      - 1
-     - Register-domain reset, active low, asynchronous assertion
+     - Register-domain reset, active low, asynchronous input,
+       synchronized inside
 
 Each reset must be held low for at least 128 ns, which is 32 ``reg_clk``
 cycles and 150 ``clk`` cycles. Both clocks must run during a reset. The
-length covers the two synchronizers of each reset (one in its own domain
-and one in the other), the register stage that carries the core reset to
-the slices, and the request and acknowledge toggles of the register
-crossing, which are cleared only once both domains see the reset.
+length covers the synchronizers of each reset, the register stage that
+carries the core reset to the slices, and the register crossing, whose
+core side is cleared only after its register side.
+
+Each pin passes a two-flop synchronizer before it reaches any logic, and
+the core reset passes one more register stage on its way to the slices.
+Logic is cleared by synchronous resets, so the outputs follow a falling
+pin only after some rising edges of their clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Pin
+     - Low from
+   * - ``reg_ack``
+     - ``rst_n`` or ``reg_rst_n``
+     - the third rising edge of ``reg_clk`` after the pin falls
+   * - ``tx<p>_valid``, ``tx<p>_tag``, ``tx<p>_boundary``
+     - ``rst_n``
+     - the fourth rising edge of ``clk`` after the pin falls
+
+Before that edge the outputs keep working. An acknowledge that is high
+when the pin falls, or that rises at the first or second edge, carries its
+own access's read data, and it falls at the third edge even while
+``reg_req`` is high. A pin that falls within a synchronizer's setup time
+can take one edge more.
 
 The first cycle after a reset ends is the first rising edge of the
-domain's clock at which its synchronized reset is low. Logic is cleared
-by synchronous resets, so a transfer offered while its logic is in reset
-is ignored.
+domain's clock at which its synchronized reset is low. A transfer offered
+while its logic is in reset is ignored.
 
 What a reset does:
 
@@ -55,17 +78,15 @@ What a reset does:
      - Register domain and crossing
    * - ``rst_n`` alone
      - Every slice register, table, counter, queue and calendar counter
-       is cleared. Transmit buses show ``txP_valid`` low. Receive buses
-       are ignored.
-     - The crossing is held in reset. ``reg_ack`` stays low and
-       ``reg_req`` is ignored until ``rst_n`` has ended and ``reg_req``
-       has been seen low.
+       is cleared. Receive buses are ignored.
+     - The crossing is held in reset. ``reg_req`` is ignored until
+       ``rst_n`` has ended and ``reg_req`` has been seen low.
    * - ``reg_rst_n`` alone
      - Traffic, tables and counters are kept. An access already passed
-       to the core completes there, but its acknowledge is lost.
-     - The crossing and the holding registers are cleared. ``reg_ack``
-       stays low and ``reg_req`` is ignored until ``reg_rst_n`` has
-       ended and ``reg_req`` has been seen low.
+       to the core completes there.
+     - The crossing and the holding registers are cleared. ``reg_req``
+       is ignored until ``reg_rst_n`` has ended and ``reg_req`` has been
+       seen low.
 
 A host that sees a reset of either domain during an access must withdraw
 ``reg_req`` and issue the access again. An access that a reset
@@ -165,27 +186,22 @@ A line port's blocks arrive in the client's receive slots instead, at any
 phase of the far end's round, and both runs then start in a cycle in which
 the client receives. Every client, in each copy of the tables, must keep
 its low mark l at or above its read burst, and l plus its arrival burst at
-or below 3n. A packet can start with the fill at exactly l, since a pause
-in cycles without reads leaves it there and neither insertion nor the hold
-of a pausing client acts at l, and the fill must then last through the
-client's next reads. A client that starts at its low mark takes l + 1
+or below 3n. A low mark of 0 acts as 1. A packet can start with the fill at
+exactly l, and the fill must then last through the client's next reads. A client that starts at its low mark takes l + 1
 positions and then every block that arrives before its next reads, and a
 position beyond the three rounds is dropped.
 
 Once the fill has reached h, the client absorbs a burst of 3n - h - a - 1
-blocks above its rate in any window, where a is its arrival burst. A source
-that runs faster than its rate keeps the fill near h + 1, so for such a
-source h + a must also stay below 3n. A client on positions 45 to 59 has a
+blocks above its rate in any window, where a is its arrival burst. Idle
+blocks are deleted from a fill of h, so a source that runs faster than its
+rate keeps the fill near h, and h + a must also stay at or below 3n. A
+client's source may run on either side of its rate, so every client keeps
+both rules. A client on positions 45 to 59 has a
 read burst of 13 and an arrival burst of 1, so its low mark is 13 or more
 and it absorbs 3n - h - 2. A 5-slot client on positions 3, 7, 11, 15 and 19
 has a read burst of 4 and an arrival burst of 4, so its low mark lies
 between 4 and 11. A client of one slot cannot burst, and its arrival burst
-is 1. With marks 0 and 1 its h + a is 2, so its source may run faster than
-its rate, but not slower, because a low mark of 0 inserts no idle block
-and the reads then overtake the fill inside a packet. Marks 2 and 3 serve
-a slower source but not a faster one, and no pair serves both (design
-review R47), so a one-slot client's marks follow the sign of its source's
-offset.
+is 1, so its high mark is 1 or 2.
 
 The blocks for one bank (the clients' positions on one lane)
 may exceed one a cycle by at most 16 in any window, which the bank's write
@@ -256,9 +272,9 @@ with 6 blocks sent between, and has a burst of 24 on a client port, and of
    positions are read at the old rate until then. The marks of the copy in
    force keep the bounds of "Client port" for the old positions. Its fill
    then carries into the new copy, which holds three rounds of the new
-   slot count m, so both l + n and h + 1 of the copy in force stay below
-   3m (an idle block is deleted only above h, so the fill can reach
-   h + 1). A source without idle blocks keeps the fill that its start gave
+   slot count m, so both l + n and h of the copy in force stay below 3m
+   (idle blocks are deleted from a fill of h, so the fill can reach h). A
+   source without idle blocks keeps the fill that its start gave
    it, so for such a source the l and n of the copy under which it started
    count instead, through every later shrink. A larger shrink is made in
    steps, each of which must keep this rule. A client removed at R has a

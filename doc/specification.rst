@@ -171,8 +171,8 @@ horizon on:
 
 1. A block of a client with a slot count of 0 in the copy for its next
    position is dropped.
-2. An idle block outside a packet is deleted when f is above the high
-   mark.
+2. An idle block outside a packet is deleted when f is at or above the
+   high mark.
 3. Any other block takes the client's next position, and f increases by
    one. The block is dropped instead, and f does not change, if that
    position lies four or more rounds after the round of the earliest
@@ -182,13 +182,22 @@ horizon on:
    mark also leaves the following position unwritten, and f increases by
    one more. The mapper sends idle there.
 
+A low mark of 0 acts as 1 in rule 4, in the hold of a pausing client and
+at a vacant start, so that a client whose source runs below its rate
+starts each packet with a block in hand.
+
 A drop of any block while the client's packet flag is set, or of a start
 block, puts the client into error mode. In error mode every kept data or
 terminate block is replaced by the error block, and the mode ends after a
 terminate block or at any block that is not data. Insertion and deletion
 therefore happen only between packets.
 
-A client whose f is 0 is vacant. Its next position stays at the first
+A client is vacant once a read passes one of its positions unassigned,
+and when its f is 0 while its packet flag is clear. Inside a packet a
+fill of 0 alone leaves it as it is, and a block that arrives then takes the
+first position past the reads, so that a source that falls one block
+behind its rate loses nothing. A vacant client's next position stays at
+the first
 position whose distance from the read point, in positions, is not below
 the low mark of the copy in which that position lies. Away from a switch
 that distance is the low mark l. The positions that the mapper reads
@@ -218,10 +227,8 @@ passed over sent as error blocks (design review R42). Rule 4 cannot restore
 the fill in time, because the source may resume with a start block.
 
 The marks bound the fill from both sides (interface manual, client port).
-A pause in cycles without reads can leave the fill at exactly l, where
-neither rule 4 nor the hold of a pausing client acts, and a start block
-taken after the reads of a read cycle must then carry the packet through
-the client's next reads (design review R44). A client that starts at its
+A packet can start with the fill at l, and must then last through the
+client's next reads (design review R44). A client that starts at its
 low mark keeps every block that arrives before its next reads on top of
 l + 1, and rule 3 drops a block beyond three rounds of its positions
 (design review R45).
@@ -359,14 +366,20 @@ Calendar mapper
 ---------------
 
 Bank l holds, for each of its 15 switch positions, the payloads of four
-rounds, at word ``{round[1:0], cycle[3:0]}``. The sync header and a
-written flag of each word stay in flops beside the bank. In each cycle the
-mapper reads, in every bank, the word of the position that comes up, and
-clears its written flag. A written word is sent as it is. An empty word is
-sent as idle, or as the error block when its owner's send-side packet flag
-is set (``MAP_UNDERRUN``); positions with no owner send idle. Per-client
-order holds by construction, since positions are assigned in calendar
-order.
+rounds, at word ``{round[1:0], cycle[3:0]}``. The sync header, a written
+flag and a packet bit of each word stay in flops beside the bank. In each
+cycle the mapper reads, in every bank, the word of the position that comes
+up, and clears its written flag. A written word is sent as it is. An empty
+word is sent as idle, or as the error block when its owner's send-side
+packet flag is set (``MAP_UNDERRUN``), and positions with no owner send
+idle. A client's send-side packet flag is the packet bit of the last
+written word read at its positions, which holds the client's packet flag
+after that word's block (see "Classification and packet state"). A
+client that the adapter makes vacant outside a packet also clears its flag
+at its first word read from the position at the adapter's reads of that
+cycle on, when that word is empty, so that after a dropped terminate block
+the empty words of a pause are sent as idle. Per-client order holds by
+construction, since positions are assigned in calendar order.
 
 Slot switch
 -----------
@@ -428,26 +441,36 @@ bus of the slice or on the top's own registers, and returns read data and
 an acknowledge toggle through ``sync_cell``. The read data is held stable
 in ``clk`` registers until the acknowledge has crossed.
 
-Each reset is synchronized in its own domain and in the other, and the
-whole crossing (both toggles, both edge detectors and the holding
-registers) is held in reset while either reset is asserted. After a reset
-of either domain the hub accepts a request only once ``reg_req`` has been
-sampled low, so that a request held through a reset is never taken as a
-new one.
+Each reset pin is synchronized in its own domain, and ``rst_n`` in the
+register domain too. The register side of the crossing is reset while
+either reset is seen there. This crossing reset is registered and carried
+into ``clk`` through ``sync_cell``, and it alone resets the core side of
+the crossing (the request edge detector, the acknowledge toggle and the
+read data), so that the core side clears only once ``reg_ack`` is held
+low and an acknowledge always carries the read data of its own access.
+The request toggle and the holding registers clear one ``reg_clk`` edge
+after the rest of the register side, so that the core side is already in
+reset when the cleared toggle reaches it. The core side starts no access
+while the core reset is asserted. After a reset of either domain the hub
+accepts a request only once ``reg_req`` has been sampled low, so that a
+request held through a reset is never taken as a new one.
 
 Resets and their lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset of one domain reaches the other through a two-flop synchronizer,
-and the crossing's toggles and edge detectors need one more cycle each to
-clear and settle, so that a reset seen for 5 ``reg_clk`` cycles (20 ns)
-clears the crossing. The core reset then passes one top register stage to
-the slices, and every slice pipeline clears in one cycle of synchronous
-reset. The minimum length of 128 ns (32 ``reg_clk`` cycles, 150 ``clk``
-cycles) is this 20 ns with a margin of more than six times, chosen so that
-a reset driven from a slow system controller is never too short. The
-length applies in functional mode; in test mode the reset pins reach the
-flops directly.
+The core side of the crossing clears within one ``reg_clk`` cycle of the
+register side (a register, two ``clk`` synchronizer stages and the
+clearing edge, 3.4 ns at most), and the cleared acknowledge toggle takes
+two more cycles to cross back. With one cycle more for each of these two
+synchronizers resolving late, a reset seen for 5 ``reg_clk`` cycles (20
+ns) on the register side clears the crossing before that side leaves
+reset. The core reset passes one top register stage to the slices, and
+every slice pipeline clears in one cycle of synchronous reset. The minimum
+length of 128 ns (32 ``reg_clk`` cycles, 150 ``clk`` cycles) is this 20 ns
+with a margin of more than six times, chosen so that a reset driven from a
+slow system controller is never too short. The length applies in
+functional mode. In test mode the reset pins reach the flops directly, and
+either pin also clears the core side of the crossing at once.
 
 Clocking and budgets
 --------------------

@@ -16,8 +16,8 @@ TOP_SLICE_FILES = $(TOP_SLICE_VIEWS)/port_slice.lef \
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_FUNC_SDC) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
   TOP_CTS_OPTIONS='$(TOP_PNR_CTS_OPTIONS)'
 
-# the outputs of the test-mode reset bypasses, kept through synthesis
-TOP_KEEP_NETS := core_rst core_rst_at_reg reg_rst reg_rst_at_core
+# the reset nets that test mode drives, kept through synthesis
+TOP_KEEP_NETS := core_rst core_rst_at_reg reg_rst cross_rst_at_core
 TOP_SETTINGS = $(TOP_ENV) $(SLOW_LIBS) $(KIT_LEFS) $(PNR_RUN)
 TOP_SCRIPT_FILES = flow/common.tcl $(TOP_SCRIPTS)/views.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_FILES)
 

@@ -134,10 +134,11 @@ class ReceiveCalendar:
 
 
 class ClientState:
-    __slots__ = ("fill", "packet", "error", "next_round", "next_index", "read_round", "read_index")
+    __slots__ = ("fill", "vacant", "packet", "error", "next_round", "next_index", "read_round", "read_index")
 
     def __init__(self):
         self.fill = 0
+        self.vacant = True
         self.packet = False
         self.error = False
         self.next_round = 0
@@ -156,6 +157,9 @@ class ClientAdapter:
         self.states = [ClientState() for _ in range(options.clients)]
         self.skipped = [0] * options.clients
         self.cycle = 0
+        # called with a client that becomes vacant outside a packet
+        self.on_close = None
+        self.was_vacant = [True] * options.clients
 
     def context(self, state, client, round_absolute):
         copy = self.controller.select_copy(state, round_absolute)
@@ -192,6 +196,11 @@ class ClientAdapter:
             self.decide(state, virtual, owner, block)
         if self.options.pause_start == "low":
             self.hold_paused(state, virtual, {owner for owner, _ in blocks})
+        for owner, client in enumerate(self.states):
+            vacant = self.is_vacant(client)
+            if vacant and not self.was_vacant[owner] and not client.packet and self.on_close:
+                self.on_close(owner, virtual)
+            self.was_vacant[owner] = vacant
 
     def read_ahead(self, state, virtual):
         virtual_round, virtual_phase = divmod(virtual, CYCLES)
@@ -205,6 +214,7 @@ class ClientAdapter:
             client = self.states[owner]
             if client.fill == 0:
                 self.skipped[owner] += 1
+                client.vacant = True
                 continue
             expected = self.position(state, owner, client.read_round, client.read_index)
             if (client.read_round, expected) != (virtual_round, position):
@@ -236,7 +246,7 @@ class ClientAdapter:
         limit = self.window_round(state, virtual) + self.options.read_ahead_limit
         round_absolute, index = client.next_round, client.next_index
         skipped = 0
-        while skipped < ctx.low and round_absolute < limit:
+        while skipped < max(ctx.low, self.options.low_least) and round_absolute < limit:
             if self.position(state, owner, round_absolute, index) is None:
                 round_absolute, index = round_absolute + 1, 0
                 continue
@@ -250,18 +260,29 @@ class ClientAdapter:
         # client then restarts at its low mark inside the packet. A pausing client is made vacant instead, so
         # that its next block starts it at the low mark, past any blocks still waiting to be read.
         for owner, client in enumerate(self.states):
-            if owner in present or client.fill == 0 or client.packet:
+            if owner in present or self.is_vacant(client) or client.packet:
                 continue
             if self.inserts(state, owner, client, virtual):
                 client.next_round, client.next_index = client.read_round, client.read_index
                 client.fill = 0
+                client.vacant = True
+
+    def is_vacant(self, client):
+        # "empty": every client without assigned positions; "missed": one that a position has passed unassigned,
+        # that a pause made vacant, or that has no position assigned outside a packet
+        if self.options.vacant_when == "missed":
+            return client.vacant or (client.fill == 0 and not client.packet)
+        return client.fill == 0
 
     def inserts(self, state, owner, client, virtual):
         copy, ctx = self.context(state, owner, client.next_round)
         if self.options.marks_fill == "split":
             # the source may keep its old rate until the new copy is read
-            return copy == self.controller.select_copy(state, virtual // CYCLES) and client.fill < ctx.low
-        return self.marked_fill(state, owner, client, copy) < ctx.low
+            return copy == self.controller.select_copy(state, virtual // CYCLES) and client.fill < max(ctx.low, self.options.low_least)
+        return self.marked_fill(state, owner, client, copy) < max(ctx.low, self.options.low_least)
+
+    def high(self, fill, ctx):
+        return fill >= ctx.high if self.options.delete_from == "high" else fill > ctx.high
 
     def marked_fill(self, state, owner, client, copy):
         if self.options.marks_fill == "all" or client.fill == 0:
@@ -288,7 +309,7 @@ class ClientAdapter:
         client = self.states[owner]
         inside = client.packet
         vacant = None
-        if client.fill == 0:
+        if self.is_vacant(client):
             self.catch_up(state, owner, client, virtual)
             if self.options.vacant_start == "low":
                 vacant = (client.next_round, client.next_index)
@@ -300,7 +321,7 @@ class ClientAdapter:
         kept = dropped = False
         if client.next_index >= ctx.count:
             dropped = True
-        elif kind == IDLE and not inside and fill_before > ctx.high:
+        elif kind == IDLE and not inside and self.high(fill_before, ctx):
             count("DELETED", owner)
         elif not self.in_window(state, virtual, client.next_round,
                                 self.tables.poslist[copy][ctx.base + client.next_index]):
@@ -331,9 +352,10 @@ class ClientAdapter:
                 client.fill = 0
             return
         position = self.tables.poslist[copy][ctx.base + client.next_index]
-        self.stage(client.next_round, position, block, owner)
+        self.stage(client.next_round, position, block, owner, client.packet)
         client.next_round, client.next_index = self.advance(state, owner, client.next_round, client.next_index)
         client.fill += 1
+        client.vacant = False
 
         # insertion leaves the following position unwritten
         if kind == IDLE and not inside and insert:
@@ -343,21 +365,28 @@ class ClientAdapter:
                 client.fill += 1
                 count("INSERTED", owner)
 
-    def stage(self, round_absolute, position, block, owner):
+    def stage(self, round_absolute, position, block, owner, packet):
         read_cycle = round_absolute * CYCLES + position // 4
-        item = (round_absolute, position, block, owner)
+        item = (round_absolute, position, block, owner, packet)
         self.queues[position % 4].push(self.cycle, read_cycle, item)
 
 
 class CalendarMapper:
-    def __init__(self, tables, controller, counters, clients):
+    def __init__(self, tables, controller, counters, clients, flag_rule):
         self.tables = tables
         self.controller = controller
         self.counters = counters
+        self.flag_rule = flag_rule
         self.banks = [{} for _ in range(4)]
         self.send_packet = [False] * clients
+        self.closing = [False] * clients
+        self.closes = []
         self.overwrites = 0
         self.aliases = 0
+
+    def close(self, owner, virtual):
+        # applies from the mapper's read of the position at the adapter's reads
+        self.closes.append((virtual, owner))
 
     def write(self, lane, item):
         round_absolute, position = item[0], item[1]
@@ -368,6 +397,10 @@ class CalendarMapper:
 
     def read(self, state):
         round_absolute = state.round
+        now = round_absolute * CYCLES + state.phase
+        for due, owner in [close for close in self.closes if close[0] <= now]:
+            self.closing[owner] = True
+        self.closes = [close for close in self.closes if close[0] > now]
         copy = self.controller.select_copy(state, round_absolute)
         owners = self.tables.swmap[copy]
         blocks = []
@@ -375,16 +408,25 @@ class CalendarMapper:
             position = 4 * state.phase + lane
             owner = owners[position]
             item = self.banks[lane].pop((round_absolute % 4, state.phase), None)
+            if owner is not None and item is not None:
+                self.closing[owner] = False
             if item is not None:
                 if item[0] != round_absolute:
                     self.aliases += 1
                 block = item[2]
+            elif owner is not None and self.closing[owner] and self.flag_rule == "stored":
+                # the client went vacant outside a packet: its packet ends here
+                self.send_packet[owner] = False
+                self.closing[owner] = False
+                block = IDLE_BLOCK
             elif owner is not None and self.send_packet[owner]:
                 self.counters.count("MAP_UNDERRUN")
                 block = ERROR_BLOCK
             else:
                 block = IDLE_BLOCK
-            if owner is not None:
+            if owner is not None and item is not None and self.flag_rule == "stored":
+                self.send_packet[owner] = item[4]
+            elif owner is not None and self.flag_rule == "written":
                 kind = classify(block)
                 if kind == START:
                     self.send_packet[owner] = True

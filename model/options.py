@@ -34,6 +34,9 @@ class Options:
     map_late_by_word: bool = False
     # mapper queue entries ordered by keys of this many bits (round and cycle), not by read cycle
     map_queue_key_bits: int = None
+    # the mapper's send-side packet flag of a client: "stored" is the adapter's packet flag after the block of the
+    # client's last written word read, "written" is set by a written start block and cleared by a written terminate
+    send_packet_flag: str = "stored"
     retimer_queue_depth: int = 22
     # a queue may write an entry in the cycle it arrives
     same_cycle_write: bool = True
@@ -48,6 +51,12 @@ class Options:
     # where a client resumes after a cycle without a block of its own outside a packet, with its fill below the
     # low mark: "fill" where its fill has fallen to, "low" at its low mark past the read point, as a vacant client
     pause_start: str = "fill"
+    # an idle block outside a packet is deleted when the fill is "above" the high mark, or at it or above ("high")
+    delete_from: str = "above"
+    # a client is vacant when its fill is 0 ("empty"), or only once a position has passed unassigned ("missed")
+    vacant_when: str = "empty"
+    # a low mark below this acts as this value for insertion, the hold of a pausing client and a vacant start
+    low_least: int = 0
 
     retimer_steering: bool = True
     retimer_lookup_delay: int = None

@@ -33,7 +33,9 @@ class PortSlice:
                                         key_bits=options.map_queue_key_bits)
                            for _ in range(LANES)]
         self.adapter = ClientAdapter(self.tables, controller, options, self.counters, self.map_queues)
-        self.mapper = CalendarMapper(self.tables, controller, self.counters, options.clients)
+        self.mapper = CalendarMapper(self.tables, controller, self.counters, options.clients,
+                                     options.send_packet_flag)
+        self.adapter.on_close = self.mapper.close
         self.retimer = SlotRetimer(self.tables, controller, options, self.counters)
         self.rebuilder = ClientRebuilder(self.tables, controller, self.counters)
         self.switch_out = ZERO_LANES

@@ -785,7 +785,10 @@ def test_small_client_burst():
 
 WINDOW_TIMING = dict(horizon=6, map_staging_delay=5, map_queue_arrival=3, window_from="horizon",
                      map_late_by_word=True, map_queue_key_bits=7, marks_fill="split", vacant_start="low",
-                     pause_start="low")
+                     pause_start="low", delete_from="high", vacant_when="missed",
+                     low_least=1)
+# the adapter's rules as released, on which the findings were reviewed
+RELEASED = dict(WINDOW_TIMING, delete_from="above", vacant_when="empty", low_least=0)
 
 
 def run_window_edge(**settings):
@@ -846,8 +849,9 @@ def burst_drops(settings, positions, marks, burst):
 
 
 def test_window_edge():
-    late, lost, dropped = window_outcome(**WINDOW_TIMING)
+    late, lost, dropped = window_outcome(**RELEASED)
     assert late and lost == late
+    late_design, lost_design, _ = window_outcome(**WINDOW_TIMING)
     exact, exact_lost, _ = window_outcome(**dict(WINDOW_TIMING, map_late_by_word=False))
     assert exact == exact_lost == 0
     fixed, fixed_lost, fixed_dropped = window_outcome(**WINDOW_TIMING, window_cycles=59)
@@ -858,16 +862,19 @@ def test_window_edge():
     positions, marks = list(range(0, 40, 4)), (7, 8)
     allowance = 3 * len(positions) - marks[1] - 2
     by_horizon = burst_drops(dict(WINDOW_TIMING, window_cycles=59), positions, marks, allowance)
-    by_read = burst_drops(dict(WINDOW_TIMING, window_from="read"), positions, marks, allowance)
+    by_read = burst_drops(dict(RELEASED, window_from="read"), positions, marks, allowance)
+    by_read_design = burst_drops(dict(WINDOW_TIMING, window_from="read"), positions, marks, allowance)
     assert not by_horizon and by_read
     return (f"2-slot client in cycles 3 and 14 bursting 10 above its rate 30 times, one cycle later each time, beside "
-            f"an 8-slot neighbour on bank 0, with the adapter's timing: neighbour whole, kept blocks in order, no "
-            f"overwrite or queue misorder, but {late} entries at 59 cycles past the horizon taken for late "
-            f"(MAP_LATE) and {lost} kept blocks neither written nor counted as dropped ({dropped} dropped); with the late "
-            f"check by read cycle, none; with the window cut at 59 cycles, none ({fixed_dropped} dropped); "
-            f"a burst of the allowance ({allowance}) of a 10-slot client with marks 7 and 8 keeps every block "
-            f"with rounds counted from the horizon, and loses blocks at {len(by_read)} of 15 start cycles when "
-            f"they are counted from the read round, {by_read}")
+            f"an 8-slot neighbour on bank 0, with the adapter's timing and the released adapter: neighbour whole, kept "
+            f"blocks in order, no overwrite or queue misorder, but {late} entries at 59 cycles past the horizon taken "
+            f"for late (MAP_LATE) and {lost} kept blocks neither written nor counted as dropped ({dropped} dropped), "
+            f"{late_design} and {lost_design} with the design's adapter rules; with the late check by read "
+            f"cycle, none; with the window cut at 59 cycles (the design), none ({fixed_dropped} dropped); a burst of "
+            f"the allowance ({allowance}) of a 10-slot client with marks 7 and 8 keeps every block with the design, "
+            f"rounds counted from the horizon, and loses blocks at {len(by_read)} of 15 start cycles when they are "
+            f"counted from the read round in the released adapter, {by_read} ({len(by_read_design)} with the "
+            f"design's adapter rules)")
 
 
 # a client moved across the switch round
@@ -911,8 +918,8 @@ def lane_excess(owned, marks):
     return max(excess)
 
 
-def run_move(before, after, marks, first, delay, receive=None, far_phase=0, seed=3):
-    rockwood = Rockwood(Options(clients=4, **MOVE_TIMING))
+def run_move(before, after, marks, first, delay, receive=None, far_phase=0, seed=3, **settings):
+    rockwood = Rockwood(Options(clients=4, **dict(MOVE_TIMING, **settings)))
     source = rockwood.configure(0, line_mode=receive is not None)
     destination = rockwood.configure(3)
     for copy, owned in enumerate((before, after)):
@@ -968,9 +975,10 @@ def test_move_underrun():
     old = [{**rule[0], 0: (15, 30)}, rule[1]]
     failing = {}
     errors = set()
+    design = 0
     for offset in range(CYCLES):
         for delay in MOVE_DELAYS:
-            rockwood, streams, sink = run_move(before, after, old, MOVE_START + offset, delay)
+            rockwood, streams, sink = run_move(before, after, old, MOVE_START + offset, delay, **RELEASED)
             tables = rockwood.slices[0].tables
             burst = tables.switch_burst(0, 0, 1)
             flagged = tables.switch_problems(0, 1)
@@ -986,6 +994,9 @@ def test_move_underrun():
                 failing[offset, delay] = underrun
                 errors.add(underrun)
 
+            rockwood, streams, sink = run_move(before, after, old, MOVE_START + offset, delay)
+            design += bool(move_faults(rockwood, streams, sink))
+
             rockwood, streams, sink = run_move(before, after, rule, MOVE_START + offset, delay)
             assert rule[0][0][0] == burst and not rockwood.slices[0].tables.switch_problems(0, 1)
             found = move_faults(rockwood, streams, sink)
@@ -995,11 +1006,11 @@ def test_move_underrun():
     phases = sorted({offset for offset, _ in failing})
     requests = sorted({(offset + delay) % CYCLES for offset, delay in failing})
     return (f"15-slot client from 45-59 to 0-14, source back to back from a vacant start, its first block and the "
-            f"request each at every cycle of the round ({runs} runs a mark): low mark 15 underruns in {len(failing)} "
-            f"runs, first block in cycles {phases}, requests in {len(requests)} of 15 cycles, {min(errors)} to "
-            f"{max(errors)} error blocks inside a packet (MAP_UNDERRUN), every block still delivered in order; "
-            f"switch burst {burst}, low mark {burst}: all whole; the table check flags low 15 and passes "
-            f"{burst}")
+            f"request each at every cycle of the round ({runs} runs a mark): with the released adapter low mark 15 "
+            f"underruns in {len(failing)} runs, first block in cycles {phases}, requests in {len(requests)} of 15 "
+            f"cycles, {min(errors)} to {max(errors)} error blocks inside a packet (MAP_UNDERRUN), every block still "
+            f"delivered in order, and with the design it fails in {design} runs; switch burst {burst}, low mark "
+            f"{burst}: all whole with the design; the table check flags low 15 and passes {burst}")
 
 
 def move_sweep(before, after, receive=None):

@@ -22,6 +22,8 @@ from traffic import ClientPortSource, ClientStream, LineFarEnd, Sink
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN = dict(WINDOW_TIMING, window_cycles=59)
+# the adapter's rules as released, on which the findings were reviewed
+RELEASED = dict(DESIGN, delete_from="above", vacant_when="empty", low_least=0)
 LEAD = CalendarController().lead
 STARTS = range(300, 300 + CYCLES)
 
@@ -149,6 +151,10 @@ def outcome(found, runs):
     return f"{len(found)} of {runs} {counters(found)}, first phase {found[0][0]} {found[0][3]}"
 
 
+def by_adapter(released, design, runs):
+    return f"{len(released)} of {runs} with the released adapter and {len(design)} with the design"
+
+
 # a client port source at exact rates
 
 class PacedSource:
@@ -265,15 +271,18 @@ def test_burst_edge():
     assert bursts[23][0] == 24 and bursts[23][1] and not bursts[24][1]
 
     gaps = [(gap,) for gap in (0, 20, 40)]
-    lower = failures([(END, (22, 30)), (START, (22, 30))], STARTS, gaps)
+    lower = failures([(END, (22, 30)), (START, (22, 30))], STARTS, gaps, **RELEASED)
+    lower_design = failures([(END, (22, 30)), (START, (22, 30))], STARTS, gaps)
     at_burst = failures([(END, (24, 30)), (START, (24, 30))], STARTS, gaps)
-    below, runs = paused_failures([(END, (23, 30)), (START, (23, 30))], (180,))
+    below, runs = paused_failures([(END, (23, 30)), (START, (23, 30))], (180,), **RELEASED)
+    below_design, _ = paused_failures([(END, (23, 30)), (START, (23, 30))], (180,))
     paused, _ = paused_failures([(END, (24, 30)), (START, (24, 30))], (180,))
     assert lower and not at_burst, at_burst
     assert below and not paused, paused
     return (f"45-59 to 0-14, burst 24, back-to-back packets, source started at each phase and the request 0, 20 "
-            f"and 40 cycles later: low 22 fails {len(lower)} of 45, low 24 none; with a pause between packets that "
-            f"ends in cycle 10 of a round: low 23 (flagged by the check) fails {len(below)} of {runs}, low 24 none")
+            f"and 40 cycles later: low 22 fails {by_adapter(lower, lower_design, 45)}, low 24 none with the design; "
+            f"with a pause between packets that ends in cycle 10 of a round: low 23 (flagged by the check) fails "
+            f"{by_adapter(below, below_design, runs)}, low 24 none with the design")
 
 
 # two moves in a chain (rule 2)
@@ -288,21 +297,24 @@ def test_chain_of_moves():
     assert chain == 24 and by_pairs[0][1][0] < chain == by_chain[0][1][0]
 
     gaps = [(0, 170), (30, 170)]
-    low = failures(by_pairs, STARTS, gaps)
+    low = failures(by_pairs, STARTS, gaps, **RELEASED)
+    low_design = failures(by_pairs, STARTS, gaps)
     high = failures(by_chain, STARTS, gaps)
     assert low and counters(low) == ["MAP_UNDERRUN"], low[:2]
     assert not high, f"45-59 to 16-30 to 0-14 with a first low mark of 24: {len(high)} of 30 fail, {high[:2]}"
 
     # a pause before the first request that leaves the fill at the low mark
-    paused_below, runs = paused_failures(below, (180, 170))
+    paused_below, runs = paused_failures(below, (180, 170), **RELEASED)
+    paused_below_design, _ = paused_failures(below, (180, 170))
     paused_high, _ = paused_failures(by_chain, (180, 170))
     assert paused_below and counters(paused_below) == ["MAP_UNDERRUN"], paused_below[:2]
     assert not paused_high, f"first low mark 24, paused: {len(paused_high)} of {runs} fail, {paused_high[:2]}"
     return (f"45-59 to 16-30 to 0-14, bursts {bursts} a move and {chain} over the chain, second request 170 cycles "
             f"after the first, each start phase with the first request 0 and 30 cycles after it: low marks 20 and "
-            f"17 (each move by rule 1) underrun in {len(low)} of 30; first low mark 24: whole; with a pause between "
-            f"packets ending in cycle 10 of a round before the first request, first low mark 23 underruns in "
-            f"{len(paused_below)} of {runs}, 24 in none")
+            f"17 (each move by rule 1) underrun in {by_adapter(low, low_design, 30)}; first low mark 24: whole with "
+            f"the design; with a pause between packets ending in cycle 10 of a round before the first request, "
+            f"first low mark 23 underruns in {by_adapter(paused_below, paused_below_design, runs)}, 24 in none with "
+            f"the design")
 
 
 # a pause of the source between packets (rule 3)
@@ -328,16 +340,19 @@ def pause_failures(gap, anchor, offsets, starts, length=15, **settings):
 
 def test_pause_after_request():
     assert rule_kept(PAUSED)
-    found = pause_failures(30, "request", (40, 50, 60, 70, 80), range(300, 300 + CYCLES, 2))
+    offsets, starts = (40, 50, 60, 70, 80), range(300, 300 + CYCLES, 2)
+    found = pause_failures(30, "request", offsets, starts, **RELEASED)
+    design = pause_failures(30, "request", offsets, starts)
     assert found and counters(found) == ["MAP_UNDERRUN"], found
     return (f"45-59 to 0-14 with low mark 24, packets with idles, the source pausing 15 cycles between packets "
-            f"40 to 80 cycles after the request (before R): {len(found)} of 40 underrun")
+            f"40 to 80 cycles after the request (before R): underrun in {by_adapter(found, design, 40)}")
 
 
 def test_pause_rule():
     # positions 0 to 14 are read in cycles 0 to 3 of round R; a pause there ends as in design review R42,
     # which the adapter that resumed where the pause left the fill shows
-    early = pause_failures(30, "R", (0, 1), STARTS, pause_start="fill")
+    early = pause_failures(30, "R", (0, 1), STARTS, **dict(RELEASED, pause_start="fill"))
+    early_design = pause_failures(30, "R", (0, 1), STARTS, pause_start="fill")
     held = pause_failures(30, "R", (0, 1), STARTS)
     late = pause_failures(30, "R", (4, 8, 15), STARTS)
     before = pause_failures(120, "start", (40, 60, 80), STARTS)
@@ -350,7 +365,8 @@ def test_pause_rule():
     return (f"45-59 to 0-14 with low mark 24, the source pausing 15 cycles between packets: starting in cycle 0 or 1 "
             f"of round R, before the new positions 0 to 14 are read, {len(early)} of 30 underrun "
             f"({sorted({faults['slice 0 MAP_UNDERRUN'] for *_, faults in early})} error blocks) when the client "
-            f"resumes where the pause left its fill, none when it is held at its low mark; starting in cycle 4, 8 or "
+            f"resumes where the pause left its fill, with the released adapter's other rules ({len(early_design)} "
+            f"with the design's), none with the design, which holds it at its low mark; starting in cycle 4, 8 or "
             f"15 of R, or ending 25 to 65 cycles before the request, whole at every start phase")
 
 
@@ -420,19 +436,24 @@ def test_pause_after_start():
 
     # resumed where the pause left the fill, a packet that starts a few positions ahead of the read point runs
     # out in the client's four read cycles, and the client restarts at its low mark inside the packet
-    before = {}
+    before, design = {}, {}
     for offset, length in ((15, 15), (20, 15), (112, 22)):
-        before[offset, length] = [pause_faults(first, offset, length, pause_start="fill") for first in PAUSE_STARTS]
+        before[offset, length] = [pause_faults(first, offset, length, **dict(RELEASED, pause_start="fill"))
+                                  for first in PAUSE_STARTS]
+        design[offset, length] = [pause_faults(first, offset, length, pause_start="fill") for first in PAUSE_STARTS]
     failing = {key: sum(1 for faults in runs if faults) for key, runs in before.items()}
+    failing_design = {key: sum(1 for faults in runs if faults) for key, runs in design.items()}
     kinds = {name for runs in before.values() for faults in runs for name in faults if name.startswith("slice")}
     errors = sorted({faults["slice 0 MAP_UNDERRUN"] for runs in before.values() for faults in runs if faults})
     assert all(failing.values()) and kinds == {"slice 0 MAP_UNDERRUN"}, (failing, kinds)
-    shown = ", ".join(f"{length} cycles from {offset} after the start: {count} of {CYCLES}"
+    shown = ", ".join(f"{length} cycles from {offset} after the start: {count} of {CYCLES} "
+                      f"({failing_design[offset, length]} with the design's)"
                       for (offset, length), count in failing.items())
     return (f"client on 45-59 with marks 23 and 30 and no switch, started vacant at every phase, pausing 1 to 30 "
             f"cycles between packets from {PAUSE_OFFSETS[0]} to {PAUSE_OFFSETS[-1]} cycles after the start (every "
-            f"{PAUSE_OFFSETS.step}): {runs} runs whole; resumed where the fill had fallen to, pauses of {shown} send "
-            f"{errors[0]} to {errors[-1]} error blocks (MAP_UNDERRUN)")
+            f"{PAUSE_OFFSETS.step}): {runs} runs whole; resumed where the fill had fallen to, with the released "
+            f"adapter's other rules, pauses of {shown} send {errors[0]} to {errors[-1]} error blocks "
+            f"(MAP_UNDERRUN)")
 
 
 # shrinks and the time at which the source slows down (rules 1, 2 and 4)
@@ -441,13 +462,15 @@ def test_shrink_in_one_switch():
     copies = [(START, (13, 16)), (START[:5], (2, 8))]
     (burst, problems), = switch_bursts(copies)
     assert burst == 13 and len(problems) == 1 and "shrinks from 15 to 5 slots" in problems[0], problems
-    at_round = failures(copies, STARTS, [(0,)], source_change="round")
-    at_next = failures(copies, STARTS, [(0,)], source_change="next")
+    at_round = failures(copies, STARTS, [(0,)], source_change="round", **RELEASED)
+    at_next = failures(copies, STARTS, [(0,)], source_change="next", **RELEASED)
+    round_design = failures(copies, STARTS, [(0,)], source_change="round")
+    next_design = failures(copies, STARTS, [(0,)], source_change="next")
     assert at_round and counters(at_round) == ["DROPPED"], at_round[:2]
     assert at_next and "MAP_UNDERRUN" in counters(at_next), at_next[:2]
     return (f"0-14 to 0-4 with marks 13 and 16, flagged (13 + 15 above 15): source slowing at R drops blocks at "
-            f"{len(at_round)} of 15 start phases, slowing as its next position enters R underruns at "
-            f"{len(at_next)}")
+            f"{len(at_round)} of 15 start phases with the released adapter and {len(round_design)} with the design, "
+            f"slowing as its next position enters R underruns at {by_adapter(at_next, next_design, 15)}")
 
 
 def test_shrink_back_to_back():
@@ -456,17 +479,19 @@ def test_shrink_back_to_back():
     failed = []
     for counts in ((15, 9, 8), (20, 12, 10), (15, 9, 6, 5)):
         marks = [(low, min(3 * count, low + count)) for low, count in zip(lowest_lows(counts), counts)]
-        copies, found = chain_failures(counts, marks)
+        copies, found = chain_failures(counts, marks, **RELEASED)
+        _, design = chain_failures(counts, marks)
         assert not started_within(copies)
         flagged = "flagged" if not rule_kept(copies) else "passed by the check of each switch"
-        lines.append(f"{plan(counts, marks)} {flagged}: {outcome(found, 15)}")
+        lines.append(f"{plan(counts, marks)} {flagged}: {outcome(found, 15)} with the released adapter, "
+                     f"{len(design)} of 15 with the design")
         if not found:
             failed.append(f"{plan(counts, marks)} breaks the rule and is whole")
     for counts in ((15, 12, 10), (20, 15, 13)):
         marks = [(low, min(3 * count, low + count)) for low, count in zip(lowest_lows(counts), counts)]
         copies, found = chain_failures(counts, marks)
         assert rule_kept(copies) and started_within(copies)
-        lines.append(f"{plan(counts, marks)} kept: {outcome(found, 15)}")
+        lines.append(f"{plan(counts, marks)} kept: {outcome(found, 15)} with the design")
         if found:
             failed.append(f"{plan(counts, marks)} keeps the rule and fails {outcome(found, 15)}")
 
@@ -475,7 +500,7 @@ def test_shrink_back_to_back():
         marks = [(low, min(3 * count, low + count)) for low, count in zip(lowest_lows(counts), counts)]
         copies, found = chain_failures(counts, marks)
         assert marks[0][0] + counts[0] == 3 * counts[-1]
-        lines.append(f"{plan(counts, marks)} at l + n = 3m: {outcome(found, 15)}")
+        lines.append(f"{plan(counts, marks)} at l + n = 3m: {outcome(found, 15)} with the design")
     summary = f"in-place shrinks of a source without idle blocks slowing at R, every start phase: {'; '.join(lines)}"
     assert not failed, f"{summary}; against the rule: {'; '.join(failed)}"
     return summary
@@ -492,19 +517,22 @@ def test_shrink_with_idles():
         copies, found = chain_failures(counts, marks, **traffic)
         assert rule_kept(copies)
         higher = [(low, high + 1) for low, high in marks]
-        higher_copies, found_higher = chain_failures(counts, higher, **traffic)
+        higher_copies, found_higher = chain_failures(counts, higher, **traffic, **RELEASED)
+        _, higher_design = chain_failures(counts, higher, **traffic)
         assert not rule_kept(higher_copies) and found_higher, plan(counts, higher)
-        lines.append(f"{plan(counts, marks)} with each high mark at 3m - 2: {outcome(found, 15)}, at 3m - 1 "
-                     f"(flagged): {outcome(found_higher, 15)}")
+        lines.append(f"{plan(counts, marks)} with each high mark at 3m - 2: {outcome(found, 15)} with the design, "
+                     f"at 3m - 1 (flagged): {outcome(found_higher, 15)} with the released adapter, "
+                     f"{len(higher_design)} of 15 with the design")
         if found:
             failed.append(plan(counts, marks))
     for counts, marks in (((15, 9, 6, 5), [(13, 27), (9, 18), (7, 13)]), ((10, 7, 5, 4), [(10, 19), (8, 15), (6, 11)])):
-        copies, found = chain_failures(counts, marks, **traffic)
+        copies, found = chain_failures(counts, marks, **traffic, **RELEASED)
+        _, design = chain_failures(counts, marks, **traffic)
         problems = [problem for _, problems in switch_bursts(copies) for problem in problems]
         assert problems and all("not both below three rounds" in problem for problem in problems), problems
         assert found, plan(counts, marks)
         lines.append(f"{plan(counts, marks)} flagged at {len(problems)} of {len(counts) - 1} switches: "
-                     f"{outcome(found, 15)}")
+                     f"{outcome(found, 15)} with the released adapter, {len(design)} of 15 with the design")
     summary = (f"in-place shrinks of a source with idle blocks slowing at R, low marks by rules 1 and 2, every "
                f"start phase: {'; '.join(lines)}")
     assert not failed, f"{summary}; failing though every switch keeps the rules: {', '.join(failed)}"
@@ -518,7 +546,8 @@ def test_shrink_edge():
     copies = [(START[:7], (8, 15)), (START[:5], (5, 10))]
     (_, problems), = switch_bursts(copies)
     gaps = [(0,), (20,), (40,)]
-    found = failures(copies, STARTS, gaps, source_change="round")
+    found = failures(copies, STARTS, gaps, source_change="round", **RELEASED)
+    design = failures(copies, STARTS, gaps, source_change="round")
     assert burst == 7 and allowed == [7]
     assert len(problems) == 1 and "not both below three rounds" in problems[0], problems
     assert found and counters(found) == ["DROPPED"], found[:2]
@@ -535,25 +564,27 @@ def test_shrink_edge():
     assert rule_kept(steps)
     assert not in_steps, f"{plan(counts, marks)} with idle blocks: {outcome(in_steps, 15)}"
     return (f"0-6 to 0-4, burst {burst}: low 8 (l + n = 15 = 3m) flagged, source without idle blocks slowing at R "
-            f"drops blocks at {len(found)} of 45 (request 0, 20 and 40 cycles after the start); low 7, the only "
-            f"low mark that keeps rules 1 and 4 in one switch, with high mark 13: whole at all 45; a source with "
-            f"idle blocks by {plan(counts, marks)}: whole")
+            f"drops blocks at {by_adapter(found, design, 45)} (request 0, 20 and 40 cycles after the start); with "
+            f"the design, low 7, the only low mark that keeps rules 1 and 4 in one switch, with high mark 13: whole "
+            f"at all 45; a source with idle blocks by {plan(counts, marks)}: whole")
 
 
 def test_removed_at_switch():
     copies = [(END, (23, 30)), ([], (0, 0))]
-    at_round = failures(copies, STARTS, [(0,)], source_change="round")
+    at_round = failures(copies, STARTS, [(0,)], source_change="round", **RELEASED)
+    round_design = failures(copies, STARTS, [(0,)], source_change="round")
     at_next = failures(copies, STARTS, [(0,)], source_change="next")
     assert at_round and counters(at_round) == ["DROPPED"], at_round[:2]
     assert not at_next, at_next[:2]
-    return (f"client on 45-59 removed at R: source stopping at R drops blocks at {len(at_round)} of 15 start "
-            f"phases, stopping as its next position enters R whole at every phase")
+    return (f"client on 45-59 removed at R: source stopping at R drops blocks at {len(at_round)} of 15 start phases "
+            f"with the released adapter and {len(round_design)} with the design, stopping as its next position "
+            f"enters R whole at every phase with the design")
 
 
 # a move onto a lane that another client leaves (rule 5)
 
-def run_lane_swap(marks_moving, marks_other):
-    rockwood = Rockwood(Options(clients=4, **DESIGN))
+def run_lane_swap(marks_moving, marks_other, **settings):
+    rockwood = Rockwood(Options(clients=4, **dict(DESIGN, **settings)))
     source = rockwood.configure(0)
     destination = rockwood.configure(3)
     for copy, owned in enumerate(({0: LANE_1, 1: LANE_0}, {0: LANE_0, 1: LANE_1})):
@@ -572,19 +603,22 @@ def run_lane_swap(marks_moving, marks_other):
 
 def test_lane_swap_queue():
     # each client owns a whole lane, so lane 0's excess is the mover's high mark less the leaver's low mark
-    rockwood, streams, sink, problems = run_lane_swap((23, 30), (8, 16))
+    rockwood, streams, sink, problems = run_lane_swap((23, 30), (8, 16), **RELEASED)
     faults = move_faults(rockwood, streams, sink)
     peaks = [queue.peak for queue in rockwood.slices[0].map_queues]
     assert len(problems) == 1 and problems[0].startswith("lane 0:") and "by 22.0 entries" in problems[0]
     assert "slice 0 MAP_LATE" in faults, faults
+    rockwood, streams, sink, _ = run_lane_swap((23, 30), (8, 16))
+    design = move_faults(rockwood, streams, sink)
 
     rockwood, streams, sink, problems = run_lane_swap((14, 20), (8, 16))
     assert not problems, problems
     assert_clean(rockwood, streams, sink)
     kept_peaks = [queue.peak for queue in rockwood.slices[0].map_queues]
     return (f"client 0 from lane 1 to lane 0 and client 1 (marks 8, 16) the other way, both lanes fully owned: "
-            f"client 0 at 23, 30 flagged (excess 22), {faults['slice 0 MAP_LATE']} entries lost to a full queue, "
-            f"queue peaks {peaks}; at 14, 20 (excess 12) whole, peaks {kept_peaks}")
+            f"client 0 at 23, 30 flagged (excess 22), {faults['slice 0 MAP_LATE']} entries lost to a full queue "
+            f"with the released adapter ({design.get('slice 0 MAP_LATE', 0)} with the design), queue peaks {peaks}; "
+            f"at 14, 20 (excess 12) whole with the design, peaks {kept_peaks}")
 
 
 # every client of a fully owned lane bursting at once
@@ -641,10 +675,10 @@ def run_all_burst(owned, marks, timing=BURST_TIMINGS["at once"], phase=0, step=3
     return faults, run.rockwood.slices[0].map_queues[0].peak
 
 
-def burst_grid(owned, marks):
+def burst_grid(owned, marks, **settings):
     found, peak, runs = [], 0, 0
     for (timing, schedule), phase, step in itertools.product(BURST_TIMINGS.items(), (0, 4, 9), (3, 7)):
-        faults, run_peak = run_all_burst(owned, marks, schedule, phase, step)
+        faults, run_peak = run_all_burst(owned, marks, schedule, phase, step, **settings)
         runs += 1
         peak = max(peak, run_peak)
         if faults:
@@ -657,15 +691,16 @@ def test_queue_all_burst():
     for name, (owned, marks) in PUBLISHED.items():
         assert round(lane_excess(owned, marks), 6) == 16
         faults, peak = run_all_burst(owned, marks)
-        decided, decided_peak = run_all_burst(owned, marks, map_queue_arrival=None)
+        decided, decided_peak = run_all_burst(owned, marks, **dict(RELEASED, map_queue_arrival=None))
         assert not faults and decided.get("slice 0 MAP_LATE"), (name, faults, decided)
         found, grid_peak, runs = burst_grid(owned, marks)
         assert all("slice 0 MAP_LATE" in run[-1] for run in found), (name, found)
         first = f" ({found[0][0]}, phase {found[0][1]}, step {found[0][2]})" if found else ""
-        published.append(f"whole at a peak of {peak} ({decided['slice 0 MAP_LATE']} entries lost with places taken "
-                         f"at the decision), in the grid {len(found)} of {runs} lose entries{first}")
+        published.append(f"whole at a peak of {peak} ({decided['slice 0 MAP_LATE']} entries lost by the released "
+                         f"adapter with places taken at the decision), in the grid {len(found)} of {runs} lose "
+                         f"entries{first}")
 
-    whole, over, runs = {}, [], 0
+    whole, over, over_design, runs = {}, [], [], 0
     for name, (owned, spans, (raised, share)) in AT_BOUND.items():
         marks = filled_marks(owned, spans)
         assert round(lane_excess(owned, marks), 6) == QUEUE_BOUND, (name, marks)
@@ -676,15 +711,16 @@ def test_queue_all_burst():
 
         marks = filled_marks(owned, {**spans, raised: spans[raised] + share})
         assert round(lane_excess(owned, marks), 6) == QUEUE_BOUND + 1, (name, marks)
-        found, peak, count = burst_grid(owned, marks)
+        found, peak, count = burst_grid(owned, marks, **RELEASED)
         runs += count
         over += [(name, *run) for run in found]
+        over_design += [(name, *run) for run in burst_grid(owned, marks)[0]]
     assert over and all("slice 0 MAP_LATE" in run[-1] for run in over), over[:2]
     return (f"lane 0 fully owned, every client bursting its allowance: the published marks at 16 "
             f"{'; '.join(published)}; {len(AT_BOUND)} layouts at {QUEUE_BOUND}, the fill of each client reaching h, "
             f"bursts at once, staggered and after a pause: {len(AT_BOUND) * 18} runs whole, queue peaks "
             f"{sorted(whole.values())}; at {QUEUE_BOUND + 1} {len(over)} of {runs} runs lose entries (MAP_LATE) in "
-            f"{len({run[0] for run in over})} layouts")
+            f"{len({run[0] for run in over})} layouts with the released adapter, {len(over_design)} with the design")
 
 
 # the marks of every client against its read burst and its arrival burst
@@ -758,13 +794,16 @@ def test_start_at_low():
     assert low == 13
     errors = {}
     for setting in ("fill", "low"):
-        for marks in ((12, 43), (low, 43)):
-            run = static_run(END, marks, 100, BACK_TO_BACK, neighbour=list(range(17, 27)), pause_start=setting)
+        for adapter, settings, marks in (("released", RELEASED, (12, 43)), ("design", DESIGN, (12, 43)),
+                                         ("design", DESIGN, (low, 43))):
+            run = static_run(END, marks, 100, BACK_TO_BACK, neighbour=list(range(17, 27)),
+                             **dict(settings, pause_start=setting))
             run.port.pause(0, 250, 10)
             faults = run.finish(850)
-            errors[setting, marks[0]] = faults.get("slice 0 MAP_UNDERRUN", 0) if faults else 0
+            errors[adapter, setting, marks[0]] = faults.get("slice 0 MAP_UNDERRUN", 0) if faults else 0
             assert set(faults) <= {"slice 0 MAP_UNDERRUN", "client 0 (sent, received)"}, faults
-    assert errors["fill", 12] and errors["low", 12] and not errors["fill", low] and not errors["low", low], errors
+    assert errors["released", "fill", 12] and errors["released", "low", 12], errors
+    assert not errors["design", "fill", low] and not errors["design", "low", low], errors
 
     lines = []
     total = 0
@@ -775,10 +814,12 @@ def test_start_at_low():
         total += runs
         assert not found, f"{name} at its read burst, marks {marks}: {len(found)} of {runs} fail, first {found[:2]}"
         lines.append(f"{name} {least}")
-    return (f"45-59 with marks 12 and 43, packets back to back, a 10-cycle pause from cycle 250: "
-            f"{errors['fill', 12]} and {errors['low', 12]} error blocks with pause_start fill and low, whole with "
-            f"both at low mark {low}, its read burst; low marks at the read burst whole over {total} runs (every "
-            f"start phase, idles and back to back, pauses of 1 to 22 cycles) for {', '.join(lines)}")
+    return (f"45-59 with marks 12 and 43, packets back to back, a 10-cycle pause from cycle 250: low mark 12 sends "
+            f"{errors['released', 'fill', 12]} and {errors['released', 'low', 12]} error blocks with pause_start fill "
+            f"and low with the released adapter, {errors['design', 'fill', 12]} and {errors['design', 'low', 12]} "
+            f"with the design; whole with both at low mark {low}, its read burst; with the design, low marks at the "
+            f"read burst whole over {total} runs (every start phase, idles and back to back, pauses of 1 to 22 "
+            f"cycles) for {', '.join(lines)}")
 
 
 # a low mark near three rounds of a small client
@@ -796,10 +837,11 @@ class FastSource(PacedSource):
         return super().cycle(cycle)
 
 
-def fast_source_phases(positions, marks):
+def fast_source_phases(positions, marks, **settings):
     failing = []
     for phase in range(CYCLES):
-        run = static_run(positions, marks, 100 + phase, (60, (6, 12)), neighbour=spread_neighbour(positions))
+        run = static_run(positions, marks, 100 + phase, (60, (6, 12)), neighbour=spread_neighbour(positions),
+                         **settings)
         run.port = FastSource(run.port, 200, 200 + 80 * (3 * len(positions) + 5))
         if run.finish(run.port.end + 400):
             failing.append(phase)
@@ -812,10 +854,10 @@ def test_low_near_3n():
     assert top == 11
     traffics = {"idles": (90, (6, 20)), "back to back": BACK_TO_BACK}
 
-    def failing(low, setting, traffic):
+    def failing(low, traffic, **settings):
         phases = {}
         for first in range(100, 100 + CYCLES):
-            run = static_run(positions, (low, 13), first, traffic, neighbour=neighbour, pause_start=setting)
+            run = static_run(positions, (low, 13), first, traffic, neighbour=neighbour, **settings)
             faults = run.finish(first + 1500)
             if faults:
                 phases[first % CYCLES] = faults
@@ -823,12 +865,15 @@ def test_low_near_3n():
 
     published = []
     for setting in ("fill", "low"):
-        at_12 = {name: failing(12, setting, traffic) for name, traffic in traffics.items()}
-        at_top = {name: failing(top, setting, traffic) for name, traffic in traffics.items()}
-        assert all(at_12.values()), f"pause_start {setting}, marks 12 and 13: {at_12}"
+        at_12 = {name: failing(12, traffic, **dict(RELEASED, pause_start=setting))
+                 for name, traffic in traffics.items()}
+        design_12 = {name: failing(12, traffic, pause_start=setting) for name, traffic in traffics.items()}
+        at_top = {name: failing(top, traffic, pause_start=setting) for name, traffic in traffics.items()}
+        assert all(at_12.values()), f"released adapter, pause_start {setting}, marks 12 and 13: {at_12}"
         assert not any(at_top.values()), f"pause_start {setting}, marks {top} and 13: {at_top}"
         published.append(" and ".join(f"{len(found)} of 15 {traffic}" for traffic, found in at_12.items())
-                         + f" with pause_start {setting}")
+                         + f" with pause_start {setting} ("
+                         + " and ".join(str(len(found)) for found in design_12.values()) + " with the design)")
 
     lines = []
     total = 0
@@ -842,12 +887,17 @@ def test_low_near_3n():
 
     # a source faster than its rate holds the fill at the high mark, where the arrival burst must still fit
     spread = MARK_LAYOUTS["5 even"]
-    within, beyond = fast_source_phases(spread, (1, 13)), fast_source_phases(spread, (1, 14))
-    assert not within and beyond, (within, beyond)
+    _, edge = low_limits(spread)
+    assert edge == 14
+    within, beyond = fast_source_phases(spread, (1, edge)), fast_source_phases(spread, (1, edge + 1))
+    released = fast_source_phases(spread, (1, edge), **RELEASED)
+    assert not within and beyond and released, (within, beyond, released)
     return (f"5-slot client on 3, 7, 11, 15, 19 with marks 12 and 13 beside a 10-slot client fails at start phases "
-            f"{', '.join(published)}, and is whole at every phase with low mark {top}, three rounds less its "
-            f"arrival burst of 4; low marks there whole over {total} runs for {', '.join(lines)}; on 0, 12, 24, "
-            f"36, 48 with a source above its rate, high mark 13 whole, 14 fails at {len(beyond)} of 15 phases")
+            f"{', '.join(published)} with the released adapter, and is whole with the design at every phase with "
+            f"low mark {top}, three rounds less its arrival burst of 4; with the design, low marks there whole over "
+            f"{total} runs for {', '.join(lines)}; on 0, 12, 24, 36, 48 (arrival burst 1) with a source above its "
+            f"rate, the design is whole with high mark {edge} and fails at {len(beyond)} of 15 phases with "
+            f"{edge + 1}, and the released adapter fails with {edge} at {len(released)}")
 
 
 # a one-slot client whose source runs a little off its rate
@@ -873,11 +923,12 @@ ORDINARY_PACKETS = (3000, (8, 190))
 OFFSET_PAUSES = (1, 8, 15, 22, 40)
 
 
-def offset_phases(positions, marks, every, length, phases=range(CYCLES), offset=1, paused=False):
+def offset_phases(positions, marks, every, length, phases=range(CYCLES), offset=1, paused=False, **settings):
     # with paused, client 0 pauses between packets every 1,300 cycles from cycle 700
     failing = []
     for phase in phases:
-        run = static_run(positions, marks, 100 + phase, ORDINARY_PACKETS, neighbour=spread_neighbour(positions))
+        run = static_run(positions, marks, 100 + phase, ORDINARY_PACKETS, neighbour=spread_neighbour(positions),
+                         **settings)
         run.port = OffsetSource(run.port, every, offset)
         if paused:
             for index, begin in enumerate(range(700, 100 + length, 1300)):
@@ -890,33 +941,38 @@ def offset_phases(positions, marks, every, length, phases=range(CYCLES), offset=
 
 def test_one_slot_offset_source():
     # The arrival phase drifts through the round once every `every` cycles, and where it passes the read the
-    # fill gains or loses one. Between packets idle blocks above h are deleted, so a packet starts at h + 1 at
-    # most, and a slot in cycle 0 holds three positions at every phase. A low mark of 0 inserts nothing, so a
-    # slow source runs out inside a packet.
+    # fill gains or loses one. Between packets idle blocks at h and above are deleted, so a packet starts at h at
+    # most (h + 1 in the released adapter), and a slot in cycle 0 holds three positions at every phase. With a
+    # low mark of 0 the released adapter inserts nothing, so a slow source runs out inside a packet.
     positions = {"0": [0], "28": [28], "59": [59]}
     sources = {"one above its rate every 30,000 cycles": (30000, 1, 60000, (False,)),
                "one above its rate every 3,000 cycles": (3000, 1, 15000, (True,)),
                "at its rate": (3000, 0, 15000, (False, True)),
                "one below its rate every 3,000 cycles": (3000, -1, 15000, (False, True))}
+    slow_name = "one below its rate every 3,000 cycles"
     phases = (0, 7)
-    found = {}
-    for name, (every, offset, length, pauses) in sources.items():
-        found[name] = []
-        for (layout, chosen), paused in itertools.product(positions.items(), pauses):
-            found[name] += [(layout, paused, run)
-                            for run in offset_phases(chosen, (0, 1), every, length, phases, offset, paused)]
+
+    def failing(every, offset, length, pauses, **settings):
+        return [(layout, paused, run) for (layout, chosen), paused in itertools.product(positions.items(), pauses)
+                for run in offset_phases(chosen, (0, 1), every, length, phases, offset, paused, **settings)]
+
+    found = {name: failing(*source, **(RELEASED if name == slow_name else {})) for name, source in sources.items()}
+    slow_design = failing(*sources[slow_name])
     runs = {name: len(positions) * len(phases) * len(source[3]) for name, source in sources.items()}
-    tight = offset_phases([0], (1, 2), 3000, 15000, phases)
+    tight = offset_phases([0], (1, 2), 3000, 15000, phases, **RELEASED)
+    tight_design = offset_phases([0], (1, 2), 3000, 15000, phases)
     modes = {(False,): "without pauses", (True,): "with pauses", (False, True): "with and without pauses"}
     shown = "; ".join(f"{name} {modes[source[3]]}: {len(found[name])} of {runs[name]} fail"
-                      for name, source in sources.items())
-    slow_name = "one below its rate every 3,000 cycles"
+                      for name, source in sources.items() if name != slow_name)
     summary = (f"one-slot client on positions 0, 28 and 59 with marks 0 and 1 beside a 10-slot client, packets of 8 "
                f"to 190 blocks with idles, start phases {list(phases)}, pauses of 1 to 40 cycles between packets "
-               f"every 1,300 cycles, a source sending {shown} (first slow run {found[slow_name][:1]}); marks 1 and 2 "
-               f"on position 0, one block above the rate every 3,000 cycles, fail {len(tight)} of {len(phases)}")
+               f"every 1,300 cycles, with the design a source sending {shown}; a source sending {slow_name} with and "
+               f"without pauses: {len(found[slow_name])} of {runs[slow_name]} fail with the released adapter and "
+               f"{len(slow_design)} with the design (first slow run {found[slow_name][:1]}); marks 1 and 2 on "
+               f"position 0, one block above the rate every 3,000 cycles, fail {len(tight)} of {len(phases)} with "
+               f"the released adapter and {len(tight_design)} with the design")
     slow = found.pop(slow_name)
-    assert tight and len(slow) == runs[slow_name], summary
+    assert tight and not tight_design and len(slow) == runs[slow_name], summary
     assert all("slice 0 MAP_UNDERRUN" in run[-1][1] for run in slow), summary
     assert not any(found.values()), summary
     return summary
@@ -926,17 +982,23 @@ def test_one_slot_both_offsets():
     # a source clock may sit either side of the nominal rate, so one pair of marks must serve both
     phases = (0, 7)
     pairs = [(low, high) for low in range(3) for high in range(low + 1, 4)]
-    found = {}
+    found = {adapter: {} for adapter in ("design", "released")}
     for marks in pairs:
-        found[marks] = {offset: len(offset_phases([0], marks, 3000, 15000, phases, offset)) for offset in (1, -1)}
-    whole = [marks for marks, failing in found.items() if not any(failing.values())]
-    shown = ", ".join(f"{low} and {high}: {failing[1]} and {failing[-1]}"
-                      for (low, high), failing in found.items())
+        for adapter, settings in (("design", DESIGN), ("released", RELEASED)):
+            found[adapter][marks] = {offset: len(offset_phases([0], marks, 3000, 15000, phases, offset, **settings))
+                                     for offset in (1, -1)}
+    whole = {adapter: [marks for marks, failing in by_marks.items() if not any(failing.values())]
+             for adapter, by_marks in found.items()}
+    shown = {adapter: ", ".join(f"{low} and {high}: {failing[1]} and {failing[-1]}"
+                                for (low, high), failing in by_marks.items())
+             for adapter, by_marks in found.items()}
     summary = (f"one-slot client on position 0 beside a 10-slot client, packets of 8 to 190 blocks with idles, start "
                f"phases {list(phases)}, a source one block above and one below its rate every 3,000 cycles over "
-               f"15,000, failing phases by marks: {shown}")
-    assert whole, summary
-    return f"{summary}; whole both ways with {whole}"
+               f"15,000, failing phases by marks with the design: {shown['design']}; whole both ways with "
+               f"{whole['design']}; with the released adapter: {shown['released']}, whole both ways with "
+               f"{whole['released'] or 'none'}")
+    assert (1, 2) in whole["design"] and not whole["released"], summary
+    return summary
 
 
 # a fill at exactly the low mark when the switch burst begins (rule 1)
@@ -1043,14 +1105,14 @@ def paused_moves_at(name, low_offset=0, phases=range(CYCLES), lengths=range(1, 3
     return burst, low, len(phases) * len(lengths), at_low, found
 
 
-def paused_failures(copies, gaps, first=305):
+def paused_failures(copies, gaps, first=305, **settings):
     # pauses of 1 to 20 cycles between packets ending in cycle 10 of a round, where 45..59 has no reads
     ends = [end for end in range(first + 60, first + 120) if (end + DESIGN["horizon"]) % CYCLES == 11]
     found = []
     for end in ends:
         for length in range(1, 21):
             rockwood, streams, sink, _ = run_moves(copies, first, gaps, lengths=(6, 20), period=1,
-                                                   pause=(end - length, end))
+                                                   pause=(end - length, end), **settings)
             faults = move_faults(rockwood, streams, sink)
             if faults:
                 found.append((end - first, length, faults))
@@ -1061,14 +1123,14 @@ def test_switch_burst_at_low():
     # A pause between packets that ends in cycle 10 of a round leaves the fill where the pause began, so a
     # packet can meet the reads of 45..59 in round R - 1 at exactly l. Each pause ends before the request.
     assert switch_bursts(PAUSED)[0][0] == 24
-    found = {}
-    for low in (23, 24):
-        found[low], runs = paused_failures([(END, (low, 30)), (START, (low, 30))], (180,))
+    found, runs = paused_failures([(END, (23, 30)), (START, (23, 30))], (180,), **RELEASED)
+    design, _ = paused_failures([(END, (23, 30)), (START, (23, 30))], (180,))
+    at_burst, _ = paused_failures(PAUSED, (180,))
     summary = (f"45-59 to 0-14, switch burst 24, packets back to back from cycle 305, a pause between packets "
                f"ending in cycle 10 of the round 60 to 105 cycles after the start, 1 to 20 cycles long, request 180 "
-               f"cycles after the start: low 23 fails {len(found[23])} of {runs} (first {found[23][:1]}), low 24 "
-               f"fails {len(found[24])} of {runs}")
-    assert found[23] and not found[24], summary
+               f"cycles after the start: low 23 fails {by_adapter(found, design, runs)} (first with the released "
+               f"adapter {found[:1]}), low 24 fails {len(at_burst)} of {runs} with the design")
+    assert found and not at_burst, summary
 
     # every kind of move with the low mark at its switch burst, each pause ending just before the burst
     kinds = []

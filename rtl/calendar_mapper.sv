@@ -13,6 +13,8 @@ module calendar_mapper
   input  logic [3:0]            map_write_enable,
   input  logic [3:0][5:0]       map_write_address,
   input  logic [3:0][65:0]      map_write_block,
+  input  logic [3:0]            map_write_open,
+  input  logic [CLIENTS-1:0]    map_close,
   output logic [263:0]          sw_out_data,
   output logic [2:0]            ev_map_underrun
 );
@@ -49,21 +51,25 @@ module calendar_mapper
     end
   end
 
-  // written flags and data headers beside the banks
+  // written flags, data headers and the writer's packet flags beside the banks
   logic [3:0][3:0][14:0] written;
   logic [3:0][3:0][14:0] data_header;
+  logic [3:0][3:0][14:0] packet_open;
   logic [3:0]            read_written;
   logic [3:0]            read_data_header;
+  logic [3:0]            read_packet_open;
   logic [3:0]            unused_header;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       read_written[b] = 1'b0;
       read_data_header[b] = 1'b0;
+      read_packet_open[b] = 1'b0;
       for (int c = 0; c < 15; c++) begin
         if (read_phase == 4'(c)) begin
           read_written[b] = written[b][read_round][c];
           read_data_header[b] = data_header[b][read_round][c];
+          read_packet_open[b] = packet_open[b][read_round][c];
         end
       end
       unused_header[b] = map_write_block[b][0];
@@ -99,6 +105,7 @@ module calendar_mapper
         for (int c = 0; c < 15; c++) begin
           if (hit_write[b][r][c]) begin
             data_header[b][r][c] <= map_write_block[b][1];
+            packet_open[b][r][c] <= map_write_open[b];
           end
         end
       end
@@ -136,11 +143,13 @@ module calendar_mapper
 
   logic [3:0]      written_1;
   logic [3:0]      data_header_1;
+  logic [3:0]      packet_open_1;
   logic [3:0][3:0] owner_1;
 
   always_ff @(posedge clk) begin
     written_1 <= read_written;
     data_header_1 <= read_data_header;
+    packet_open_1 <= read_packet_open;
     owner_1 <= read_owner;
   end
 
@@ -148,6 +157,7 @@ module calendar_mapper
   logic [3:0][63:0]        payload_2;
   logic [3:0]              written_2;
   logic [3:0]              data_header_2;
+  logic [3:0]              packet_open_2;
   logic [3:0][CLIENTS-1:0] owner_2;
   logic                    enable_2;
 
@@ -161,27 +171,51 @@ module calendar_mapper
     end
     payload_2 <= read_data;
     data_header_2 <= data_header_1;
+    packet_open_2 <= packet_open_1;
   end
 
-  // send-side packet flags in lane order, idle or error for empty positions
+  // Send-side packet flags in lane order, idle or error for empty positions. Each written word
+  // carries the adapter's packet flag after its block, so a terminate replaced by the error block
+  // still clears the flag. After a dropped terminate the client's next written word clears it, or
+  // its next empty word once the adapter has made it vacant outside a packet (closing). A close
+  // ends with the client's first word after it, written or empty.
   logic [CLIENTS-1:0] packet;
   logic [CLIENTS-1:0] packet_next;
+  logic [CLIENTS-1:0] closing;
+  logic [CLIENTS-1:0] closing_next;
+
+  // A close leaves the adapter with its reads of switch cycle cal + 9 and takes effect at stage 2
+  // with the word of that switch cycle, seven cycles later, so that the client's words up to its
+  // vacancy are sent as they were decided.
+  logic [4:0][CLIENTS-1:0] close_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable_2) begin
+      close_delay <= '0;
+    end else begin
+      close_delay <= {close_delay[3:0], map_close};
+    end
+  end
   logic [3:0]         underrun;
   logic [3:0][65:0]   block_out;
 
   always_comb begin
     logic [CLIENTS-1:0] flags;
+    logic [CLIENTS-1:0] ending;
     flags = packet;
+    ending = closing;
     for (int l = 0; l < 4; l++) begin
-      logic start;
-      logic terminate;
       logic open_packet;
-      start = written_2[l] && !data_header_2[l] && (payload_2[l][7:0] == TYPE_START);
-      terminate = written_2[l] && !data_header_2[l] && is_terminate_type(payload_2[l][7:0]);
+      if (|(owner_2[l] & ending)) begin
+        if (!written_2[l]) begin
+          flags = flags & ~owner_2[l];
+        end
+        ending = ending & ~owner_2[l];
+      end
       open_packet = |(owner_2[l] & flags);
-      if (start) begin
+      if (written_2[l] && packet_open_2[l]) begin
         flags = flags | owner_2[l];
-      end else if (terminate) begin
+      end else if (written_2[l]) begin
         flags = flags & ~owner_2[l];
       end
       underrun[l] = enable_2 && !written_2[l] && open_packet;
@@ -196,13 +230,16 @@ module calendar_mapper
       end
     end
     packet_next = flags;
+    closing_next = ending | close_delay[4];
   end
 
   always_ff @(posedge clk) begin
     if (rst || !enable_2) begin
       packet <= '0;
+      closing <= '0;
     end else begin
       packet <= packet_next;
+      closing <= closing_next;
     end
   end
 

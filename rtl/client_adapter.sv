@@ -22,6 +22,8 @@ module client_adapter
   output logic [3:0]                    map_write_enable,
   output logic [3:0][5:0]               map_write_address,
   output logic [3:0][65:0]              map_write_block,
+  output logic [3:0]                    map_write_open,
+  output logic [CLIENTS-1:0]            map_close,
   output logic                          rx_locked,
   output logic                          receive_copy,
   output logic [2:0]                    ev_rx_misplaced,
@@ -205,6 +207,7 @@ module client_adapter
   logic [CLIENTS-1:0]      packet;
   logic [CLIENTS-1:0]      packet_next;
   logic [3:0]              packet_before;
+  logic [3:0]              packet_after;
   logic [CLIENTS-1:0][3:0] owned;
   logic [CLIENTS-1:0][3:0] idle_outside;
 
@@ -213,6 +216,7 @@ module client_adapter
     flags = packet;
     for (int k = 0; k < 4; k++) begin
       packet_before[k] = 1'b0;
+      packet_after[k] = 1'b0;
       for (int c = 0; c < CLIENTS; c++) begin
         owned[c][k] = class_taken[k] && (class_client[k] == 3'(c));
         if (owned[c][k]) begin
@@ -225,6 +229,9 @@ module client_adapter
           flags[c] = 1'b1;
         end else if (owned[c][k] && class_terminate[k]) begin
           flags[c] = 1'b0;
+        end
+        if (owned[c][k]) begin
+          packet_after[k] = flags[c];
         end
       end
     end
@@ -254,6 +261,7 @@ module client_adapter
   logic [CLIENTS-1:0][3:0] decide_idle;
   logic [3:0][2:0]         decide_client;
   logic [3:0]              decide_packet;
+  logic [3:0]              decide_open;
   logic [3:0]              decide_start;
   logic [3:0]              decide_terminate;
   logic [3:0]              decide_data;
@@ -272,6 +280,7 @@ module client_adapter
     decide_idle <= idle_outside;
     decide_client <= class_client;
     decide_packet <= packet_before;
+    decide_open <= packet_after;
     decide_start <= class_start;
     decide_terminate <= class_terminate;
     decide_data <= class_data;
@@ -387,7 +396,7 @@ module client_adapter
         older = 8'(count_3[c][0]) + 8'(count_3[c][1]) + 8'(count_3[c][2]);
       end
       older_2[c] <= older;
-      delete_base_2[c] <= 9'(older) + 9'(ctx[horizon_copy_3[3]][c][31:24]) + 9'd1;
+      delete_base_2[c] <= 9'(older) + 9'(ctx[horizon_copy_3[3]][c][31:24]);
     end
   end
 
@@ -418,6 +427,12 @@ module client_adapter
       end
     end
   end
+
+  // A low mark of 0 acts as 1, so that a client whose source falls behind its rate starts each
+  // packet with a block in hand.
+  function automatic logic [7:0] least_low(input logic [7:0] low);
+    least_low = (low == 8'd0) ? 8'd1 : low;
+  endfunction
 
   // positions left before each round boundary, and the thresholds
   logic [2:0]              horizon_round_1;
@@ -453,11 +468,11 @@ module client_adapter
       left_2_1[c] <= third_2[c] - 8'(rank);
       // the fill loop takes each threshold with the reads of the cycle before it added
       far_mark_1[c] <= 9'(fourth_2[c] - 8'(rank)) + 9'(reads_1[c]);
-      delete_mark_1[c] <= 9'(ctx[horizon_copy_2[0]][c][31:24]) + 9'd1 + 9'(reads_1[c]);
-      insert_mark_1[c] <= 9'(ctx[horizon_copy_2[0]][c][23:16]) + 9'(reads_1[c]);
+      delete_mark_1[c] <= 9'(ctx[horizon_copy_2[0]][c][31:24]) + 9'(reads_1[c]);
+      insert_mark_1[c] <= 9'(least_low(ctx[horizon_copy_2[0]][c][23:16])) + 9'(reads_1[c]);
       older_mark_1[c] <= (split_2 ? 9'(older_2[c] - 8'(rank)) : 9'd0) + 9'(reads_1[c]);
       delete_new_mark_1[c] <= delete_base_2[c] - (split_2 ? 9'(rank) : 9'd0) + 9'(reads_1[c]);
-      insert_new_mark_1[c] <= 9'(ctx[horizon_copy_2[3]][c][23:16]) + 9'(reads_1[c]);
+      insert_new_mark_1[c] <= 9'(least_low(ctx[horizon_copy_2[3]][c][23:16])) + 9'(reads_1[c]);
     end
   end
 
@@ -494,6 +509,7 @@ module client_adapter
   logic [CLIENTS-1:0][3:0]      fill_deleted;
   logic [CLIENTS-1:0][3:0]      fill_dropped;
   logic [CLIENTS-1:0][3:0][2:0] fill_offset;
+  logic [CLIENTS-1:0]           fill_closed;
 
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
     client_adapter_fill u_fill (
@@ -516,8 +532,19 @@ module client_adapter
       .inserted(fill_inserted[c]),
       .deleted(fill_deleted[c]),
       .dropped(fill_dropped[c]),
-      .offset(fill_offset[c])
+      .offset(fill_offset[c]),
+      .closed(fill_closed[c])
     );
+  end
+
+  // Vacancy outside a packet tells the mapper to end the client's send-side packet at its next
+  // empty word. After a dropped terminate no written word of the client clears it otherwise.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      map_close <= '0;
+    end else begin
+      map_close <= fill_closed;
+    end
   end
 
   // decisions by lane, with the distances to the round boundaries from the fill at the start
@@ -580,6 +607,7 @@ module client_adapter
   logic [3:0]           place_copy;
   logic [3:0][2:0]      place_client;
   logic [3:0]           place_packet;
+  logic [3:0]           place_open;
   logic [3:0]           place_start;
   logic [3:0]           place_data;
   logic [3:0]           place_terminate;
@@ -608,6 +636,7 @@ module client_adapter
     place_copy <= horizon_copy_0;
     place_client <= decide_client;
     place_packet <= decide_packet;
+    place_open <= decide_open;
     place_start <= decide_start;
     place_data <= decide_data;
     place_terminate <= decide_terminate;
@@ -668,6 +697,7 @@ module client_adapter
   logic [3:0]       list_copy;
   logic [3:0][2:0]  list_round;
   logic [3:0][64:0] list_block;
+  logic [3:0]       list_open;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -694,6 +724,7 @@ module client_adapter
       list_index[k] <= place_base[k][round_after] + 6'(place_offset[k]);
       list_copy[k] <= place_copy[round_after];
       list_round[k] <= place_round + 3'(round_after);
+      list_open[k] <= place_open[k];
       if (replace[k] || place_invalid[k]) begin
         list_block[k] <= ERROR_BLOCK[65:1];
       end else begin
@@ -707,6 +738,7 @@ module client_adapter
   logic [3:0][3:0]  stage_request;
   logic [3:0][6:0]  stage_key;
   logic [3:0][64:0] stage_block;
+  logic [3:0]       stage_open;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -732,6 +764,7 @@ module client_adapter
       stage_key[k] <= {list_round[k], list_position[k][5:2]};
     end
     stage_block <= list_block;
+    stage_open <= list_open;
   end
 
   // write staging, one queue for each bank
@@ -757,10 +790,12 @@ module client_adapter
       .request(stage_request[b]),
       .request_key(stage_key),
       .request_block(stage_block),
+      .request_open(stage_open),
       .later_word(later_read_word),
       .write_enable(map_write_enable[b]),
       .write_address(map_write_address[b]),
       .write_block(bank_block[b]),
+      .write_open(map_write_open[b]),
       .lost(bank_lost[b])
     );
 

@@ -18,7 +18,8 @@ module client_adapter_fill (
   output logic [3:0]      inserted,
   output logic [3:0]      deleted,
   output logic [3:0]      dropped,
-  output logic [3:0][2:0] offset
+  output logic [3:0][2:0] offset,
+  output logic            closed
 );
 
   // The comparisons of the fill level with the thresholds are kept as registers, one bit for each
@@ -26,9 +27,11 @@ module client_adapter_fill (
   // worked out a cycle ahead for every possible outcome, which keeps adders out of the loop. The
   // marks are the thresholds of the next cycle with the reads of this cycle added.
   //
-  // A vacant client has no position assigned. Its fill holds its low mark, so that its next block
-  // starts it that many positions past the read point, with the positions before it empty on each
-  // of its lanes. Filling from empty by insertion would write only every other list entry, and a
+  // Inside a packet a client becomes vacant only when a read passes one of its positions
+  // unassigned, not when its fill reaches 0, since a block that arrives then still takes the first
+  // position past the reads. Outside a packet a fill of 0 makes it vacant. A vacant client's fill
+  // holds its low mark, so that its next block starts it that many positions
+  // past the read point, with the positions before it empty on each of its lanes. Filling from empty by insertion would write only every other list entry, and a
   // list that alternates two lanes would then load one bank at twice its share.
   //
   // A client whose source pauses between packets becomes vacant once its fill is below the low mark
@@ -162,7 +165,7 @@ module client_adapter_fill (
       logic [7:0] sum;
       step = 5'(b) - {2'b00, reads};
       sum = fill + {{3{step[4]}}, step};
-      vacant_after[b] = rst || ((vacant || paused) && (b == 0)) || (({1'b0, fill} + 9'(b)) <= {6'd0, reads});
+      vacant_after[b] = rst || ((vacant || paused) && (b == 0)) || (({1'b0, fill} + 9'(b)) < ({6'd0, reads} + 9'(!packet)));
       level_after[b] = vacant_after[b] ? start_level : sum;
       far_after[b] = vacant_after[b] ? far_start[7:0] : far_reach[b +: 8];
       above_after[b] = vacant_after[b] ? above_start[6:0] : above_reach[b +: 7];
@@ -191,6 +194,9 @@ module client_adapter_fill (
       below_next = below_next | (position[4][b] ? below_after[b] : 7'd0);
     end
   end
+
+  // a client that becomes vacant outside a packet has sent its last block of the packet
+  assign closed = vacant_next && !vacant && !packet;
 
   // a reset leaves every client vacant, and no block is present while it lasts
   always_ff @(posedge clk) begin

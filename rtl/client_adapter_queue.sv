@@ -5,10 +5,12 @@ module client_adapter_queue (
   input  logic [3:0]       request,
   input  logic [3:0][6:0]  request_key,
   input  logic [3:0][64:0] request_block,
+  input  logic [3:0]       request_open,
   input  logic [5:0]       later_word,
   output logic             write_enable,
   output logic [5:0]       write_address,
   output logic [64:0]      write_block,
+  output logic             write_open,
   output logic [4:0]       lost
 );
 
@@ -23,6 +25,7 @@ module client_adapter_queue (
   logic [15:0]       valid;
   logic [15:0][6:0]  entry_key;
   logic [15:0][64:0] entry_block;
+  logic [15:0]       entry_open;
   logic [119:0]      earlier;
 
   // An entry is late once the mapper reads its word in the next cycle. The match is registered a
@@ -52,13 +55,16 @@ module client_adapter_queue (
   // release the entry read first
   logic [5:0]  grant_word;
   logic [64:0] grant_block;
+  logic        grant_open;
 
   always_comb begin
     grant_word = 6'd0;
     grant_block = 65'd0;
+    grant_open = 1'b0;
     for (int i = 0; i < 16; i++) begin
       grant_word = grant_word | (grant[i] ? entry_key[i][5:0] : 6'd0);
       grant_block = grant_block | (grant[i] ? entry_block[i] : 65'd0);
+      grant_open = grant_open | (grant[i] && entry_open[i]);
     end
   end
 
@@ -73,6 +79,7 @@ module client_adapter_queue (
   always_ff @(posedge clk) begin
     write_address <= grant_word;
     write_block <= grant_block;
+    write_open <= grant_open;
   end
 
   // free entries below each entry, one-hot as 0, 1, 2, 3 or four and more
@@ -252,15 +259,19 @@ module client_adapter_queue (
     logic        entry_clk;
     logic [6:0]  key_in;
     logic [64:0] block_in;
+    logic        open_in;
     logic [6:0]  key_q;
     logic [64:0] block_q;
+    logic        open_q;
 
     always_comb begin
       key_in = 7'd0;
       block_in = 65'd0;
+      open_in = 1'b0;
       for (int k = 0; k < 4; k++) begin
         key_in = key_in | (take[i][k] ? request_key[k] : 7'd0);
         block_in = block_in | (take[i][k] ? request_block[k] : 65'd0);
+        open_in = open_in | (take[i][k] && request_open[k]);
       end
     end
 
@@ -274,10 +285,12 @@ module client_adapter_queue (
     always_ff @(posedge entry_clk) begin
       key_q <= key_in;
       block_q <= block_in;
+      open_q <= open_in;
     end
 
     assign entry_key[i] = key_q;
     assign entry_block[i] = block_q;
+    assign entry_open[i] = open_q;
   end
 
 endmodule

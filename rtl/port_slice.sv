@@ -120,6 +120,8 @@ module port_slice
   logic [3:0]         map_write_enable;
   logic [3:0][5:0]    map_write_address;
   logic [3:0][65:0]   map_write_block;
+  logic [3:0]         map_write_open;
+  logic [CLIENTS-1:0] map_close;
 
   client_adapter u_adapter (
     .clk(clk),
@@ -143,6 +145,8 @@ module port_slice
     .map_write_enable(map_write_enable),
     .map_write_address(map_write_address),
     .map_write_block(map_write_block),
+    .map_write_open(map_write_open),
+    .map_close(map_close),
     .rx_locked(rx_locked),
     .receive_copy(receive_copy),
     .ev_rx_misplaced(ev_rx_misplaced),
@@ -168,6 +172,8 @@ module port_slice
     .map_write_enable(map_write_enable),
     .map_write_address(map_write_address),
     .map_write_block(map_write_block),
+    .map_write_open(map_write_open),
+    .map_close(map_close),
     .sw_out_data(sw_out_data),
     .ev_map_underrun(ev_map_underrun)
   );

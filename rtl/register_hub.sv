@@ -4,6 +4,7 @@ module register_hub
   input  logic                      reg_clk,
   input  logic                      reg_rst,
   input  logic                      core_rst_at_reg,
+  output logic                      reg_cross_rst_q,
   input  logic                      reg_req,
   input  logic                      reg_we,
   input  logic [15:0]               reg_addr,
@@ -13,7 +14,7 @@ module register_hub
 
   input  logic                      clk,
   input  logic                      rst,
-  input  logic                      reg_rst_at_core,
+  input  logic                      core_cross_rst,
 
   output logic [PORTS-1:0]          cfg_req,
   output logic                      cfg_we,
@@ -42,7 +43,6 @@ module register_hub
   // register clock side
 
   logic        reg_cross_rst;
-  logic        reg_cross_rst_q;
   logic        armed;
   logic        busy;
   logic        accept;
@@ -65,7 +65,7 @@ module register_hub
   );
 
   assign ack_edge = ack_sync != ack_seen;
-  assign accept = reg_req && armed && !busy;
+  assign accept = reg_req && armed && !busy && !reg_cross_rst;
 
   // a request needs reg_req seen low since the reset began, so that one held through a reset is not taken
   always_ff @(posedge reg_clk) begin
@@ -79,14 +79,10 @@ module register_hub
     end
   end
 
-  // handshake and holding registers
+  // handshake
   always_ff @(posedge reg_clk) begin
     if (reg_cross_rst) begin
       busy <= 1'b0;
-      request_toggle <= 1'b0;
-      hold_we <= 1'b0;
-      hold_addr <= '0;
-      hold_wdata <= '0;
       ack_seen <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
@@ -94,10 +90,6 @@ module register_hub
       ack_seen <= ack_sync;
       if (accept) begin
         busy <= 1'b1;
-        request_toggle <= !request_toggle;
-        hold_we <= reg_we;
-        hold_addr <= reg_addr;
-        hold_wdata <= reg_wdata;
       end
       if (ack_edge) begin
         reg_ack <= 1'b1;
@@ -109,16 +101,32 @@ module register_hub
     end
   end
 
-  // core clock side, crossing
+  // request toggle and holding registers
+  // these clear one edge after the rest of the register side, when reg_cross_rst_q is already on its
+  // way to clk, so that the core side is in reset before the cleared toggle reaches it
+  always_ff @(posedge reg_clk) begin
+    if (reg_cross_rst && reg_cross_rst_q) begin
+      request_toggle <= 1'b0;
+      hold_we <= 1'b0;
+      hold_addr <= '0;
+      hold_wdata <= '0;
+    end else if (accept) begin
+      request_toggle <= !request_toggle;
+      hold_we <= reg_we;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
+  end
 
-  logic        core_cross_rst;
+  // core clock side, crossing
+  // core_cross_rst is reg_cross_rst_q carried back into clk, so that the acknowledge toggle and the read
+  // data clear only while the register side already holds reg_ack low
+
   logic        request_sync;
   logic        request_seen;
   logic        start;
   logic        finish;
   logic [31:0] finish_data;
-
-  assign core_cross_rst = rst || reg_rst_at_core;
 
   sync_cell u_request_sync (
     .clk(clk),
@@ -126,7 +134,8 @@ module register_hub
     .q(request_sync)
   );
 
-  assign start = !core_cross_rst && request_sync != request_seen;
+  // a request that reaches the core during its own reset is dropped, and the same pin resets the register side
+  assign start = !core_cross_rst && !rst && request_sync != request_seen;
 
   always_ff @(posedge clk) begin
     if (core_cross_rst) begin

@@ -79,16 +79,17 @@ module rockwood
   output logic [25:0]  scan_out
 );
 
-  // resets, each synchronized in its own domain and in the other
+  // resets, each synchronized in its own domain and the core reset in the register domain too
 
   logic                                rst_n_core_sync;
   logic                                rst_n_reg_sync;
   logic                                reg_rst_n_reg_sync;
-  logic                                reg_rst_n_core_sync;
   logic                                core_rst;
   logic                                core_rst_at_reg;
   logic                                reg_rst;
-  logic                                reg_rst_at_core;
+  logic                                cross_rst_reg;
+  logic                                cross_rst_core_sync;
+  logic                                cross_rst_at_core;
   logic [PORTS-1:0]                    slice_rst;
 
   sync_cell u_core_reset_sync (
@@ -109,17 +110,20 @@ module rockwood
     .q(reg_rst_n_reg_sync)
   );
 
-  sync_cell u_reg_reset_to_core (
+  // the core side of the register crossing follows the register side's crossing reset
+  sync_cell u_cross_reset_to_core (
     .clk(clk),
-    .d(reg_rst_n),
-    .q(reg_rst_n_core_sync)
+    .d(cross_rst_reg),
+    .q(cross_rst_core_sync)
   );
 
   // scan test takes the reset pins past the synchronizers
+  // a test-mode pulse can be shorter than the crossing reset's round trip, so the pins also clear the
+  // crossing's core side at once
   assign core_rst = test_mode ? !rst_n : !rst_n_core_sync;
   assign core_rst_at_reg = test_mode ? !rst_n : !rst_n_reg_sync;
   assign reg_rst = test_mode ? !reg_rst_n : !reg_rst_n_reg_sync;
-  assign reg_rst_at_core = test_mode ? !reg_rst_n : !reg_rst_n_core_sync;
+  assign cross_rst_at_core = cross_rst_core_sync || (test_mode && !(rst_n && reg_rst_n));
 
   // slice reset stage
   always_ff @(posedge clk) begin
@@ -173,6 +177,7 @@ module rockwood
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
     .core_rst_at_reg(core_rst_at_reg),
+    .reg_cross_rst_q(cross_rst_reg),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
@@ -181,7 +186,7 @@ module rockwood
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst(core_rst),
-    .reg_rst_at_core(reg_rst_at_core),
+    .core_cross_rst(cross_rst_at_core),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),

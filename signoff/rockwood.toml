@@ -64,7 +64,7 @@ lib = { slow = "build/port_slice/views/port_slice_slow.lib", typical = "build/po
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and synchronized in both clock domains"
+reason = "each reset pin is asserted asynchronously and synchronized in the domain that it resets, and rst_n in the register domain too"
 
 [[crossing]]
 scheme = "other"
@@ -75,8 +75,8 @@ reason = "test mode takes the reset pins past their synchronizers, and the teste
 # register crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hub.request_toggle", "u_hub.ack_toggle"]
-reason = "request and acknowledge cross as toggles through two-flop synchronizers"
+from = ["u_hub.request_toggle", "u_hub.ack_toggle", "u_hub.reg_cross_rst_q"]
+reason = "request and acknowledge cross as toggles, and the register side's crossing reset as a level, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
