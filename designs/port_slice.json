@@ -51,7 +51,8 @@
       "+test=errors",
       "+test=resets +verilator+rand+reset+2",
       "+test=registers",
-      "+test=counts"
+      "+test=counts",
+      "+test=rates"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0"

@@ -65,7 +65,8 @@
       "+test=errors",
       "+test=resets +verilator+rand+reset+2",
       "+test=registers",
-      "+test=counts"
+      "+test=counts",
+      "+test=rates"
     ],
     "timescale": "1ns/1ps"
   },

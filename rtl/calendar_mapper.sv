@@ -177,8 +177,8 @@ module calendar_mapper
   // Send-side packet flags in lane order, idle or error for empty positions. Each written word
   // carries the adapter's packet flag after its block, so a terminate replaced by the error block
   // still clears the flag. After a dropped terminate the client's next written word clears it, or
-  // its next empty word once the adapter has made it vacant outside a packet (closing). A close
-  // ends with the client's first word after it, written or empty.
+  // its next empty word once the adapter has made it vacant outside a packet (closing). The words
+  // still assigned at the vacancy are read first, and at least one empty word follows them.
   logic [CLIENTS-1:0] packet;
   logic [CLIENTS-1:0] packet_next;
   logic [CLIENTS-1:0] closing;
@@ -206,10 +206,8 @@ module calendar_mapper
     ending = closing;
     for (int l = 0; l < 4; l++) begin
       logic open_packet;
-      if (|(owner_2[l] & ending)) begin
-        if (!written_2[l]) begin
-          flags = flags & ~owner_2[l];
-        end
+      if (!written_2[l] && |(owner_2[l] & ending)) begin
+        flags = flags & ~owner_2[l];
         ending = ending & ~owner_2[l];
       end
       open_packet = |(owner_2[l] & flags);

@@ -60,6 +60,8 @@ module rockwood_tb;
   int accesses;
   longint request_cycle;
   realtime host_edge_ns;
+  bit id_watch;
+  string id_watch_case;
 
   // clocks
   initial begin
@@ -91,6 +93,11 @@ module rockwood_tb;
       rx_boundary[p] <= boundary;
     end
   end
+
+  // while the host reads ID, every acknowledge carries its value
+  always @(negedge reg_clk)
+    if (id_watch && reg_ack === 1'b1 && reg_rdata !== ID_VALUE)
+      fail($sformatf("reg_ack with reg_rdata %h on a read of ID, %s", reg_rdata, id_watch_case));
 
   // watchdog and early stop
   initial begin
@@ -482,6 +489,13 @@ module rockwood_tb;
           foreach (l.conns[i].positions[k]) if (l.conns[i].positions[k] == s) taken = 1;
       if (!taken) list.push_back(s);
     end
+  endfunction
+
+  // starting credit of a source whose first block goes out at once and whose offset has gained or
+  // lost a whole block on its rate the given number of cycles later
+  function automatic longint offset_credit(int rate, int ppm, int cycles);
+    if (ppm > 0) return 15_000_000 - longint'(rate) * ppm * cycles;
+    return 15_000_000 - longint'(rate) * 1_000_000 - longint'(rate) * ppm * cycles;
   endfunction
 
   // run 1: every port at full load, with mixed slot counts, line to line on other lanes and two
@@ -1649,9 +1663,202 @@ module rockwood_tb;
     if (count != 0) fail($sformatf("port 0 client 1 deleted %0d idles below both high marks", count));
   endtask
 
+  // run 14: sources off their provisioned rate, and clients that fall silent after rule 3 cut their
+  // packet. Port 0's two clients own lanes 0 and 1 with marks 1 and 15, and their sources run one
+  // block in 300 and one in 3,000 above the rate. A burst of 14 takes each fill to the high mark, the
+  // bound that the interface manual sets for the lane's write queue, and the next block above the
+  // rate takes it to h + 1, where rule 2 keeps it. Five three-slot clients, one at each phase of the
+  // five-cycle read period, run one block in 3,000 below the rate with marks 1 and 3. One-slot
+  // clients run one block in 300 below the rate, or one in 300 or 3,000 above it, all under one pair
+  // of marks (+one_slot_low, +one_slot_high). Every source starts with a credit that takes it a
+  // whole block off its rate within 200 cycles, inside a long first packet, and the one-slot clients
+  // below the rate are read four cycles apart, so that one of them meets its read within four such
+  // blocks. Nothing may be lost on ports 0 to 3.
+  // Ports 4 and 5 carry a client on positions 0 to 3 with marks 4 and 6 and packets of 60 blocks.
+  // Port 4's source sends 12 blocks above the rate in mid-packet, and port 5's sends the last 24
+  // blocks of its packet, the terminate and three idles at once; each then falls silent. A fill
+  // cannot pass 20 positions, four rounds from the earliest one, and the burst's seven cycles free
+  // at most one more round, so rule 3 keeps at most 24 blocks of port 5's burst and drops the
+  // terminate. The positions of a silent client must be sent as idle and not counted.
+  task automatic test_rates();
+    localparam int ONE_IN_300 = 1_000_000 / 300;
+    localparam int ONE_IN_3000 = 1_000_000 / 3000;
+    localparam int RUN_CYCLES = 1_200;
+    // cycles from the silence to the last block of its packet at the destination, and the window
+    // that follows
+    localparam int SETTLE = 12 * CYCLES;
+    localparam int WINDOW = 6 * CYCLES;
+    layout a;
+    connection c;
+    stream s;
+    int one_slot_low;
+    int one_slot_high;
+    int steady[$];
+    int cut[2];
+    int cut_step[2];
+    longint silent_from[2];
+    int errors_at[2];
+    int value;
+    longint start;
+
+    one_slot_low = 1;
+    one_slot_high = 2;
+    void'($value$plusargs("one_slot_low=%d", one_slot_low));
+    void'($value$plusargs("one_slot_high=%d", one_slot_high));
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 0, 0, 0};
+
+    // whole lanes of port 0 onto the same slots of port 1
+    for (int k = 0; k < 2; k++) begin
+      c = a.add(0, k, 15, 1, k);
+      fill_list(c.positions, k, 4, 15);
+      c.dst_slots = c.positions;
+      c.low = 1;
+      c.high = 15;
+      s = env.streams[k];
+      s.min_length = 20;
+      s.max_length = 100;
+      s.min_gap = 2;
+      s.max_gap = 5;
+      s.offset_ppm = k ? ONE_IN_3000 : ONE_IN_300;
+      s.credit = offset_credit(15, s.offset_ppm, 200);
+      steady.push_back(s.id);
+    end
+
+    // three slots read every five cycles, four on port 1 and one on port 2, onto ports 3 and 0
+    for (int k = 0; k < 5; k++) begin
+      c = a.add(1 + k / 4, k % 4, 3, (k < 4) ? 3 : 0, k % 4);
+      fill_list(c.positions, 3 + 4 * k, 20, 3);
+      fill_list(c.dst_slots, 3 * (k % 4), 1, 3);
+      c.low = 1;
+      c.high = 3;
+      s = env.streams[(1 + k / 4) * CLIENTS + k % 4];
+      s.min_length = 40;
+      s.max_length = 200;
+      s.next_length = 200;
+      s.offset_ppm = -ONE_IN_3000;
+      s.credit = offset_credit(3, s.offset_ppm, 150);
+      steady.push_back(s.id);
+    end
+
+    // one slot: below the rate on port 3, in cycles 0, 4, 8 and 12, onto port 2; above it on
+    // port 2, onto port 0
+    for (int k = 0; k < 7; k++) begin
+      int port;
+      int client;
+      port = (k < 4) ? 3 : 2;
+      client = (k < 4) ? k : k - 3;
+      c = a.add(port, client, 1, (k < 4) ? 2 : 0, client);
+      c.positions = '{(k < 4) ? 2 + 16 * k : 6 + 16 * (k - 4)};
+      c.dst_slots = '{(k < 4) ? k : client + 2};
+      c.low = one_slot_low;
+      c.high = one_slot_high;
+      s = env.streams[port * CLIENTS + client];
+      s.min_length = 40;
+      s.max_length = 200;
+      s.next_length = 200;
+      s.offset_ppm = (k < 4) ? -ONE_IN_300 : ((k < 6) ? ONE_IN_300 : ONE_IN_3000);
+      s.credit = offset_credit(1, s.offset_ppm, (k < 4) ? 120 : 200);
+      steady.push_back(s.id);
+    end
+    foreach (steady[i]) env.streams[steady[i]].other_percent = 0;
+
+    // positions 0 to 3 of ports 4 and 5, each onto the other; packets of 60 blocks, two idles apart
+    for (int k = 0; k < 2; k++) begin
+      c = a.add(4 + k, 0, 4, 5 - k, 0);
+      fill_list(c.positions, 0, 1, 4);
+      c.dst_slots = c.positions;
+      c.low = 4;
+      c.high = 6;
+      s = env.streams[(4 + k) * CLIENTS];
+      s.min_length = 58;
+      s.max_length = 58;
+      s.min_gap = 3;
+      s.max_gap = 3;
+      s.other_percent = 0;
+      s.lossy = 1;
+      cut[k] = s.id;
+    end
+    bring_up();
+    rounds(2);
+    for (int k = 0; k < 2; k++) env.streams[k].burst = 14;
+
+    // the sources of ports 4 and 5 at the falling edge, between the edges that drive them: the
+    // burst, silence after it, and a window after the packet's last block that must hold no error block
+    start = env.cycle;
+    cut_step = '{0, 0};
+    while (env.cycle < start + RUN_CYCLES || cut_step[0] < 4 || cut_step[1] < 4) begin
+      @(negedge clk);
+      for (int k = 0; k < 2; k++) begin
+        s = env.streams[cut[k]];
+        case (cut_step[k])
+          0:
+            if (s.in_packet && s.remaining == (k ? 24 : 30)) begin
+              s.burst = k ? 28 : 12;
+              if (k) s.packets_on = 0;
+              cut_step[k] = 1;
+            end
+          1:
+            if (k ? s.burst == 0 : !s.in_packet) begin
+              s.pause();
+              silent_from[k] = env.cycle;
+              cut_step[k] = 2;
+            end
+          2:
+            if (env.cycle >= silent_from[k] + SETTLE) begin
+              errors_at[k] = s.received_errors;
+              cut_step[k] = 3;
+            end
+          3:
+            if (env.cycle >= silent_from[k] + SETTLE + WINDOW) begin
+              if (s.received_errors != errors_at[k])
+                fail($sformatf("port %0d client 0: %0d error blocks in its slots at port %0d over %0d rounds of silence",
+                               s.src_port, s.received_errors - errors_at[k], 9 - s.src_port, WINDOW / CYCLES));
+              cut_step[k] = 4;
+            end
+          default: ;
+        endcase
+      end
+    end
+    // open packets end at once, since a one-slot client takes a round for each block
+    foreach (steady[i]) env.streams[steady[i]].pause();
+    drain(20);
+
+    for (int p = 0; p < PORTS; p++) begin
+      expect_read(slice_address(p, MAP_UNDERRUN), 0, 32'hFFFF_FFFF, $sformatf("port %0d MAP_UNDERRUN", p));
+      expect_read(slice_address(p, MAP_LATE), 0, 32'hFFFF_FFFF, $sformatf("port %0d MAP_LATE", p));
+    end
+    foreach (steady[i]) begin
+      int dst;
+      int tag;
+      s = env.streams[steady[i]];
+      dst = env.copies[0].dst_port_of[s.id];
+      tag = env.copies[0].dst_tag_of[s.id];
+      if (env.tx_error_blocks[dst][tag] != 0)
+        fail($sformatf("port %0d client %0d: %0d error blocks at port %0d", s.src_port, s.client, env.tx_error_blocks[dst][tag], dst));
+      expect_read(slice_address(dst, client_counter(tag, TX_ERRORS)), 0, 32'hFFFF_FFFF,
+                  $sformatf("port %0d client %0d TX_ERRORS", dst, tag));
+    end
+    // the whole lanes passed their high mark
+    for (int k = 0; k < 2; k++) begin
+      read_client_counter(0, k, DELETED, value);
+      if (value == 0) fail($sformatf("port 0 client %0d deleted no idle, so its fill never passed the high mark", k));
+    end
+    // every block of the cut packets arrived, as itself or as the error block, or was dropped
+    for (int k = 0; k < 2; k++) begin
+      s = env.streams[cut[k]];
+      read_client_counter(s.src_port, 0, DROPPED, value);
+      if (value == 0) fail($sformatf("port %0d client 0: the burst dropped nothing", s.src_port));
+      if (s.received + value != s.sent_nonidle)
+        fail($sformatf("port %0d client 0: %0d blocks sent, %0d arrived and %0d dropped", s.src_port, s.sent_nonidle,
+                       s.received, value));
+    end
+  endtask
+
   // run 8: resets of the register crossing, without traffic
   task automatic test_resets();
     logic [31:0] value;
+    int access_cycles;
     int retries;
     bit acked;
     logic [15:0] word;
@@ -1682,9 +1889,11 @@ module rockwood_tb;
           reg_rst_n <= 1'b0;
         end
         reg_req <= 1'b0;
+        // the value seen at edge i + 1 is the one that edge i set
         for (int i = 0; i < 32; i++) begin
           @(posedge reg_clk);
-          if (i > 4 && reg_ack !== 1'b0) fail($sformatf("reg_ack %b during a reset (domain %0d, edge %0d)", reg_ack, domain, k));
+          if (i >= ACK_RESET_EDGES && reg_ack !== 1'b0)
+            fail($sformatf("reg_ack %b after reg_clk edge %0d of a reset (domain %0d, request edge %0d)", reg_ack, i, domain, k));
         end
         rst_n <= 1'b1;
         reg_rst_n <= 1'b1;
@@ -1740,6 +1949,70 @@ module rockwood_tb;
       reg_read(ID_ADDR, value);
       if (value !== ID_VALUE) fail($sformatf("ID %h after re-raising the request", value));
     end
+
+    // the access without a reset, in core cycles from the request to its acknowledge
+    @(posedge reg_clk);
+    reg_we <= 1'b0;
+    reg_addr <= ID_ADDR;
+    reg_req <= 1'b1;
+    access_cycles = 0;
+    while (reg_ack !== 1'b1 && access_cycles < 100) begin
+      @(posedge clk);
+      access_cycles++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail("no acknowledge for a read of ID");
+      finish_run();
+    end
+    @(posedge reg_clk);
+    reg_req <= 1'b0;
+    while (reg_ack !== 1'b0) @(posedge reg_clk);
+    $display("resets: a read of ID takes %0d clk cycles to its acknowledge", access_cycles);
+
+    // A read of ID held through a reset of either pin that falls in each core cycle of that access
+    // and in the two after it, 200 ps after a clk edge and so clear of both clocks' edges, for the
+    // minimum length. The request is lowered at the first reg_clk edge after the reset.
+    for (int domain = 0; domain < 2; domain++)
+      for (int k = 1; k <= access_cycles + 2; k++) begin
+        string pin;
+        pin = domain ? "reg_rst_n" : "rst_n";
+        @(posedge reg_clk);
+        reg_we <= 1'b0;
+        reg_addr <= ID_ADDR;
+        reg_req <= 1'b1;
+        id_watch_case = $sformatf("%s low %0d clk cycles after reg_req rose", pin, k);
+        id_watch = 1;
+        repeat (k) @(posedge clk);
+        #0.2;
+        if (domain == 0) begin
+          rst_n = 1'b0;
+          env.start_core_reset();
+          clear_shadow();
+        end else begin
+          reg_rst_n = 1'b0;
+        end
+        fork
+          begin
+            #128;
+            rst_n = 1'b1;
+            reg_rst_n = 1'b1;
+            if (domain == 0) begin
+              @(posedge clk);
+              env.core_reset = 0;
+            end
+          end
+          for (int edge_count = 1; edge_count <= 34; edge_count++) begin
+            @(posedge reg_clk);
+            if (edge_count == 33) reg_req <= 1'b0;
+            @(negedge reg_clk);
+            if (edge_count >= ACK_RESET_EDGES && reg_ack !== 1'b0)
+              fail($sformatf("reg_ack %b after reg_clk edge %0d of the reset, %s", reg_ack, edge_count, id_watch_case));
+          end
+        join
+        id_watch = 0;
+      end
+    reg_read(ID_ADDR, value);
+    if (value !== ID_VALUE) fail($sformatf("ID %h after the resets during its reads", value));
 
     // test mode takes the reset pins past their synchronizers, so that a pulse of two cycles acts
     test_mode <= 1'b1;
@@ -1927,6 +2200,7 @@ module rockwood_tb;
     accesses = 0;
     request_cycle = 0;
     host_edge_ns = -1.0;
+    id_watch = 0;
     writes = 0;
     clear_shadow();
     seed = 1;
@@ -1959,6 +2233,7 @@ module rockwood_tb;
       "resets": test_resets();
       "registers": test_registers();
       "counts": test_counts();
+      "rates": test_rates();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("test %s: %0d cycles, %0d register accesses of which %0d table writes, longest %0d reg_clk cycles",

@@ -14,6 +14,11 @@ package rockwood_tb_pkg;
   localparam block_t IDLE_BLOCK = {56'h0, 8'h1E, 2'b01};
   localparam block_t ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
 
+  // rising edges after a reset pin falls from which its outputs are low: reg_ack on reg_clk for
+  // either pin, and every transmit valid bit on clk for rst_n
+  localparam int ACK_RESET_EDGES = 3;
+  localparam int VALID_RESET_EDGES = 4;
+
   // table numbers in address bits 9:7
   localparam int RXMAP = 0;
   localparam int SWMAP = 1;
@@ -372,6 +377,8 @@ package rockwood_tb_pkg;
     int fixed_rate;
     longint credit;
     int burst;
+    // source clock offset from the provisioned rate, in parts per million
+    int offset_ppm;
 
     // a paused source ends its open packet and then sends nothing until the resume cycle
     bit paused;
@@ -427,6 +434,7 @@ package rockwood_tb_pkg;
       gap_left = 0;
       credit = 0;
       burst = 0;
+      offset_ppm = 0;
       bad_sync_pending = 0;
       next_length = -1;
       burst_on_start = 0;
@@ -916,7 +924,7 @@ package rockwood_tb_pkg;
           s.resume_cycle = -1;
           s.credit = 0;
         end
-        if (s.sending()) s.credit += longint'(r) * 1_000_000;
+        if (s.sending()) s.credit += longint'(r) * (1_000_000 + s.offset_ppm);
       end
       for (int lane = 0; lane < LANES; lane++) begin
         int chosen;
@@ -1045,10 +1053,13 @@ package rockwood_tb_pkg;
         apply_rates(rate_copy);
         rate_change_cycle = -1;
       end
+      // the bus seen at the k-th edge of the reset was launched at the edge before
       if (core_reset) begin
-        if (cycle - core_reset_cycle > 24)
+        if (cycle - core_reset_cycle > VALID_RESET_EDGES)
           for (int p = 0; p < PORTS; p++)
-            if (now_valid[p] !== 4'b0) fail($sformatf("port %0d: transmit valid %b during the core reset", p, now_valid[p]));
+            if (now_valid[p] !== 4'b0)
+              fail($sformatf("port %0d: transmit valid %b after clk edge %0d of the core reset", p, now_valid[p],
+                             cycle - core_reset_cycle - 1));
         return;
       end
       for (int p = 0; p < PORTS; p++)
