@@ -670,7 +670,7 @@ the adapter as released (each still fails there) and on the changed one
        h + a at or below 3n, one more than before (a 5-slot client on 0,
        12, 24, 36 and 48 is whole with marks 1 and 14, and fails with 1
        and 15).
-     - ``test=ppm``, ``test_low_near_3n``
+     - ``test=rates``, ``test_low_near_3n``
    * - R49
      - serious
      - A client on positions 7, 27 and 47 (one read every five cycles)
@@ -690,7 +690,7 @@ the adapter as released (each still fails there) and on the changed one
        each packet with a block in hand. The findings of R44 and R46 are
        whole one step below their rules with this change, and the rules
        stand. The rule on chains of moves (R38) and R45 still bind.
-     - ``test=ppm``, ``test_one_slot_both_offsets``, ``test_start_at_low``
+     - ``test=rates``, ``test_one_slot_both_offsets``, ``test_start_at_low``
    * - R50
      - moderate
      - A client on positions 0 to 3 with marks 4 and 6 and packets of 60
@@ -705,12 +705,12 @@ the adapter as released (each still fails there) and on the changed one
      - Each written word carries the adapter's packet flag after its
        block, and a written word sets its owner's send-side flag to it. A
        client that the adapter makes vacant outside a packet ends its
-       send-side packet at its next empty word, which covers a dropped
-       terminate followed by a pause. A gap inside a packet that is still
-       unread when its client goes vacant, within the few cycles by which
-       the adapter's reads lead the mapper's, is then sent as idle and not
-       counted.
-     - ``test=errors``
+       send-side packet at its next empty word after the words still
+       assigned, which covers a dropped terminate followed by a pause. A
+       gap that a restart inside a packet left among those words is then
+       sent as idle and not counted, where the packet has already lost
+       blocks.
+     - ``test=rates``
    * - R51
      - serious
      - A read of ``ID`` with ``reg_req`` held high, and one reset pin

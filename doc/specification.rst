@@ -374,11 +374,12 @@ word is sent as idle, or as the error block when its owner's send-side
 packet flag is set (``MAP_UNDERRUN``), and positions with no owner send
 idle. A client's send-side packet flag is the packet bit of the last
 written word read at its positions, which holds the client's packet flag
-after that word's block (see "Classification and packet state"). A
-client that the adapter makes vacant outside a packet also clears its flag
-at its first word read from the position at the adapter's reads of that
-cycle on, when that word is empty, so that after a dropped terminate block
-the empty words of a pause are sent as idle. Per-client order holds by
+after that word's block (see "Classification and packet state"). When the
+adapter makes a client vacant outside a packet, the client's first empty
+word read after the adapter's reads of that cycle is sent as idle and
+clears the flag, so that after a dropped terminate block the empty words
+of a pause are sent as idle. The words still assigned at the vacancy come
+first, and at least one empty word follows them. Per-client order holds by
 construction, since positions are assigned in calendar order.
 
 Slot switch

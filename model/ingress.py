@@ -408,13 +408,11 @@ class CalendarMapper:
             position = 4 * state.phase + lane
             owner = owners[position]
             item = self.banks[lane].pop((round_absolute % 4, state.phase), None)
-            if owner is not None and item is not None:
-                self.closing[owner] = False
             if item is not None:
                 if item[0] != round_absolute:
                     self.aliases += 1
                 block = item[2]
-            elif owner is not None and self.closing[owner] and self.flag_rule == "stored":
+            elif owner is not None and self.closing[owner] and self.flag_rule == "closing":
                 # the client went vacant outside a packet: its packet ends here
                 self.send_packet[owner] = False
                 self.closing[owner] = False
@@ -424,7 +422,7 @@ class CalendarMapper:
                 block = ERROR_BLOCK
             else:
                 block = IDLE_BLOCK
-            if owner is not None and item is not None and self.flag_rule == "stored":
+            if owner is not None and item is not None and self.flag_rule in ("stored", "closing"):
                 self.send_packet[owner] = item[4]
             elif owner is not None and self.flag_rule == "written":
                 kind = classify(block)

@@ -35,7 +35,9 @@ class Options:
     # mapper queue entries ordered by keys of this many bits (round and cycle), not by read cycle
     map_queue_key_bits: int = None
     # the mapper's send-side packet flag of a client: "stored" is the adapter's packet flag after the block of the
-    # client's last written word read, "written" is set by a written start block and cleared by a written terminate
+    # client's last written word read, "written" is set by a written start block and cleared by a written terminate,
+    # "closing" is "stored" and also cleared at the client's first empty word after the adapter makes it vacant
+    # outside a packet
     send_packet_flag: str = "stored"
     retimer_queue_depth: int = 22
     # a queue may write an entry in the cycle it arrives

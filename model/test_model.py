@@ -786,9 +786,9 @@ def test_small_client_burst():
 WINDOW_TIMING = dict(horizon=6, map_staging_delay=5, map_queue_arrival=3, window_from="horizon",
                      map_late_by_word=True, map_queue_key_bits=7, marks_fill="split", vacant_start="low",
                      pause_start="low", delete_from="high", vacant_when="missed",
-                     low_least=1)
+                     low_least=1, send_packet_flag="closing")
 # the adapter's rules as released, on which the findings were reviewed
-RELEASED = dict(WINDOW_TIMING, delete_from="above", vacant_when="empty", low_least=0)
+RELEASED = dict(WINDOW_TIMING, delete_from="above", vacant_when="empty", low_least=0, send_packet_flag="written")
 
 
 def run_window_edge(**settings):

@@ -23,7 +23,7 @@ from traffic import ClientPortSource, ClientStream, LineFarEnd, Sink
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN = dict(WINDOW_TIMING, window_cycles=59)
 # the adapter's rules as released, on which the findings were reviewed
-RELEASED = dict(DESIGN, delete_from="above", vacant_when="empty", low_least=0)
+RELEASED = dict(DESIGN, delete_from="above", vacant_when="empty", low_least=0, send_packet_flag="written")
 LEAD = CalendarController().lead
 STARTS = range(300, 300 + CYCLES)
 
