@@ -166,10 +166,13 @@ for {set stage 1} {$stage <= 4} {incr stage} {
 }
 
 # branches of the top's flops, beside the pin
+# The register-clock branch takes the pin itself. Its paths from scan_en are bounded to one core period
+# without the capture clock's latency, while the budget counts from the core clock's mean arrival, so
+# they keep no stage that they can spare.
 set trunk_net [[[lindex $stations 0] findITerm Y] getNet]
 foreach name {core register} {
   set buffer [place_fixed scan_en_${name}_driver BUFx12f_ASAP7_75t_SL 0.6 [expr {$port_y + ($name eq "core" ? 0.6 : -0.6)}]]
-  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm A] connect [expr {$name eq "core" ? $trunk_net : $scan_enable}]
   drive $buffer scan_en_$name [set ${name}_loads]
 }
 
