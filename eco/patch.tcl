@@ -76,6 +76,11 @@ puts "receive port buffers of the base taken out: $removed_buffers"
 # 40 ps short at global route.
 set buffer_cell BUFx12f_ASAP7_75t_SL
 set repeat_length 120.0
+# Receive routes end at the slice pin, where the slice's own receive path leaves less of the period than a
+# transmit route has. With one repeater on routes of 200 to 240 um, the last wire reached the slice pin with
+# a slew of 108 ps, and rx5_data[27] read -7.0 ps at sign-off; they get a repeater every 75 um, after routes
+# of 230 to 240 um with two repeaters every 80 um still read -4.9 ps.
+set receive_repeat_length 75.0
 set buffer_x [expr {$die_width - 1.5}]
 set column_x [expr {$east_column + 12.5}]
 
@@ -117,7 +122,8 @@ foreach bterm $terms {
   set slice_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set band_y [route_band $index]
   set length [expr {abs($band_y - $y) + $column_x - $slice_x}]
-  set count [expr {max(0, int(ceil($length / $repeat_length)) - 1)}]
+  set spacing [expr {[$bterm getIoType] eq "INPUT" ? $receive_repeat_length : $repeat_length}]
+  set count [expr {max(0, int(ceil($length / $spacing)) - 1)}]
   for {set step 1} {$step <= $count} {incr step} {
     # each repeater goes on the long net that the last cell left, from the port buffer's side
     set last [get_full_name [lindex $added end]]

@@ -35,7 +35,10 @@ report_slice_balance fast fast
 # The builder can leave a slice's registers ahead of the top's mean at SS (by 10 to 20 ps in some builds),
 # which the enable and the other inputs of that slice pay for. Early slices are clocked 3 ps after the mean
 # by the size of their leaf buffers; a slice that the builder clocked late for timing keeps its leaf.
-balance_slices slow slow 3.0
+# Slice 5 is aimed 18 ps after the mean. In the ECO revision its receive pins on the east edge reach it
+# through up to 260 um of repeated route at a 52% budget, and with slice 5 at the common aim the sign-off
+# read -6.5 ps there; its outputs to the top keep 30 ps or more, and its receive hold in the base 13 ps.
+balance_slices slow slow 3.0 {5 18.0}
 detailed_placement
 estimate_parasitics -placement
 report_slice_balance slow slow

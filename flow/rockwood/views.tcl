@@ -129,7 +129,7 @@ proc size_slice_clock {port corner role top target cells} {
 
 # An early slice is clocked target ps after the top's mean by the size of its leaf buffer, and where that
 # reaches too little, by a buffer at its pin as well; late slices keep their clock. Returns the slices changed.
-proc balance_slices {corner role target} {
+proc balance_slices {corner role target {aims {}}} {
   set block [ord::get_db_block]
   set top [mean_clock_arrival clk $corner]
   set changed {}
@@ -137,11 +137,12 @@ proc balance_slices {corner role target} {
     lassign [slice_clock $port $corner $role] arrival slew insertion
     set offset [expr {$arrival + $insertion - $top}]
     set leaf [slice_leaf $port]
-    if {$offset >= 0.0 || $leaf eq ""} {
+    set aim [expr {[dict exists $aims $port] ? [dict get $aims $port] : $target}]
+    if {$offset >= ($aim > $target ? $aim : 0.0) || $leaf eq ""} {
       continue
     }
     set cells [list $leaf]
-    set miss [size_slice_clock $port $corner $role $top $target $cells]
+    set miss [size_slice_clock $port $corner $role $top $aim $cells]
     if {$miss > 5.0} {
       set box [[[$block findInst u_slice_$port] findITerm clk] getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
@@ -149,7 +150,7 @@ proc balance_slices {corner role target} {
       insert_buffer -buffer_cell [get_property $leaf ref_name] -load_pins [get_pins u_slice_$port/clk] \
         -location [list $x $y] -buffer_name u_slice_${port}_clock_delay -net_name u_slice_${port}_clock
       lappend cells [slice_leaf $port]
-      set miss [size_slice_clock $port $corner $role $top $target $cells]
+      set miss [size_slice_clock $port $corner $role $top $aim $cells]
     }
     puts [format "u_slice_%d: %.1f ps early at %s, now %.1f ps from the aim, clock by %s" $port [expr {-$offset}] \
       $role $miss [join [lmap cell $cells {format "%s (%s)" [get_full_name $cell] [get_property $cell ref_name]}] ", "]]
