@@ -117,13 +117,13 @@ module rockwood
     .q(cross_rst_core_sync)
   );
 
-  // scan test takes the reset pins past the synchronizers
-  // a test-mode pulse can be shorter than the crossing reset's round trip, so the pins also clear the
-  // crossing's core side at once
+  // Scan test takes the reset pins past the synchronizers. A test-mode pulse can be shorter than the
+  // crossing reset's round trip, so there the pins also clear the crossing's core side at once; a mux
+  // keeps the pins' term to test mode, where functional case analysis cuts it.
   assign core_rst = test_mode ? !rst_n : !rst_n_core_sync;
   assign core_rst_at_reg = test_mode ? !rst_n : !rst_n_reg_sync;
   assign reg_rst = test_mode ? !reg_rst_n : !reg_rst_n_reg_sync;
-  assign cross_rst_at_core = cross_rst_core_sync || (test_mode && !(rst_n && reg_rst_n));
+  assign cross_rst_at_core = test_mode ? (cross_rst_core_sync || !(rst_n && reg_rst_n)) : cross_rst_core_sync;
 
   // slice reset stage
   always_ff @(posedge clk) begin
