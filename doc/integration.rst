@@ -412,11 +412,10 @@ Both revisions are signed off at every level on the released RTL (run
 adapter change for design review R42 (a client that pauses between
 packets below its low mark restarts at it) is signed off at every level
 of both revisions (run 24). The rules on the marks of the
-interface manual (client port, calendar switch) close R43 to R46. R47 is
-open: a one-slot client needs its marks chosen by the sign of its
-source's offset from the nominal rate. A calendar switch is hitless only
-within the rules of the interface manual (calendar switch), which the
-slice does not check.
+interface manual (client port, calendar switch) close R43 to R46. The
+change for the findings at the ports (R48 to R51, which also closes R47)
+is judged by run 26. A calendar switch is hitless only within the rules of
+the interface manual (calendar switch), which the slice does not check.
 
 The sign-off does not judge flat timing across the levels, the slice's
 timing models against its layout, or whether the two levels' budgets
