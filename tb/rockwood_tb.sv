@@ -1605,11 +1605,100 @@ module rockwood_tb;
     expect_read(slice_address(0, client_counter(3, DROPPED)), 0, 32'hFFFF_FFFF, "DROPPED after a write");
   endtask
 
+  // Sources on different ports fall silent for three rounds in the middle of a packet and then
+  // finish it at their rate. A burst of four at the packet's start puts its blocks on the higher
+  // receive lanes, which a source of under one block a cycle reaches only beside other clients. Each
+  // client runs dry and goes vacant inside the packet, so every position passed over, those read in
+  // the silence and the low mark before its next block, must go out as the error block and be
+  // counted in MAP_UNDERRUN, and none as idle.
+  task automatic silence_inside_packets(input int ids[$]);
+    localparam int SILENCE = 3 * CYCLES;
+    int step[$];
+    longint silent_from[$];
+    bit busy;
+    longint start;
+
+    foreach (ids[i]) begin
+      stream s;
+      s = env.streams[ids[i]];
+      s.lossy = 1;
+      s.next_length = 4 * env.copies[0].rate[s.id];
+      s.burst_on_start = 4;
+      step.push_back(0);
+      silent_from.push_back(0);
+    end
+    start = env.cycle;
+    busy = 1;
+    while (busy) begin
+      @(negedge clk);
+      if (env.cycle > start + 20 * CYCLES) begin
+        fail("a silenced packet did not end within 20 rounds");
+        break;
+      end
+      busy = 0;
+      foreach (ids[i]) begin
+        stream s;
+        s = env.streams[ids[i]];
+        case (step[i])
+          0:
+            if (s.in_packet && s.next_length < 0 && s.remaining <= 2 * env.copies[0].rate[s.id]) begin
+              s.active = 0;
+              silent_from[i] = env.cycle;
+              step[i] = 1;
+            end
+          1:
+            if (env.cycle >= silent_from[i] + SILENCE) begin
+              s.active = 1;
+              step[i] = 2;
+            end
+          2:
+            if (!s.in_packet) begin
+              s.packets_on = 0;
+              step[i] = 3;
+            end
+          default: ;
+        endcase
+        if (step[i] < 3) busy = 1;
+      end
+    end
+
+    // lossy streams count as drained at once, so wait for their blocks in flight
+    for (int k = 0; k < 12; k++) begin
+      busy = 0;
+      foreach (ids[i]) if (env.streams[ids[i]].expect_block.size() > 0) busy = 1;
+      if (!busy) break;
+      rounds(1);
+    end
+
+    foreach (ids[i]) begin
+      stream s;
+      connection c;
+      s = env.streams[ids[i]];
+      c = env.copies[0].find(s.src_port, s.client);
+      s.active = 0;
+      $display("silence: port %0d client %0d, %0d error blocks at port %0d", s.src_port, s.client,
+               s.received_errors, c.dst_port);
+      if (s.received_errors == 0)
+        fail($sformatf("port %0d client %0d: no error block for a silence inside a packet", s.src_port, s.client));
+      // at most every position read in the rounds that the silence touches, and the low mark
+      if (s.received_errors > c.count * (SILENCE / CYCLES + 1) + c.low)
+        fail($sformatf("port %0d client %0d: %0d error blocks for a silence of %0d cycles", s.src_port, s.client,
+                       s.received_errors, SILENCE));
+      if (s.idles_in_packet != 0)
+        fail($sformatf("port %0d client %0d: %0d idles inside a packet at port %0d", s.src_port, s.client,
+                       s.idles_in_packet, c.dst_port));
+      if (s.lost != 0) fail($sformatf("port %0d client %0d: %0d blocks lost", s.src_port, s.client, s.lost));
+      expect_read(slice_address(s.src_port, MAP_UNDERRUN), s.received_errors, 32'hFFFF_FFFF,
+                  $sformatf("port %0d MAP_UNDERRUN", s.src_port));
+    end
+  endtask
+
   // run 12: a switch that lowers a client's high mark, and a transmit count past two carries. Port 0's
   // client 1 sends idles at its exact rate into one position a cycle, so its fill holds at the low
   // mark plus one. Copy B keeps its positions with the high mark lowered from 45 to 19, still above
   // that fill, and no idle may be deleted while the older positions of copy A drain. Port 1's
   // client runs packets back to back into 30 slots of port 0 before the switch, and stops at it.
+  // Meanwhile client 2 of ports 0 and 3 falls silent inside a packet.
   task automatic test_counts();
     layout a;
     layout b;
@@ -1618,6 +1707,7 @@ module rockwood_tb;
     stream feeder;
     int round;
     int count;
+    longint start;
     a = env.copies[0];
     a.line_mode = '{0, 0, 0, 0, 0, 0};
     c = a.add(0, 1, 15, -1, 0);
@@ -1625,6 +1715,8 @@ module rockwood_tb;
     c.low = 15;
     c.high = 45;
     c = a.add(1, 0, 30, 0, 3);
+    void'(a.add(0, 2, 4, 1, 0));
+    void'(a.add(3, 2, 4, 0, 2));
     place_copy(0);
     b = new;
     b.line_mode = a.line_mode;
@@ -1646,7 +1738,9 @@ module rockwood_tb;
 
     // copy B is written while the feeder runs
     write_tables(1, 6'b11_1110);
-    rounds(20);
+    start = env.cycle;
+    silence_inside_packets('{0 * CLIENTS + 2, 3 * CLIENTS + 2});
+    while (env.cycle < start + 20 * CYCLES) @(posedge clk);
 
     // the feeder drains and stops before the switch takes its slots away
     feeder.packets_on = 0;
