@@ -52,7 +52,8 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=registers",
       "+test=counts",
-      "+test=rates"
+      "+test=rates",
+      "+test=queues"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0"

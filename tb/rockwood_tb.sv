@@ -1949,6 +1949,138 @@ module rockwood_tb;
     end
   endtask
 
+  // run 15: empty positions of port 0's clients, sent as idle outside a packet and as the error
+  // block inside one. Client 1 owns lane 1 with marks 14 and 15. Its source stalls for 12 cycles
+  // inside a packet, which lowers the fill by 12 from l + 1 or l, ends the packet and sends idles,
+  // each of which rule 4 inserts, leaving the next position unwritten, until the fill is back at
+  // l. The idles kept take every other position over most of a round, and eight stalls five rounds
+  // apart, the last four a cycle later, bring one to each position of the lane in rounds of every
+  // residue modulo 4 (the round bits of a bank word). Client 2 owns position 39 alone and sends
+  // one packet a block every three rounds, so that its blocks take that position in rounds of every
+  // residue, each followed by reads of it empty inside the packet. Client 0 owns lane 0 with marks
+  // 1 and 15 and stays inside one long packet. A burst takes its fill near the queue's bound, one,
+  // two or three blocks in one cycle end on lane 0, 1 or 2 with the fill at h + 1 at most, and its
+  // source then falls silent for two rounds.
+  task automatic test_queues();
+    localparam int STALLS = 8;
+    localparam int STALL_CYCLES = 12;
+    layout a;
+    connection c;
+    stream whole;
+    stream stalling;
+    stream single;
+    int levels[3];
+    int finals[3];
+    int value;
+    int errors;
+    longint start;
+
+    a = env.copies[0];
+    a.line_mode = '{0, 0, 0, 0, 0, 0};
+    for (int k = 0; k < 2; k++) begin
+      c = a.add(0, k, 15, 1, k);
+      fill_list(c.positions, k, 4, 15);
+      c.dst_slots = c.positions;
+      c.low = k ? 14 : 1;
+      c.high = 15;
+    end
+    c = a.add(0, 2, 1, 1, 2);
+    c.positions = '{39};
+    c.dst_slots = c.positions;
+    c.low = 1;
+    c.high = 2;
+    whole = env.streams[0];
+    stalling = env.streams[1];
+    single = env.streams[2];
+    whole.lossy = 1;
+    whole.other_percent = 0;
+    whole.next_length = 3000;
+    stalling.other_percent = 0;
+    stalling.next_length = 3000;
+    single.lossy = 1;
+    bring_up();
+    single.pause();
+    rounds(2);
+
+    // the stalls of client 1 and the packet of position 39, at the falling edge, between the edges
+    // that drive the sources
+    @(negedge clk);
+    single.paused = 0;
+    single.fixed_rate = 0;
+    single.credit = 0;
+    single.gap_left = 0;
+    single.next_length = 4;
+    start = env.cycle;
+    fork
+      for (int k = 0; k < 6; k++) begin
+        while (env.cycle < start + 3 * CYCLES * k) @(negedge clk);
+        single.burst = 1;
+      end
+      for (int k = 0; k < STALLS; k++) begin
+        while (env.cycle < start + 5 * CYCLES * k + k / 4) @(negedge clk);
+        if (!stalling.in_packet) fail("port 0 client 1: no packet open at the stall");
+        stalling.fixed_rate = 0;
+        stalling.credit = 0;
+        clocks(STALL_CYCLES);
+        @(negedge clk);
+        stalling.remaining = 0;
+        stalling.packets_on = 0;
+        stalling.fixed_rate = -1;
+        rounds(2);
+        @(negedge clk);
+        stalling.packets_on = 1;
+        stalling.next_length = 3000;
+      end
+    join
+    rounds(2);
+    if (single.in_packet) fail("port 0 client 2: its packet did not end");
+    stalling.pause();
+    while (stalling.in_packet) @(negedge clk);
+
+    // client 0 alone on the receive lanes, restarting from vacant after each silence
+    levels = '{13, 13, 12};
+    finals = '{1, 2, 3};
+    foreach (levels[i]) begin
+      @(negedge clk);
+      whole.burst = levels[i];
+      rounds(1);
+      @(negedge clk);
+      whole.fixed_rate = 0;
+      whole.credit = 0;
+      whole.burst = finals[i];
+      rounds(2);
+      whole.fixed_rate = -1;
+      rounds(1);
+    end
+    whole.remaining = 1;
+    while (whole.in_packet) @(negedge clk);
+    whole.packets_on = 0;
+
+    // lossy streams count as drained at once, so wait for their blocks in flight
+    for (int k = 0; k < 10 && (whole.expect_block.size() > 0 || single.expect_block.size() > 0); k++) rounds(1);
+    drain(20);
+
+    read_client_counter(0, 1, INSERTED, value);
+    $display("queues: client 1 inserted %0d idles, clients 0 and 2 received %0d and %0d error blocks", value,
+             whole.received_errors, single.received_errors);
+    if (value < STALLS) fail($sformatf("port 0 client 1 inserted %0d idles after %0d stalls", value, STALLS));
+    if (env.tx_error_blocks[1][1] != 0) fail($sformatf("port 0 client 1: %0d error blocks", env.tx_error_blocks[1][1]));
+    for (int client = 0; client < 3; client++) begin
+      stream s;
+      s = env.streams[client];
+      if (s.idles_in_packet != 0)
+        fail($sformatf("port 0 client %0d: %0d idles inside a packet", client, s.idles_in_packet));
+      if (s.lost != 0) fail($sformatf("port 0 client %0d: %0d blocks lost", client, s.lost));
+      if (s.lossy && s.received_errors == 0)
+        fail($sformatf("port 0 client %0d: no error block while its source was silent inside a packet", client));
+      s.lossy = 0;
+      check_stream_counters(s.id);
+    end
+    errors = whole.received_errors + single.received_errors;
+    expect_read(slice_address(0, MAP_UNDERRUN), errors, 32'hFFFF_FFFF, "port 0 MAP_UNDERRUN");
+    expect_read(slice_address(0, MAP_LATE), 0, 32'hFFFF_FFFF, "port 0 MAP_LATE");
+  endtask
+
   // run 8: resets of the register crossing, without traffic
   task automatic test_resets();
     logic [31:0] value;
@@ -2328,6 +2460,7 @@ module rockwood_tb;
       "registers": test_registers();
       "counts": test_counts();
       "rates": test_rates();
+      "queues": test_queues();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("test %s: %0d cycles, %0d register accesses of which %0d table writes, longest %0d reg_clk cycles",
