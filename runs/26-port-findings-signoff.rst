@@ -1,12 +1,14 @@
 Run 26: sign-off of the change for the findings at the ports
 =============================================================
 
-The RTL of 81d9606 (design review R48 to R51) with the testbench of
-501bc4b and the layout scripts of baa8073, built from an empty build
-folder and judged by ``make signoff-port_slice`` and ``make
-signoff-rockwood`` with ``--record``. The slice's run started on the
-build of 501bc4b; the two later commits change only the top's and the
-revision's scripts, which the slice's run does not read.
+The RTL of 81d9606 (design review R48 to R51), built from an empty build
+folder and judged with ``--record``: the slice by ``make
+signoff-port_slice`` on the build of 501bc4b, the base top by ``make
+signoff-rockwood`` on the build of 54bf617, and the revision by
+``signoff run signoff/rockwood_eco.toml -j 6 --record`` on the same build
+with the testbench of aa3c64c. Between the slice's run and the tops'
+builds only the top's RTL (54bf617, the test-mode reset mux) and the
+top's and the revision's scripts changed.
 
 Slice
 -----
@@ -68,3 +70,39 @@ top build before its full run:
 The flow's own final report read the revision's receive pins 14 to 21 ps
 better than the sign-off did, so each receive change was judged by the
 sign-off's timing.
+
+Base top
+--------
+
+::
+
+   SIGNOFF FAIL rockwood (not signed off): 28 passed; failed: levels; not applicable:
+     frozen, antenna, rebuilt, faults, record
+   fail levels: build/signoff/port_slice/report.json says PASS, but changed since:
+     rtl/rockwood.sv
+   pass setup/func/SS: 0.000614 ns, scan_en to u_hub.u_ack_sync.q$_DFF_P_/SE
+   pass hold/func/FF: 0.010124 ns, reg_wdata[30] to u_hub.hold_wdata[30]$_DFFE_PP_/D
+   pass drop/VDD: 1.0803 % (at most 1.5)    pass drop/VSS: 1.3234 %
+   pass total: 565.5 mW                     pass slew/func/TT: 38.358 ps
+   pass port_skew/func/FF/clk: 0.005882 ns  pass deck: 258 rules, 0 violations
+   pass all: 93.333 %, 28 of 30 caught; control: 100 %, 20 of 20 caught
+
+Every check but one passed. The slice's bench reads ``rtl/rockwood.sv``,
+which 54bf617 changed after the slice's run, so the check of the levels
+refuses that run for this top. The slice's layout, its RTL and its views
+are those that the top was built on; the slice's sign-off has to be run
+again on the current files, and then the tops', for a PASS. The run took
+149 minutes beside the revision's.
+
+The two mutants that survived (``map_close[2]`` of slice 3 stuck at 1, a
+terminate inverted on receive lane 2 of slice 0) are the two that CI on
+1af6cfd left alive; the case of 6634c16 catches both, and was not in this
+run's bench.
+
+The own checks of this build: flat timing fails on setup at SS (-5.43 ps
+on 70 endpoints, the worst ``scan_en`` into ``u_hub``'s register-clock
+flops; +6.39 ps inside each slice, +47.1 ps into slice 5) and passes on
+hold (+7.63 ps, +8.68 ps into slice 5); the layout checks of both
+revisions, targets, the 28 bad cases, reset state, scan shift of both
+levels and its bad netlists, and the clock comparison (3,898 arrivals at
+SS and FF within 0.5 ps of the base, 0 beyond) pass.
