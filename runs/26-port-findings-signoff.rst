@@ -106,3 +106,30 @@ hold (+7.63 ps, +8.68 ps into slice 5); the layout checks of both
 revisions, targets, the 28 bad cases, reset state, scan shift of both
 levels and its bad netlists, and the clock comparison (3,898 arrivals at
 SS and FF within 0.5 ps of the base, 0 beyond) pass.
+
+Revision
+--------
+
+::
+
+   SIGNOFF FAIL rockwood_eco (not signed off): 29 passed; failed: levels; not applicable:
+     antenna, rebuilt, faults, record
+   pass setup/func/SS: 0.000614 ns, scan_en to u_hub.u_ack_sync.q$_DFF_P_/SE
+   pass hold/func/FF: 0.010124 ns       pass drop/VDD 1.0813 %, drop/VSS 1.3234 %
+   pass total: 569 mW                   pass deck: 258 rules, 0 violations
+   pass frozen: ports, logic, clock_tree, outline, 0 changes each
+   pass eco_top_cells_changed: 1370 (at most 1500)
+   pass all: 100 %, 30 of 30 caught; control: 100 %, 20 of 20 caught
+
+The first run, started beside the base's under ``choom -n 1000`` at
+07:13, was ended by the out-of-memory killer a few minutes in, while two
+mutation checks of the added cases ran as well; the second, at 07:49 with
+``-j 6``, took 92 minutes. It fails the check of the levels for the same
+reason as the base. Its bench is that of aa3c64c, so its mutants are all
+caught. Port 5's receive pins read +16.4 ps at sign-off's timing before
+the run; flat timing gives +19.1 ps from ``rx5_`` and the same -5.43 ps on
+``scan_en`` as the base.
+
+Not run: the hand-off of either revision, the release bars, and the
+slice's and the tops' sign-off on the current files in order, which the
+check of the levels needs.

@@ -271,7 +271,7 @@ Each run's record is in this folder under its number.
      - 16,909 / 3,739
    * - 26
      - all
-     - the change for R48 to R51 laid out again from an empty build folder: SIGNOFF PASS at port_slice; the base top fails only the check of the levels (the slice's run predates the top's RTL change of 54bf617); flat setup -5.4 ps on scan_en
+     - the change for R48 to R51 laid out again from an empty build folder: SIGNOFF PASS at port_slice; the base top and the revision fail only the check of the levels (the slice's run predates the top's RTL change of 54bf617); flat setup -5.4 ps on scan_en
      - slice +3.8, top +0.6, flat -5.4
      - 0
      - slice +4.9, top +10.1, flat +7.6
