@@ -396,7 +396,10 @@ module client_adapter
         older = 8'(count_3[c][0]) + 8'(count_3[c][1]) + 8'(count_3[c][2]);
       end
       older_2[c] <= older;
-      delete_base_2[c] <= 9'(older) + 9'(ctx[horizon_copy_3[3]][c][31:24]);
+      // Rule 1 drops every block of a client without positions in the new copy before rule 2 can
+      // delete it: its threshold lies one past the older positions, where every block is dropped.
+      delete_base_2[c] <= 9'(older) + 9'(ctx[horizon_copy_3[3]][c][31:24])
+                          + 9'(ctx[horizon_copy_3[3]][c][13:8] == 6'd0);
     end
   end
 
