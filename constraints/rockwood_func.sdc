@@ -48,6 +48,14 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 # the enable is static in functional operation but stays timed, so that the flow buffers and hold-repairs it
 set_input_delay {*}$core_outside -max [expr {0.20 * $period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+# The register-domain flops of chain 25 shift on reg_clk, so the enable's share is counted against that
+# clock for them. Under the crossing bound below, the core-timed enable would count the core tree's
+# insertion into a reg_clk path, so the enable's paths into the other domain keep only a bound of one
+# register period.
+set_input_delay {*}$reg_outside -max [expr {0.20 * $reg_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+set_max_delay -ignore_clock_latency $reg_period -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $reg_period -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 # chains 0 to 23 run through the slices and chain 24 through the top's core flops; scan data moves only
 # in shift, so these budgets merely keep the long wires to the west edge buffered
 set core_scan_in {}
