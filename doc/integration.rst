@@ -284,7 +284,11 @@ cell and net a 5% derate early and late. The resets are bounded to one
 period of the mode from their pins and have no hold check. Paths between
 the two clocks are bounded to one period of ``clk`` in the mode, with
 their clock latency ignored, and have no hold check either, because the register crossing
-holds its values stable for two cycles of the destination clock.
+holds its values stable for two cycles of the destination clock. The
+exception is ``scan_en``, which is timed against the clock of each flop
+that it reaches. Its paths into the other clock are bounded to one period
+of ``reg_clk`` instead, since their budget would otherwise count one
+clock tree's insertion against the other clock.
 
 The time of a register access is given in the interface manual (register
 port).
@@ -325,10 +329,15 @@ is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 5 fF.
      - 1,800 ps (45%)
      - 1,800 ps (45%)
      - 4,500 ps (45%)
-   * - ``scan_en`` (input)
+   * - ``scan_en`` (input), to ``clk`` flops
      - ``clk``
      - 170.667 ps (20%)
      - 170.667 ps (20%)
+     - held high
+   * - ``scan_en`` (input), to ``reg_clk`` flops
+     - ``reg_clk``
+     - 800 ps (20%)
+     - 800 ps (20%)
      - held high
    * - ``scan_in[0:24]``, ``scan_out[0:24]``
      - ``clk``
