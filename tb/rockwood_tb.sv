@@ -62,6 +62,8 @@ module rockwood_tb;
   realtime host_edge_ns;
   bit id_watch;
   string id_watch_case;
+  longint removed_sent_at[2][$];
+  longint removed_terminate_at[$];
 
   // clocks
   initial begin
@@ -359,13 +361,17 @@ module rockwood_tb;
 
   // request a switch to the copy that is not in force; the test has written it
   task automatic calendar_switch(output int round, input bit realign = 1);
-    logic [31:0] value;
     longint requested;
     int old_copy;
     old_copy = env.in_force;
     if (realign) align_global();
     reg_write(CAL_SWITCH_ADDR, 32'h1);
     requested = request_cycle;
+    confirm_switch(round, requested, old_copy);
+  endtask
+
+  task automatic confirm_switch(output int round, input longint requested, input int old_copy);
+    logic [31:0] value;
     reg_read(CAL_STATUS_ADDR, value);
     round = int'(value[12:8]);
     if (value[0] !== 1'b1 || value[1] !== 1'(old_copy))
@@ -1693,6 +1699,82 @@ module rockwood_tb;
     end
   endtask
 
+  // Client 0 of ports 2 and 5 owns positions 8 to 15 in copy A and none in copy B, and its source
+  // runs at its rate through round R. Rule 1 must drop each block once the client's next position is
+  // in round R, before rule 2 can delete an idle. Port 2's source sends idles alone, and its fill, at
+  // most h = 13 before its reads of round R - 2, is at most 7 after them, so from then on its next
+  // position reaches round R before the fill can reach h again. Port 5's source sends short packets,
+  // and its fill stays within l + 1 + a = 16, below h = 17, so it deletes nothing at all, also not
+  // the idles after a terminate of round R. A block driven in bench cycle c takes its earliest
+  // position from the cal_ pins in cycle c + 13. DELETED of port 2 is read once after the last
+  // deletion allowed can have counted, and must not change afterwards.
+  task automatic removed_client_switch(output int round, output longint sampled, output int snapshot);
+    longint requested;
+    int old_copy;
+    longint round_r;
+    old_copy = env.in_force;
+    align_global();
+    reg_write(CAL_SWITCH_ADDR, 32'h1);
+    requested = request_cycle;
+    // the aligned start of round R lies about three cycles before its start at the cal_ pins
+    round_r = env.round_start_cycle((env.global_round(requested) + 6) % 32, requested);
+    while (env.cycle < round_r - 37) @(negedge clk);
+    read_client_counter(2, 0, DELETED, snapshot);
+    sampled = request_cycle + 6;
+    confirm_switch(round, requested, old_copy);
+  endtask
+
+  // round_r is the start of round R at the cal_ pins, from the transmit boundary at which the new copy
+  // first showed
+  task automatic removed_client_counts(input stream removed[2], input longint round_r, input longint sampled,
+                                       input int snapshot);
+    int dropped;
+    int deleted;
+    int after_reads;
+    int past_positions;
+    int ends;
+    foreach (removed[k]) removed[k].active = 0;
+    rounds(1);
+
+    // port 2: idles through round R
+    after_reads = 0;
+    past_positions = 0;
+    foreach (removed_sent_at[0][i]) begin
+      if (removed_sent_at[0][i] + 13 >= round_r - 26) after_reads++;
+      if (removed_sent_at[0][i] + 13 >= round_r - 11) past_positions++;
+    end
+    read_client_counter(2, 0, DROPPED, dropped);
+    read_client_counter(2, 0, DELETED, deleted);
+    $display("removed: port 2 client 0 sent %0d idles after its reads of round R - 2, %0d after its last position before R; DROPPED %0d, DELETED %0d, %0d when read %0d cycles before R",
+             after_reads, past_positions, dropped, deleted, snapshot, round_r - sampled);
+    // the last deletion allowed counts about seven cycles after its block, and a wrong one of the
+    // first blocks past the reads would have counted by the end of the window
+    if (sampled < round_r - 36 || sampled > round_r - 24)
+      fail($sformatf("port 2 client 0: DELETED read %0d cycles before round R, outside its window", round_r - sampled));
+    if (deleted != snapshot)
+      fail($sformatf("port 2 client 0: DELETED %0d after the switch, %0d once its fill had left the high mark for good", deleted, snapshot));
+    if (dropped < past_positions || dropped > after_reads)
+      fail($sformatf("port 2 client 0: DROPPED %0d, where rule 1 drops %0d to %0d", dropped, past_positions, after_reads));
+
+    // port 5: packets through round R
+    after_reads = 0;
+    past_positions = 0;
+    foreach (removed_sent_at[1][i]) begin
+      if (removed_sent_at[1][i] + 13 >= round_r - 26) after_reads++;
+      if (removed_sent_at[1][i] + 13 >= round_r - 11) past_positions++;
+    end
+    ends = 0;
+    foreach (removed_terminate_at[i]) if (removed_terminate_at[i] + 13 >= round_r - 11 && removed_terminate_at[i] + 13 < round_r) ends++;
+    read_client_counter(5, 0, DROPPED, dropped);
+    read_client_counter(5, 0, DELETED, deleted);
+    $display("removed: port 5 client 0 sent %0d blocks after its reads of round R - 2, %0d after its last position before R, with %0d terminates before R; DROPPED %0d, DELETED %0d",
+             after_reads, past_positions, ends, dropped, deleted);
+    if (ends == 0) fail("port 5 client 0: no packet ended between its last position and round R");
+    if (deleted != 0) fail($sformatf("port 5 client 0: DELETED %0d below its high mark and after the switch", deleted));
+    if (dropped < past_positions || dropped > after_reads)
+      fail($sformatf("port 5 client 0: DROPPED %0d, where rule 1 drops %0d to %0d", dropped, past_positions, after_reads));
+  endtask
+
   // run 12: a switch that lowers a client's high mark, and a transmit count past two carries. Port 0's
   // client 1 sends idles at its exact rate into one position a cycle, so its fill holds at the low
   // mark plus one. Copy B keeps its positions with the high mark lowered from 45 to 19, still above
@@ -1705,6 +1787,9 @@ module rockwood_tb;
     connection c;
     stream idler;
     stream feeder;
+    stream removed[2];
+    longint sampled;
+    int snapshot;
     int round;
     int count;
     longint start;
@@ -1717,6 +1802,16 @@ module rockwood_tb;
     c = a.add(1, 0, 30, 0, 3);
     void'(a.add(0, 2, 4, 1, 0));
     void'(a.add(3, 2, 4, 0, 2));
+    for (int k = 0; k < 2; k++) begin
+      c = a.add(2 + 3 * k, 0, 8, 4 - k, 0);
+      fill_list(c.positions, 8, 1, 8);
+      c.dst_slots = c.positions;
+      c.low = k ? 8 : 10;
+      c.high = k ? 17 : 13;
+    end
+    c = a.add(2, 1, 3, 4, 1);
+    c.positions = '{31, 35, 43};
+    c.dst_slots = c.positions;
     place_copy(0);
     b = new;
     b.line_mode = a.line_mode;
@@ -1724,6 +1819,9 @@ module rockwood_tb;
     c.positions = a.find(0, 1).positions;
     c.low = 15;
     c.high = 19;
+    c = b.add(2, 1, 3, 4, 1);
+    c.positions = '{31, 35, 43};
+    c.dst_slots = c.positions;
     env.copies[1] = b;
     place_copy(1);
 
@@ -1733,8 +1831,29 @@ module rockwood_tb;
     feeder.max_length = 40;
     feeder.max_gap = 1;
     feeder.other_percent = 0;
+    foreach (removed[k]) begin
+      removed[k] = env.streams[(2 + 3 * k) * CLIENTS];
+      removed[k].fixed_rate = 8;
+      removed[k].lossy = 1;
+      removed[k].other_percent = 0;
+      removed[k].min_length = 2;
+      removed[k].max_length = 5;
+      removed[k].min_gap = 2;
+      removed[k].max_gap = 3;
+    end
     bring_up();
     idler.packets_on = 0;
+    removed[0].packets_on = 0;
+    fork
+      forever begin
+        bit open;
+        open = removed[1].in_packet;
+        @(negedge clk);
+        foreach (removed[k])
+          while (removed_sent_at[k].size() < removed[k].sent) removed_sent_at[k].push_back(env.cycle);
+        if (open && !removed[1].in_packet) removed_terminate_at.push_back(env.cycle);
+      end
+    join_none
 
     // copy B is written while the feeder runs
     write_tables(1, 6'b11_1110);
@@ -1751,10 +1870,11 @@ module rockwood_tb;
       fail($sformatf("port 0 client 3 transmitted %0d blocks, too few to carry out of the low bits twice", env.tx_nonidle[0][3]));
     check_stream_counters(feeder.id);
 
-    calendar_switch(round);
+    removed_client_switch(round, sampled, snapshot);
     wait_switch();
     read_client_counter(0, 1, DELETED, count);
     if (count != 0) fail($sformatf("port 0 client 1 deleted %0d idles below both high marks", count));
+    removed_client_counts(removed, env.switch_start + env.switch_offset - 5, sampled, snapshot);
   endtask
 
   // run 14: sources off their provisioned rate, and clients that fall silent after rule 3 cut their
@@ -1969,6 +2089,7 @@ module rockwood_tb;
     stream whole;
     stream stalling;
     stream single;
+    stream flood;
     int levels[3];
     int finals[3];
     int value;
@@ -1989,6 +2110,11 @@ module rockwood_tb;
     c.dst_slots = c.positions;
     c.low = 1;
     c.high = 2;
+    c = a.add(0, 3, 14, 1, 3);
+    free_positions(a, 0, 3, c.positions);
+    c.dst_slots = c.positions;
+    c.low = 2;
+    c.high = 4;
     whole = env.streams[0];
     stalling = env.streams[1];
     single = env.streams[2];
@@ -1998,6 +2124,15 @@ module rockwood_tb;
     stalling.other_percent = 0;
     stalling.next_length = 3000;
     single.lossy = 1;
+    flood = env.streams[3];
+    flood.min_length = 20;
+    flood.max_length = 40;
+    flood.min_gap = 1;
+    flood.max_gap = 1;
+    flood.other_percent = 0;
+    flood.lossy = 1;
+    flood.mapper_losses = 1;
+    flood.pause();
     bring_up();
     single.pause();
     rounds(2);
@@ -2079,6 +2214,32 @@ module rockwood_tb;
     errors = whole.received_errors + single.received_errors;
     expect_read(slice_address(0, MAP_UNDERRUN), errors, 32'hFFFF_FFFF, "port 0 MAP_UNDERRUN");
     expect_read(slice_address(0, MAP_LATE), 0, 32'hFFFF_FFFF, "port 0 MAP_LATE");
+
+    // Client 3 owns the rest of lane 3 and bursts 30 blocks above its rate inside a long packet, four
+    // a cycle into bank 3, whose queue fills within a few cycles. Every entry refused there counts
+    // once in MAP_LATE and leaves the error block in its position.
+    env.start_streams();
+    for (int client = 0; client < 3; client++) env.streams[client].active = 0;
+    flood.paused = 0;
+    flood.next_length = 120;
+    flood.packets_on = 1;
+    rounds(2);
+    flood.burst = 30;
+    rounds(4);
+    flood.packets_on = 0;
+    for (int k = 0; k < 20 && (flood.in_packet || flood.expect_block.size() > 0); k++) rounds(1);
+    drain(20);
+    $display("queues: port 0 client 3 lost %0d blocks in bank 3, %0d error blocks", flood.lost, flood.received_errors);
+    if (flood.lost == 0) fail("port 0 client 3: no block lost, so the queue of bank 3 never overflowed");
+    if (flood.next_length >= 0) fail("port 0 client 3: its packet never started");
+    expect_read(slice_address(0, MAP_LATE), flood.lost, 32'hFFFF_FFFF, "port 0 MAP_LATE after the burst into bank 3");
+    expect_read(slice_address(0, MAP_UNDERRUN), errors + flood.received_errors, 32'hFFFF_FFFF,
+                "port 0 MAP_UNDERRUN after the burst into bank 3");
+    if (flood.received_errors != flood.lost)
+      fail($sformatf("port 0 client 3: %0d error blocks for %0d blocks lost inside its packet", flood.received_errors, flood.lost));
+    expect_read(slice_address(0, client_counter(3, DROPPED)), 0, 32'hFFFF_FFFF, "port 0 client 3 DROPPED");
+    flood.lossy = 0;
+    check_stream_counters(flood.id);
   endtask
 
   // run 8: resets of the register crossing, without traffic
