@@ -727,3 +727,17 @@ the adapter as released (each still fails there) and on the changed one
        reset. The interface manual (clocks and resets) gives the edge from
        which ``reg_ack`` and the transmit buses are low.
      - ``test=resets``
+   * - R52
+     - moderate
+     - Client 0 on positions 8 to 15 (marks 10 and 13) sends only idle
+       blocks at its rate, and a switch moves to a copy without it (slot
+       count 0). Once its next position entered the switch round, its idle
+       blocks were deleted and counted in ``DELETED`` (7 in the case) until
+       it went vacant, and only then dropped. Since rule 2 deletes from a
+       fill of h, the delete threshold of a copy with a high mark of 0 lay
+       at the older positions, where every removed client stands, and the
+       deletion was decided ahead of the drop.
+     - The delete threshold of a copy that gives the client no positions
+       lies one past its older positions, so that rule 1 drops every block
+       of the client there and ``DROPPED`` counts it.
+     - ``test=counts``
