@@ -64,6 +64,9 @@ module rockwood_tb;
   string id_watch_case;
   longint removed_sent_at[2][$];
   longint removed_terminate_at[$];
+  stream removed_watch[2];
+  bit removed_watch_on;
+  bit removed_open;
 
   // clocks
   initial begin
@@ -93,6 +96,18 @@ module rockwood_tb;
       rx_tag[p] <= tag;
       rx_valid[p] <= valid;
       rx_boundary[p] <= boundary;
+    end
+  end
+
+  // Cycles in which the removed clients' sources of the counts run send, and in which port 5's ends a
+  // packet. A process forked from the run's task kept the simulator from inlining the bench, whose
+  // build then took over half an hour.
+  always @(negedge clk) begin
+    if (removed_watch_on) begin
+      foreach (removed_watch[k])
+        while (removed_sent_at[k].size() < removed_watch[k].sent) removed_sent_at[k].push_back(env.cycle);
+      if (removed_open && !removed_watch[1].in_packet) removed_terminate_at.push_back(env.cycle);
+      removed_open = removed_watch[1].in_packet;
     end
   end
 
@@ -1844,16 +1859,9 @@ module rockwood_tb;
     bring_up();
     idler.packets_on = 0;
     removed[0].packets_on = 0;
-    fork
-      forever begin
-        bit open;
-        open = removed[1].in_packet;
-        @(negedge clk);
-        foreach (removed[k])
-          while (removed_sent_at[k].size() < removed[k].sent) removed_sent_at[k].push_back(env.cycle);
-        if (open && !removed[1].in_packet) removed_terminate_at.push_back(env.cycle);
-      end
-    join_none
+    removed_watch = removed;
+    removed_open = removed[1].in_packet;
+    removed_watch_on = 1;
 
     // copy B is written while the feeder runs
     write_tables(1, 6'b11_1110);
@@ -2567,6 +2575,26 @@ module rockwood_tb;
     expect_read(CAL_STATUS_ADDR, (round << 8), 32'hFFFF_FFFF, "CAL_STATUS back on copy A");
   endtask
 
+  // Each test runs in a process of its own, started once both resets have ended. In the one process
+  // that started them before, the simulator built a single function that took over half an hour to
+  // compile.
+  int test_run;
+  bit test_ended;
+
+  initial begin wait (test_run == 1); test_workload(); test_ended = 1; end
+  initial begin wait (test_run == 2); test_resize(); test_ended = 1; end
+  initial begin wait (test_run == 3); test_move(); test_ended = 1; end
+  initial begin wait (test_run == 4); test_pause(); test_ended = 1; end
+  initial begin wait (test_run == 5); test_overflow(); test_ended = 1; end
+  initial begin wait (test_run == 6); test_burst(); test_ended = 1; end
+  initial begin wait (test_run == 7); test_ppm(); test_ended = 1; end
+  initial begin wait (test_run == 8); test_errors(); test_ended = 1; end
+  initial begin wait (test_run == 9); test_resets(); test_ended = 1; end
+  initial begin wait (test_run == 10); test_registers(); test_ended = 1; end
+  initial begin wait (test_run == 11); test_counts(); test_ended = 1; end
+  initial begin wait (test_run == 12); test_rates(); test_ended = 1; end
+  initial begin wait (test_run == 13); test_queues(); test_ended = 1; end
+
   initial begin
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -2609,21 +2637,22 @@ module rockwood_tb;
     repeat (8) @(posedge reg_clk);
 
     case (test)
-      "workload": test_workload();
-      "resize": test_resize();
-      "move": test_move();
-      "pause": test_pause();
-      "overflow": test_overflow();
-      "burst": test_burst();
-      "ppm": test_ppm();
-      "errors": test_errors();
-      "resets": test_resets();
-      "registers": test_registers();
-      "counts": test_counts();
-      "rates": test_rates();
-      "queues": test_queues();
+      "workload": test_run = 1;
+      "resize": test_run = 2;
+      "move": test_run = 3;
+      "pause": test_run = 4;
+      "overflow": test_run = 5;
+      "burst": test_run = 6;
+      "ppm": test_run = 7;
+      "errors": test_run = 8;
+      "resets": test_run = 9;
+      "registers": test_run = 10;
+      "counts": test_run = 11;
+      "rates": test_run = 12;
+      "queues": test_run = 13;
       default: fail($sformatf("unknown test %s", test));
     endcase
+    if (test_run != 0) wait (test_ended);
     $display("test %s: %0d cycles, %0d register accesses of which %0d table writes, longest %0d reg_clk cycles",
              test, env.cycle, accesses, writes, access_cycles_max);
     $display("FIGURE cycles %0d", env.cycle);
