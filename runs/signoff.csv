@@ -3,18 +3,18 @@ port_slice,bench_cycles,14540
 port_slice,bench_steady_end_ns,10079
 port_slice,bench_steady_start_ns,9874
 port_slice,bench_throughput_gbps,1800
-port_slice,cell_area_um2,17114.6
+port_slice,cell_area_um2,17228.3
 port_slice,core_area_um2,30947.3
 port_slice,die_area_um2,31724.6
 port_slice,excepted_endpoints,0
 port_slice,exceptions,1
-port_slice,hold_slack_ns,0.004905
+port_slice,hold_slack_ns,0.005193
 port_slice,period_ns,0.853333
-port_slice,power_mw,92.6158
-port_slice,setup_slack_ns,0.00382
-port_slice,synth_cells,83275
+port_slice,power_mw,92.8057
+port_slice,setup_slack_ns,0.007063
+port_slice,synth_cells,84411
 port_slice,timed_endpoints,127214
-port_slice,wire_length_um,785770
+port_slice,wire_length_um,802017
 rockwood,bench_cycles,14540
 rockwood,bench_steady_end_ns,10079
 rockwood,bench_steady_start_ns,9874
