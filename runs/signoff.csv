@@ -19,19 +19,19 @@ rockwood,bench_cycles,14540
 rockwood,bench_steady_end_ns,10079
 rockwood,bench_steady_start_ns,9874
 rockwood,bench_throughput_gbps,1800
-rockwood,cell_area_um2,3715.99
+rockwood,cell_area_um2,3581.33
 rockwood,core_area_um2,292749
 rockwood,die_area_um2,292749
-rockwood,excepted_endpoints,1134
-rockwood,exceptions,15
-rockwood,hold_slack_ns,0.010124
-rockwood,max_delays_ns,10.8533
+rockwood,excepted_endpoints,12588
+rockwood,exceptions,17
+rockwood,hold_slack_ns,0.010028
+rockwood,max_delays_ns,14.8533
 rockwood,period_ns,0.853333
-rockwood,power_mw,565.537
-rockwood,setup_slack_ns,0.000614
+rockwood,power_mw,566.488
+rockwood,setup_slack_ns,0.040496
 rockwood,synth_cells,11268
 rockwood,timed_endpoints,30214
-rockwood,wire_length_um,932879
+rockwood,wire_length_um,932382
 rockwood_eco,bench_cycles,14540
 rockwood_eco,bench_steady_end_ns,10079
 rockwood_eco,bench_steady_start_ns,9874
