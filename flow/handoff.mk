@@ -166,7 +166,8 @@ HANDOFF_$1_PAIRS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
   $(HANDOFF)/$1/readback/handoff_$(mode)_$(corner).txt $(HANDOFF)/$1/readback/handoff_$(mode)_$(corner).log \
   $(HANDOFF)/$1/readback/working_$(mode)_$(corner).txt $(mode)_$(corner)))
 
-$(HANDOFF)/$1/readback/summary.txt: $$(filter %.txt,$$(HANDOFF_$1_PAIRS)) scripts/handoff_compare.py
+$(HANDOFF)/$1/readback/summary.txt: $$(filter %.txt,$$(HANDOFF_$1_PAIRS)) scripts/handoff_compare.py \
+  $$(wildcard $$(filter %.json,$$(HANDOFF_$1_SIGNOFF)))
 	python3 scripts/handoff_compare.py $$(HANDOFF_$1_PAIRS) --tolerance $(HANDOFF_SLACK_TOLERANCE_PS) \
 	  $(foreach figures,$(HANDOFF_$1_SIGNOFF),--signoff $(figures)) > $$@.new; \
 	  status=$$$$?; cat $$@.new; test $$$$status -eq 0
