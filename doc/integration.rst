@@ -119,11 +119,10 @@ functional SDC at SS and passes only if both fail: a misspelled port
 a receive budget 20 ps longer fails on the slack of the 1,686 receive
 ports.
 
-Read-back of both revisions in run 24 (``make handoff-base`` and ``make
-handoff-eco`` on that run's build, after each revision's sign-off run),
-worst slack of all paths in ps; the hand-off SDC of each mode and corner
-against the working SDC on the same hand-off netlist and SPEF, and the
-sign-off's figure of run 24:
+Read-back in run 27 (``make handoff-base`` on that run's build, after
+the base's sign-off run), worst slack of all paths in
+ps; the hand-off SDC of each mode and corner against the working SDC on
+the same hand-off netlist and SPEF, and the sign-off's figure of run 27:
 
 .. list-table::
    :header-rows: 1
@@ -136,37 +135,37 @@ sign-off's figure of run 24:
      - ECO: working
      - ECO: sign-off
    * - Setup at SS, functional
-     - +39.45
-     - +39.45
-     - +39.5
-     - +6.97
-     - +6.97
-     - +7.0
+     - +40.50
+     - +40.50
+     - +40.5
+     - not yet built
+     -
+     -
    * - Hold at SS, functional
-     - +27.85
-     - +27.85
-     - +27.9
-     - +27.85
-     - +27.85
-     - +27.9
+     - +23.74
+     - +23.74
+     - +23.7
+     -
+     -
+     -
    * - Hold at FF, functional
-     - +9.64
-     - +9.64
-     - +9.6
-     - +9.64
-     - +9.64
-     - +9.6
+     - +10.03
+     - +10.03
+     - +10.0
+     -
+     -
+     -
    * - Setup at SS, scan shift
-     - +5,088.23
-     - +5,088.23
-     - +5,088.2
-     - +5,088.23
-     - +5,088.23
-     - +5,088.2
+     - +4,935.01
+     - +4,935.01
+     - +4,935.0
+     -
+     -
+     -
 
 At every mode and corner, and at each of the 3,511 data ports, the
-hand-off SDC reads the working SDC's slack within 0.00 ps at both
-revisions, and the worst slack of all paths equals the sign-off's.
+hand-off SDC reads the working SDC's slack within 0.00 ps, and the worst
+slack of all paths equals the sign-off's.
 
 Pin plan
 --------
@@ -391,13 +390,12 @@ under it at five points 3.5 um apart. The power grid stage computes the
 centres from the slices' places and writes the points into
 ``power_sources.toml`` of the top's build, which the sign-off's IR drop
 analysis reads. The slice's drop is 0.42% on ``VDD`` and 0.40% on ``VSS``
-from its own M6 pins (run 15), against 0.5%. The sign-off feeds each slice
+from its own M6 pins (run 27), against 0.5%. The sign-off feeds each slice
 copy's current in at the copy's centre column; on the grid of release 1.0
 the top's drop was 3.67% and 3.28% against 1.5% (run 17). The grid above
 was chosen at the power grid stage by an estimate that feeds the slices so
-(run 19: 1.06% and 1.32%), and the sign-off reads 1.07% and 1.31% on the
-rebuilt base (run 19, IR drop alone); the revision, on the same grid, has
-not been run.
+(run 19: 1.06% and 1.32%), and the sign-off reads 1.08% and 1.33% on the
+base (run 27).
 
 Estimates
 ---------
@@ -409,28 +407,26 @@ file is an estimate:
 
 * slack of the slice's paths into and out of its register files at SS and
   FF
-* hold into the register files at FF in flat timing, +13.6 ps (run 12)
-* power of each register file, counted at 1.5 mW, in the slice's 92.1 mW
-  at TT (run 13)
+* hold into the register files at FF in flat timing, +13.8 ps (run 27)
+* power of each register file, counted at 1.5 mW, in the slice's 92.8 mW
+  at TT (run 27)
 
 Open items and limits
 ---------------------
 
-Both revisions are signed off at every level on the released RTL (run
-21), and release 1.1 passed the sign-off's release bars (run 22). The
-adapter change for design review R42 (a client that pauses between
-packets below its low mark restarts at it) is signed off at every level
-of both revisions (run 24). The rules on the marks of the
-interface manual (client port, calendar switch) close R43 to R46. The
-change for the findings at the ports (R48 to R51, which also closes R47)
-is judged by run 26. A calendar switch is hitless only within the rules of
-the interface manual (calendar switch), which the slice does not check.
+Release 1.1 is signed off at every level of both revisions (run 21) and
+passed the sign-off's release bars (run 22). The current RTL, with the
+adapter changes for design review R42, R48 to R51 (which also close R47)
+and R52, is judged at every level of both revisions by run 27. The rules
+on the marks of the interface manual (client port, calendar switch) close
+R43 to R46. A calendar switch is hitless only within the rules of the
+interface manual (calendar switch), which the slice does not check.
 
 The sign-off does not judge flat timing across the levels, the slice's
 timing models against its layout, or whether the two levels' budgets
-match. The project's own flat timing gave +5.9 ps setup at SS and +6.9 ps
-hold at FF on the base and on the ECO revision (run 21), and +5.4 ps and
-+7.2 ps on both with the change for R42 (run 24). The top's LEF and timing models in the
+match. The project's own flat timing gave +6.3 ps setup at SS and +6.1 ps
+hold at FF on the base and on the ECO revision (run 27), both inside the
+slices. The top's LEF and timing models in the
 hand-off are checked by no sign-off run, and the hand-off SDC only by the
 read-back above.
 
