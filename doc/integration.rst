@@ -119,8 +119,8 @@ functional SDC at SS and passes only if both fail: a misspelled port
 a receive budget 20 ps longer fails on the slack of the 1,686 receive
 ports.
 
-Read-back in run 27 (``make handoff-base`` on that run's build, after
-the base's sign-off run), worst slack of all paths in
+Read-back of both revisions in run 27 (``make handoff`` on that run's
+build, after each revision's sign-off run), worst slack of all paths in
 ps; the hand-off SDC of each mode and corner against the working SDC on
 the same hand-off netlist and SPEF, and the sign-off's figure of run 27:
 
@@ -138,34 +138,34 @@ the same hand-off netlist and SPEF, and the sign-off's figure of run 27:
      - +40.50
      - +40.50
      - +40.5
-     - not yet built
-     -
-     -
+     - +20.57
+     - +20.57
+     - +20.6
    * - Hold at SS, functional
      - +23.74
      - +23.74
      - +23.7
-     -
-     -
-     -
+     - +23.74
+     - +23.74
+     - +23.7
    * - Hold at FF, functional
      - +10.03
      - +10.03
      - +10.0
-     -
-     -
-     -
+     - +10.03
+     - +10.03
+     - +10.0
    * - Setup at SS, scan shift
      - +4,935.01
      - +4,935.01
      - +4,935.0
-     -
-     -
-     -
+     - +4,935.01
+     - +4,935.01
+     - +4,935.0
 
 At every mode and corner, and at each of the 3,511 data ports, the
-hand-off SDC reads the working SDC's slack within 0.00 ps, and the worst
-slack of all paths equals the sign-off's.
+hand-off SDC reads the working SDC's slack within 0.00 ps at both
+revisions, and the worst slack of all paths equals the sign-off's.
 
 Pin plan
 --------
@@ -395,7 +395,7 @@ copy's current in at the copy's centre column; on the grid of release 1.0
 the top's drop was 3.67% and 3.28% against 1.5% (run 17). The grid above
 was chosen at the power grid stage by an estimate that feeds the slices so
 (run 19: 1.06% and 1.32%), and the sign-off reads 1.08% and 1.33% on the
-base (run 27).
+base and 1.08% and 1.33% on the revision (run 27).
 
 Estimates
 ---------

@@ -128,4 +128,27 @@ Revision
 The revision's first run, started beside the base's under ``choom -n
 1000`` with ``-j 6``, was ended by the out-of-memory killer 17 minutes in
 (its sign-off process held 19.8 GB). The second, with ``-j 4``, started
-at 15:29 beside the base's DRC and mutation checks.
+at 15:29 beside the base's DRC and mutation checks and took 144 minutes,
+most of it in DRC.
+
+::
+
+   SIGNOFF PASS rockwood_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   pass levels/port_slice: build/signoff/port_slice/report.json says PASS
+   pass setup/func/SS: 0.020574 ns, rx5_data[3] to u_slice_5/rx_data[3]
+   pass hold/func/FF: 0.010028 ns
+   pass drop/VDD: 1.0834 %, drop/VSS: 1.326 % (at most 1.5)
+   pass total: 570 mW                   pass deck: 258 rules, 0 violations
+   pass frozen: ports, logic, clock_tree, outline, 0 changes each
+   pass eco_top_cells_changed: 1370 (at most 1500)
+   pass all: 100 %, 30 of 30 caught; control: 100 %, 20 of 20 caught
+
+Hand-off
+--------
+
+``make handoff`` after each top's run: the hand-off SDC of each mode and
+corner reads the working SDC's slack within 0.00 ps at every data port of
+both revisions, and the worst slack of all paths equals the sign-off's
+(setup at SS +40.50 and +20.57 ps, hold at FF +10.03 ps at both).
+
+Not run: the release bars of any level.

@@ -281,11 +281,11 @@ Each run's record is in this folder under its number.
      - 17,115 / 3,716
    * - 27
      - all
-     - the drop of a removed client (R52) and ``scan_en``'s budget against ``reg_clk``, laid out once and judged in order with ``--record``: SIGNOFF PASS at port_slice and rockwood, the revision's run not ended at this row; own checks of both revisions pass, flat setup +6.3 ps
-     - slice +7.1, top +40.5, flat +6.3
+     - the drop of a removed client (R52) and ``scan_en``'s budget against ``reg_clk``, laid out once and judged in order with ``--record``: SIGNOFF PASS at port_slice, rockwood and rockwood_eco; own checks of both revisions pass, flat setup +6.3 ps
+     - slice +7.1, top +40.5, ECO +20.6, flat +6.3
      - 0
-     - slice +5.2, top +10.0, flat +6.1
+     - slice +5.2, top +10.0, ECO +10.0, flat +6.1
      -
      - 0
      - 84,305 / 11,265
-     - 17,228 / 3,581
+     - 17,228 / 3,581 (ECO 3,920)

@@ -36,17 +36,17 @@ rockwood_eco,bench_cycles,14540
 rockwood_eco,bench_steady_end_ns,10079
 rockwood_eco,bench_steady_start_ns,9874
 rockwood_eco,bench_throughput_gbps,1800
-rockwood_eco,cell_area_um2,4055.05
+rockwood_eco,cell_area_um2,3920.39
 rockwood_eco,core_area_um2,292749
 rockwood_eco,die_area_um2,292749
 rockwood_eco,eco_top_cells_changed,1370
-rockwood_eco,excepted_endpoints,1134
-rockwood_eco,exceptions,15
-rockwood_eco,hold_slack_ns,0.010124
-rockwood_eco,max_delays_ns,10.8533
+rockwood_eco,excepted_endpoints,12588
+rockwood_eco,exceptions,17
+rockwood_eco,hold_slack_ns,0.010028
+rockwood_eco,max_delays_ns,14.8533
 rockwood_eco,period_ns,0.853333
-rockwood_eco,power_mw,569.047
-rockwood_eco,setup_slack_ns,0.000614
+rockwood_eco,power_mw,569.999
+rockwood_eco,setup_slack_ns,0.020574
 rockwood_eco,synth_cells,11268
 rockwood_eco,timed_endpoints,30214
-rockwood_eco,wire_length_um,1.03052e+06
+rockwood_eco,wire_length_um,1.03044e+06
