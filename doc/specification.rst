@@ -375,12 +375,14 @@ packet flag is set (``MAP_UNDERRUN``), and positions with no owner send
 idle. A client's send-side packet flag is the packet bit of the last
 written word read at its positions, which holds the client's packet flag
 after that word's block (see "Classification and packet state"). When the
-adapter makes a client vacant outside a packet, the client's first empty
-word read after the adapter's reads of that cycle is sent as idle and
-clears the flag, so that after a dropped terminate block the empty words
-of a pause are sent as idle. The words still assigned at the vacancy come
-first, and at least one empty word follows them. Per-client order holds by
-construction, since positions are assigned in calendar order.
+adapter makes a client vacant outside a packet, and the client was not
+vacant at the start of that cycle, the client's first empty word from the
+switch cycle of that cycle's reads on is sent as idle and clears the flag.
+Closes that meet on one word end together. After a dropped terminate
+block, the empty words of a pause are thus sent as idle. The words still
+assigned at the vacancy come first, and at least one empty word follows
+them. Per-client order holds by construction, since positions are
+assigned in calendar order.
 
 Slot switch
 -----------
