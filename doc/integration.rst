@@ -414,10 +414,10 @@ file is an estimate:
 Open items and limits
 ---------------------
 
-Release 1.1 is signed off at every level of both revisions (run 21) and
-passed the sign-off's release bars (run 22). The current RTL, with the
-adapter changes for design review R42, R48 to R51 (which also close R47)
-and R52, is judged at every level of both revisions by run 27. The rules
+Release 1.2, the current RTL with the adapter changes for design review
+R42, R48 to R51 (which also close R47) and R52, is signed off at every
+level of both revisions (run 27) and passed the sign-off's release bars
+on that build (run 28). The rules
 on the marks of the interface manual (client port, calendar switch) close
 R43 to R46. A calendar switch is hitless only within the rules of the
 interface manual (calendar switch), which the slice does not check.

@@ -289,3 +289,13 @@ Each run's record is in this folder under its number.
      - 0
      - 84,305 / 11,265
      - 17,228 / 3,581 (ECO 3,920)
+   * - 28
+     - all
+     - the sign-off's release bars (``--release``) on run 27's build at a8c5d75, every input equal to run 27's: SIGNOFF PASS at rockwood, rockwood_eco and port_slice, every figure equal to run 27's record; release 1.2
+     - slice +7.1, top +40.5, ECO +20.6
+     - 0
+     - slice +5.2, top +10.0, ECO +10.0
+     -
+     - 0
+     - 84,305 / 11,265
+     - 17,228 / 3,581 (ECO 3,920)
